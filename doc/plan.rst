@@ -1,0 +1,257 @@
+Abakan-FME specification
+========================
+
+Abakan-FME refines the integer forward and backward vectors of one B-picture macroblock (MB) every 560 cycles of a 137.1 MHz clock, which is the rate of 1080p at 30 frames (8,160 MBs a frame, 244,800 MBs a second). It scores half-sample and quarter-sample candidates around each integer vector with VC-1 bicubic interpolation and a 4x4 Hadamard cost, scores the direct-mode pair and the interpolated pair, and returns the best mode with its vectors and costs. It is one flat level, ``abakan_fme``, in IHP SG13G2, with ten SRAMs. The ports and registers are given in the interface page; this page gives the function, the structure and the physical plan.
+
+The filter and cost width W (parameter ``FILTER_WIDTH``) is 8 or 16 samples. Every unit is written for both widths, and the built width is the one named in the integration notes.
+
+Function
+--------
+
+The reference model (``tb/fme_model_pkg.sv``) computes exactly what this section states, for both widths.
+
+Notation
+~~~~~~~~
+
+``p(x, y)`` is a sample of a reference window, with x and y counted from the MB's top-left sample (interface page, section Samples and windows). ``s(i, j)`` is source sample i of row j, for i and j from 0 to 15. ``>>`` is an arithmetic shift to the right, so it rounds toward minus infinity. ``clip`` limits a value to 0 to 255. A vector ``(vx, vy)`` in quarter samples has the integer part ``ix = vx >> 2`` and the fraction ``fx = vx & 3``, and likewise for y.
+
+Integer vectors and clamping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each integer vector from the descriptor is clamped to x from -46 to +46 and y from -22 to +22. The clamp flag of a direction is set when either component changed. A candidate's footprint is 19 by 19 samples (columns ix - 1 to ix + 17, rows iy - 1 to iy + 17), so after the clamp every candidate within 0.75 samples of the integer vector reads only the readable window (x from -48 to +63, y from -24 to +39).
+
+Direct-mode pair
+~~~~~~~~~~~~~~~~
+
+The anchor vector ``(ax, ay)`` is taken as (0, 0) when ``anchor_intra`` is set. With ``f`` the value of ``FRACTION`` sampled at the MB start, the pair follows the direct-mode scaling of SMPTE 421M (VC-1 Compressed Video Bitstream Format and Decoding Process, section 8.4, progressive B pictures) for quarter-sample vectors::
+
+    dfx = (f * ax + 128) >> 8          dfy = (f * ay + 128) >> 8
+    dbx = ((f - 256) * ax + 128) >> 8  dby = ((f - 256) * ay + 128) >> 8
+
+The pair is available when dfx and dbx lie in -188 to +187 and dfy and dby in -92 to +91, which keeps both footprints inside the readable window. An unavailable pair gets the saturated cost 524,287, is never chosen and increments ``DIRECT_ERRORS``.
+
+Interpolation
+~~~~~~~~~~~~~
+
+A candidate ``(vx, vy)`` predicts sample (i, j) of the MB from the window with the bicubic filter of SMPTE 421M (section 8.3, progressive P pictures, luma interpolation). The taps for fraction 1, 2 and 3 are::
+
+    c1 = (-4, 53, 18, -3)    c2 = (-1, 9, 9, -1)    c3 = (-3, 18, 53, -4)
+
+and each filter reads the samples at offsets -1, 0, +1 and +2. With ``X = ix + i``, ``Y = iy + j`` and ``rnd`` the value of ``ROUNDING`` sampled at the MB start, the prediction ``P(i, j)`` is:
+
+* fx = 0 and fy = 0: ``p(X, Y)``.
+* fx = 0 and fy > 0: ``clip((sum_k cfy[k] * p(X, Y - 1 + k) + 2^(S - 1) - 1 + rnd) >> S)``, with S = 4 for fy = 2 and 6 otherwise.
+* fx > 0 and fy = 0: ``clip((sum_k cfx[k] * p(X - 1 + k, Y) + 2^(S - 1) - rnd) >> S)``, with S = 4 for fx = 2 and 6 otherwise.
+* fx > 0 and fy > 0: the vertical pass first gives the unclipped value ``T(x) = (sum_k cfy[k] * p(x, Y - 1 + k) + 2^(V - 1) - 1 + rnd) >> V`` for x from X - 1 to X + 2, where V is 1 when both fractions are 2, 5 when both are odd and 3 otherwise. Then ``P = clip((sum_k cfx[k] * T(X - 1 + k) + 64 - rnd) >> 7)``.
+
+T lies in -255 to +2,295, so it needs 13 bits with its sign.
+
+Averaging
+~~~~~~~~~
+
+The bidirectional prediction of a forward prediction F and a backward prediction B is ``(F + B + 1) >> 1`` for every sample.
+
+Hadamard cost
+~~~~~~~~~~~~~
+
+The difference ``D = s - P`` is split into the 16 4x4 blocks of the MB. Each block is transformed as ``H = M D M^T`` with::
+
+    M = | 1  1  1  1 |
+        | 1  1 -1 -1 |
+        | 1 -1 -1  1 |
+        | 1 -1  1 -1 |
+
+and ``SATD`` is the sum of the absolute values of all 256 coefficients, with no scaling. It lies in 0 to 261,120 (18 bits).
+
+Vector cost
+~~~~~~~~~~~
+
+With ``lambda`` the value of ``LAMBDA`` sampled at the MB start and ``(px, py)`` the direction's predictor, the vector cost of a candidate is ``(lambda * (|vx - px| + |vy - py|)) >> 4``. It lies in 0 to 69,710 (17 bits).
+
+Candidates and decision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each direction is refined on its own, from its clamped integer vector ``(4 ix, 4 iy)`` in quarter samples. The cost of a candidate is its SATD against the source plus its vector cost. Full-width costs are kept to 19 bits, which no sum of an SATD and two vector costs can exceed.
+
+1. Half-sample step. The candidates are the offsets, in this order, (0, 0), (0, -2), (-2, 0), (+2, 0), (0, +2), and at W = 16 also (-2, -2), (+2, -2), (-2, +2), (+2, +2). The best is the first candidate with the least cost.
+2. Quarter-sample step. Around the best half-sample position h the candidates are h plus (0, -1), (-1, 0), (+1, 0), (0, +1), and at W = 16 also (-1, -1), (+1, -1), (-1, +1), (+1, +1). A candidate replaces the best so far only when its cost is strictly less, and the half-sample best counts as earlier than every quarter-sample candidate.
+3. The forward cost and backward cost are the costs of the two best vectors.
+4. The interpolated cost is the SATD of the average of the two best predictions plus both vector costs.
+5. The direct cost is the SATD of the average of the direct pair's predictions, with no vector cost, or 524,287 when the pair is unavailable.
+6. The mode is the one with the least of the four costs; on a tie the lower mode code wins (forward 0, backward 1, interpolated 2, direct 3).
+
+At W = 8 the half-sample step has five candidates and the quarter-sample step four, so a static MB with zero predictors still scores its integer position first and keeps it when nothing is cheaper.
+
+Structure
+---------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instances
+     - what it does
+   * - window
+     - ``fme_window``
+     - ``u_ref_fwd``, ``u_ref_bwd``
+     - bank addresses, refill writes, port arbitration, read capture at the banks
+   * - row rotator
+     - ``fme_rotator``
+     - ``u_rot_fwd``, ``u_rot_bwd``
+     - 256 bits from four banks to the 19 samples of one row, in two stages
+   * - interpolator
+     - ``fme_interp``
+     - ``u_interp_fwd``, ``u_interp_bwd``
+     - vertical pass then horizontal pass, W samples of one row a cycle
+   * - averager and array input select
+     - ``fme_average``
+     - ``u_average``
+     - rounded mean of the two rows, and the registered inputs of both cost arrays
+   * - cost array
+     - ``fme_hadamard``
+     - ``u_cost_0``, ``u_cost_1``
+     - difference with the source row, 4x4 Hadamard, SATD per candidate
+   * - candidate unit
+     - ``fme_candidate``
+     - ``u_candidate``
+     - clamping, direct-mode scaling, candidate lists, vector cost, best-candidate selection and the mode decision
+   * - sequencer
+     - ``fme_sequencer``
+     - ``u_sequencer``
+     - MB schedule: slots, turnarounds, refill and source write windows
+   * - source loader
+     - ``fme_source``
+     - ``u_source``
+     - writes the current-MB SRAMs, reads one source row a cycle
+   * - result
+     - ``fme_result``
+     - ``u_result``
+     - packs the result and queues it for the port
+   * - APB slave
+     - ``fme_apb``
+     - ``u_apb``
+     - APB protocol in the ``apb_pclk`` domain and its side of the handshake
+   * - registers
+     - ``fme_registers``
+     - ``u_registers``
+     - register file and counters in the ``clk`` domain, and its side of the handshake
+   * - wrappers
+     - ``fme_sram_256x64``, ``fme_sram_64x64``, ``fme_clock_gate``, ``fme_clock_mux``, ``fme_sync``, ``fme_reset_sync``, ``fme_skid``
+     -
+     - one macro, cell or small register structure each
+
+Datapath pipeline
+~~~~~~~~~~~~~~~~~
+
+A slot scores one candidate per direction. It reads the 19 footprint rows of the candidate, one row a cycle, from each window. At W = 8 each row is read once and held for two cycles, one for each half of the MB, so a slot takes 38 cycles and leaves every second bank cycle free for refill. The stages from a read to the next address are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - cycles
+   * - bank read (address registered at the SRAM pins)
+     - window
+     - 1
+   * - read capture at the bank pins
+     - window
+     - 1
+   * - transport to the spine
+     - window
+     - 1
+   * - group rotation, then sample alignment
+     - rotator
+     - 2
+   * - vertical pass
+     - interpolator
+     - 2
+   * - horizontal pass
+     - interpolator
+     - 2
+   * - array input select (forward, backward or average)
+     - averager
+     - 1
+   * - difference and row transform
+     - cost array
+     - 1
+   * - column transform and absolute value
+     - cost array
+     - 2
+   * - SATD sum with the vector cost
+     - cost array
+     - 1
+   * - compare
+     - candidate unit
+     - 1
+   * - next address
+     - candidate unit and sequencer
+     - 2
+   * - total
+     -
+     - 17
+
+Each datapath unit takes its control inputs with its data and carries them along its own stages. The latency of each unit is a fixed number of cycles whatever the width, so both cost arrays see the same latency in every slot.
+
+Schedule
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - slots at W = 8
+     - cycles at W = 8
+     - slots at W = 16
+     - cycles at W = 16
+   * - MB start and pipeline fill
+     -
+     - 20
+     -
+     - 20
+   * - direct-mode pair
+     - 1
+     - 38
+     - 1
+     - 19
+   * - half-sample step
+     - 5
+     - 190
+     - 9
+     - 171
+   * - turnaround
+     -
+     - 24
+     -
+     - 24
+   * - quarter-sample step
+     - 4
+     - 152
+     - 8
+     - 152
+   * - turnaround
+     -
+     - 24
+     -
+     - 24
+   * - interpolated pair
+     - 1
+     - 38
+     - 1
+     - 19
+   * - refill writes not hidden
+     -
+     - 0
+     -
+     - 82
+   * - total
+     - 11
+     - 486
+     - 19
+     - 511
+
+The turnaround ends when the candidate unit has the best half-sample (or quarter-sample) position of both directions and the sequencer has issued the next address. The planned path is the 17 stages above, so seven cycles of the 24 are spare, and any register added to this loop for timing is counted against them.

@@ -1,0 +1,2 @@
+// Build configuration
+`define FME_FILTER_WIDTH 16
