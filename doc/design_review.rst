@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, and a second set of cases was worked through the plan afterwards. Each finding below is a fault that a concrete case showed. The table gives the case, its severity, what the specification now says, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=edge`` is the run started with ``+test=edge``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An MB reads x from -48 to +63 while two groups are refilled. A forward integer vector of -48 gives a half-sample candidate at -48.5 whose taps reach x = -50, inside a group being overwritten, so its cost depends on refill timing. A direct pair scaled from a large anchor is bounded by nothing.
+     - serious
+     - Integer vectors are clamped to +-46 by +-22 and flagged, which keeps every 19 by 19 footprint readable. A direct pair outside the readable window is reported unavailable, saturated and counted.
+     - ``test=edge``: vectors at and beyond each limit, anchors whose pair leaves the window, flags and counters against the model
+   * - R2
+     - An APB read during a long core reset never gets an acknowledge and hangs the bus. With only a reset flag, a request raised just before the reset is carried out after it although it was answered with an error, and its stale acknowledge ends the next access with old data. An APB reset just before the core samples the held address writes register 0.
+     - serious
+     - Each reset state crosses to the other domain through a synchronizer. Accesses end with ``apb_pslverr`` while the core is, or was last seen, in reset. The four-phase handshake requests only after the acknowledge is seen low and accepts only after the request is seen low since reset. The held address and data take no reset. Both resets last at least 100 ns.
+     - ``test=reset``: each reset alone in mid-traffic, at 100 ns, in every cycle of a transfer, both together, an access in the first cycle after each reset; gate-level runs from random starts
+   * - R3
+     - At W = 8 the first plan scored no integer position, so a static MB always ended at least a quarter sample off. Adding it back overran 560 cycles.
+     - serious
+     - At W = 8 each footprint row is read once and held for both halves, the free bank cycles carry the refill, and the centre is scored (11 slots, 486 cycles).
+     - ``test=edge``: a static MB whose zero vector must win with zero cost; the model covers both widths
+   * - R4
+     - The spine between the stacks was only as tall as the stacks (690 by 605 um) yet was given about 0.5 mm2 of logic, while 45% of the core had nothing assigned.
+     - serious
+     - The spine runs from the north edge down to the current-MB row. The bays under the stacks take the APB, register, reset, source and refill logic and the result unit.
+     - first placement: density and congestion maps and the layout picture in the run records
+   * - R5
+     - The cycles-per-MB figure skips the row-start load, so 555 cycles per MB passes it although a row then takes 563.5 cycles per MB.
+     - moderate
+     - A second goal bounds a whole 120-MB row with its load to 67,200 cycles.
+     - ``test=workload``: ``row_cycles``
+   * - R6
+     - Averaged over an MB the datapath idles in turnarounds and refill, so the virus draws about 30% less than every-cycle activity, which cancels the 1.25 factor.
+     - moderate
+     - The averager computes in every slot cycle, and the virus power is taken over a window inside one scoring phase.
+     - ``test=virus``: phase windows; sign-off power and drop on that window, with a sustained power run beside it
+   * - R7
+     - A core reset at refill beat 700 of a row load and source beat 9 of an MB takes beat 701 as window beat 0 and beat 10 as row 0, and nothing realigns them.
+     - moderate
+     - After a core reset every stream restarts at an MB-row start; the neighbours are reset with the block.
+     - ``test=reset``: the stream models restart at a row start after each mid-traffic core reset and the next row is checked
+   * - R8
+     - In functional mode the scan ports had no budget, so ``scan_out`` would leave unconstrained endpoints after stitching.
+     - moderate
+     - Scan ports get 20% of the period in functional mode; the reset input keeps a written exception.
+     - early sign-off on the placed, stitched design
+   * - R9
+     - A lambda write between the half-sample and quarter-sample steps mixes two lambdas in one decision.
+     - minor
+     - Fraction, lambda, rounding control and MBs per row are sampled at each MB start.
+     - ``test=random``: writes in mid-MB, applied by the model from the next MB
+   * - R10
+     - Absolute vectors and 17-bit costs need about 104 bits, more than the result has.
+     - minor
+     - Vectors are relative to the MB, and costs are saturated (see R16 for the widths).
+     - ``test=virus`` and ``test=random``: saturated costs checked against the model
+   * - R11
+     - The plan's turnaround stages summed to 17, not 18; a turnaround hides 23 refill writes, not 24; the outline quoted the core as the die.
+     - minor
+     - Corrected in the specification.
+     - ``test=workload``: ``hq_turnaround_cycles`` and ``cycles_per_mb``
+   * - R12
+     - Said: with 3.0 ns of insertion, a refill ready register misses its 3.6 ns output budget.
+     - rejected
+     - Port budgets count from the mean clock arrival at the registers, so insertion cancels. Every port register must lie within 300 ps of the mean arrival.
+     - sign-off clocks and slack checks on the port paths
+   * - R13
+     - Loading all 16 groups at a row start and refilling 128 beats in every MB overwrites groups 0 and 1 while MB 0 still reads them. A fetcher that sends 128 beats for every MB sends 256 beats too many a row, which become the start of the next row's load, so every later row is wrong.
+     - serious
+     - The row load brings the 14 readable groups (896 beats), every MB but the row's last brings 128 beats, and a row takes 16,128 beats a stream. Beats are accepted only once the samples they overwrite are no longer read.
+     - ``test=rowstart``: several short rows with row loads, against a bench that follows the interface page and not the block
+   * - R14
+     - At W = 16 the half-sample step needs only 12 of its 18 filter passes, while a diagonal half-sample winner makes the quarter-sample step use all 16 with the heavier coefficients, so normal operation can draw more filter power than the virus window.
+     - moderate
+     - The virus steers the source so that the half-sample winners are not the centre, which makes the quarter-sample candidates fractional in both axes where the width allows. Its windows are printed for both steps, and the power of each is measured before the higher one is used for the drop.
+     - ``test=virus``: both phase windows; two power runs
+   * - R15
+     - A core reset between the acknowledge and the APB side's capture clears the core's read data, so the read completes with zeros and no error.
+     - moderate
+     - The core's read-data holding register takes no reset and stays stable until the next request is accepted. A read acknowledged before the reset completes with the value it read.
+     - ``test=reset``: core reset swept across every cycle of a read
+   * - R16
+     - Two vectors of 9 and 8 bits, four 15-bit costs and a 2-bit mode already fill 96 bits, leaving no room for the clamp and unavailable flags. An unavailable direct pair's saturated cost looks like a real one.
+     - minor
+     - Reported costs are 14 bits, saturating, which frees four bits for the two clamp flags, the unavailable flag and the row-start flag. Decisions use the full-width costs.
+     - ``test=edge`` and ``test=virus``: every field checked against the model
