@@ -255,3 +255,41 @@ Schedule
      - 511
 
 The turnaround ends when the candidate unit has the best half-sample (or quarter-sample) position of both directions and the sequencer has issued the next address. The planned path is the 17 stages above, so seven cycles of the 24 are spare, and any register added to this loop for timing is counted against them.
+
+Clocking and test
+-----------------
+
+``clk`` enters on the west edge and runs on a trunk toward the die centre, from which a balanced tree reaches every register and SRAM clock pin. The insertion delay must stay within 3.0 ns and the skew within 0.6 ns at every corner and mode, SRAM clock pins included. Port budgets count from the mean clock arrival at the registers, so every port register, including those in the south band far from the trunk, must lie within 300 ps of the mean arrival. No buffer of the tree drives more than eight loads.
+
+Each pipeline stage and unit clocks its data registers through an ``fme_clock_gate`` (``sg13g2_slgcp_1``), enabled by the stage's valid and made transparent by ``scan_en``. The control state (valid bits, counters, state machines) runs on the free clock.
+
+The APB slave runs on ``apb_pclk`` in functional mode. In test mode ``fme_clock_mux`` gives it ``clk``, and both reset synchronizers pass their reset pins straight through, so that every flip-flop can be shifted and captured on the one test clock. Every flip-flop is a scan flip-flop. Eight chains of equal length are stitched by placement after global placement, and no chain ends on the first stage of a synchronizer.
+
+The two clock domains meet only in the APB handshake (request, acknowledge, reset states) and in the held address, write data and read data, which are stable whenever the other side samples them. Each single-bit crossing goes through an ``fme_sync`` two-flop synchronizer. The constraints bound every crossing with a maximum delay of one period of the faster clock, which keeps the held data stable for at least the two synchronizer cycles that follow.
+
+Verification
+------------
+
+The testbench sees only the ports and checks every result field against the reference model. It runs in the simulator and in Verilator, as sign-off runs it, and each run ends with BENCH PASS. The runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``test=workload``
+     - one whole row of 120 MBs with full-rate refill and source; gives the throughput figures and the sustained activity for power
+   * - ``test=virus``
+     - random texture in both windows, every candidate scored, half-sample winners steered away from the centre; gives the phase windows for power
+   * - ``test=random``
+     - random texture and vectors with random gaps on every input and random back-pressure on the result; APB writes between and in the middle of MBs
+   * - ``test=rowstart``
+     - several short rows, so that row ends and row loads repeat
+   * - ``test=edge``
+     - vectors at and beyond the clamp limits, direct pairs outside the window, a static MB, cost saturation
+   * - ``test=apb``
+     - every register, reset values, unmapped addresses, read-only writes, counter clears
+   * - ``test=reset``
+     - each reset alone in mid-traffic and in every cycle of an APB transfer, both together, each at its minimum length, an access in the first cycle after each reset
+
+The review table (design review page) names the run that covers each finding. Gate-level runs of every bench run, from random start states, are part of sign-off.
