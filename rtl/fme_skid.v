@@ -1,0 +1,78 @@
+// Two-entry skid buffer
+module fme_skid #(
+  parameter WIDTH = 64
+) (
+  input clk,
+  input rst_n,
+  input in_valid,
+  output in_ready,
+  input [WIDTH-1:0] in_data,
+  output out_valid,
+  input out_ready,
+  output [WIDTH-1:0] out_data
+);
+
+  reg ready;
+  reg head_valid;
+  reg [WIDTH-1:0] head_data;
+  reg spare_valid;
+  reg [WIDTH-1:0] spare_data;
+
+  wire take;
+  wire give;
+  wire head_free;
+  wire spare_next;
+
+  // Transfers on each side
+  assign take = in_valid & ready;
+  assign give = head_valid & out_ready;
+  assign head_free = ~head_valid | give;
+
+  // Spare entry fills when a beat arrives and the head cannot move
+  assign spare_next = head_free ? 1'b0 : (spare_valid | take);
+
+  // Output entry
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_data <= {WIDTH{1'b0}};
+    end else if (head_free) begin
+      if (spare_valid) begin
+        head_valid <= 1'b1;
+        head_data <= spare_data;
+      end else begin
+        head_valid <= take;
+        if (take) begin
+          head_data <= in_data;
+        end
+      end
+    end
+  end
+
+  // Spare entry
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+      spare_data <= {WIDTH{1'b0}};
+    end else begin
+      spare_valid <= spare_next;
+      if (take & ~head_free) begin
+        spare_data <= in_data;
+      end
+    end
+  end
+
+  // Ready from the next spare state, held low in reset
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= ~spare_next;
+    end
+  end
+
+  assign in_ready = ready;
+  assign out_valid = head_valid;
+  assign out_data = head_data;
+
+endmodule
