@@ -1,0 +1,29 @@
+# Abakan-FME layout constraints
+
+# Clocks
+set core_period 7.29
+set apb_period 20.0
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Environment
+source constraints/abakan_fme_environment.sdc
+
+# Leave test_mode and scan_en free, so that placement and repair also see the shift paths and
+# the APB registers clocked from clk through u_apb_clock_mux.
+set test_budget [expr {0.2 * $core_period}]
+set_input_delay -max $test_budget {*}$outside [get_ports {test_mode scan_en}]
+set_input_delay -min 0.0 {*}$outside [get_ports {test_mode scan_en}]
+
+# Interfaces
+source constraints/abakan_fme_interfaces.sdc
+
+# Crossings and resets
+source constraints/abakan_fme_crossings.sdc
+
+# The APB ports meet clk only in test mode, where the shift constraints time them against clk
+# at 40 ns. Cut those paths here, because their apb_pclk budget does not fit a clk cycle.
+set_false_path -from $apb_inputs -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -to $apb_outputs
