@@ -306,14 +306,14 @@ The registers sit in the ``clk`` domain and are reached through APB. Every regis
      - 0
      - 7:0 cycles from the last reference-row read of the half-sample step to the first read of the quarter-sample step, in the last MB
 
-An access to any other address completes with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register is ignored without an error. A write to a counter that clears clears it whatever the data.
+An access to any other address goes through the handshake like any other, completes with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register is ignored without an error. A write to a counter that clears clears it whatever the data.
 
 ``FRACTION``, ``LAMBDA``, ``ROUNDING`` and ``MB_PER_ROW`` are sampled once, in the cycle in which an MB starts. A write therefore never changes an MB in progress. An MB that starts after ``apb_pready`` of the write uses the new value. An MB that starts while the write is in its access phase may use either value (the order is free), so you must complete a write before you send the descriptor of the first MB that needs it.
 
 APB access
 ----------
 
-The APB side is an APB3 slave in the ``apb_pclk`` domain. It captures ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` in the setup phase and passes the access to the core through a four-phase request and acknowledge handshake with two-flop synchronizers. The access phase holds ``apb_pready`` low until the acknowledge has come back, and takes at most 10 cycles of ``apb_pclk`` while both domains run. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is high, and ``apb_prdata`` is 0 otherwise. The core carries out the access in the ``clk`` cycle in which it accepts the request, so a counter read and a counter event in the same cycle give the value before the event.
+The APB side is an APB3 slave in the ``apb_pclk`` domain. It captures ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` in the setup phase and passes the access to the core through a four-phase request and acknowledge handshake with two-flop synchronizers. The access phase holds ``apb_pready`` low until the acknowledge has come back. It takes 4 to 6 cycles of ``apb_pclk`` for a single access and up to 9 for an access that follows the previous one at once, because the handshake must first return to idle. The first access after an APB reset can take up to 10 cycles while the core's state crosses to the APB side. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is high, and ``apb_prdata`` is 0 otherwise. The core carries out the access in the ``clk`` cycle in which it accepts the request, so a counter read and a counter event in the same cycle give the value before the event.
 
 An access completes at once (one wait state) with ``apb_pslverr`` high, reads 0 and changes nothing when the APB side sees the core in reset or has not yet seen it leave reset.
 
@@ -335,7 +335,7 @@ Each reset is asserted asynchronously and released synchronously in its own doma
      - 100 ns
    * - ``apb_presetn``
      - the APB slave and its side of the handshake, except the held address and write data. ``apb_pready`` is low while it is asserted.
-     - the core drops its acknowledge once the request is seen low and accepts no request until it has seen the request low since its own reset
+     - the request is cleared by the APB reset, and that is how the reset reaches the core: the core drops its acknowledge once the request is seen low, and accepts no request until it has seen the request low since its own reset
      - 100 ns
 
 100 ns covers four cycles of the slower ``apb_pclk`` and four of ``clk``, which is more than the three synchronizer stages of each side plus the three cycles the handshake needs to return to idle.
