@@ -16,8 +16,9 @@ module fme_xcheck_tb;
   always #(APB_PERIOD / 2) apb_pclk = ~apb_pclk;
 
   // Design ports
-  logic rst_n = 1'b1;
-  logic apb_presetn = 1'b1;
+  // Both resets assert at power-up, before the first clock edge, so that no edge can clear a register that lacks its reset.
+  logic rst_n = 1'bx;
+  logic apb_presetn = 1'bx;
   logic src_valid = 1'b0;
   logic [127:0] src_data = '0;
   logic cand_valid = 1'b0;
@@ -162,9 +163,8 @@ module fme_xcheck_tb;
   initial begin
     $timeformat(-9, 2, " ns", 12);
     $display("xcheck: start");
-    #(2 * APB_PERIOD);
-
     phase = "both resets";
+    #1;
     rst_n = 1'b0;
     apb_presetn = 1'b0;
     idle(3);
