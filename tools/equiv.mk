@@ -7,8 +7,10 @@ EQUIV_RTL_DIR ?= rtl
 EQUIV_SOURCES ?= $(sort $(wildcard $(EQUIV_RTL_DIR)/*.v))
 EQUIV_STAGES ?= $(BUILD)/synth/stages
 EQUIV_SYNTH_NETLIST := $(BUILD)/synth/abakan_fme.v
-EQUIV_FLOW_NETLIST ?=
-EQUIV_NETLIST ?= $(or $(wildcard $(EQUIV_FLOW_NETLIST)),$(EQUIV_SYNTH_NETLIST))
+EQUIV_FLOW_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/base
+EQUIV_FLOW_STAGES := 6_final 5_route 4_cts 3_place 3_3_place_gp
+EQUIV_FLOW_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(EQUIV_FLOW_STAGES),$(EQUIV_FLOW_RESULTS)/$(stage).odb)))
+EQUIV_NETLIST ?= $(or $(EQUIV_FLOW_NETLIST),$(EQUIV_SYNTH_NETLIST))
 
 # Scan outputs exist only once the chains are stitched, which happens after synthesis.
 EQUIV_STITCHED ?= $(if $(filter $(EQUIV_SYNTH_NETLIST),$(EQUIV_NETLIST)),,1)
@@ -21,7 +23,10 @@ export EQUIV_WALL
 
 .PHONY: equiv equiv-case
 
-equiv: $(EQUIV_NETLIST)
+# Prove the netlist
+# Only the synthesized netlist is rebuilt here. A layout is proved as it stands, so that this rule never starts the flow.
+equiv: $(if $(EQUIV_STITCHED),,$(EQUIV_NETLIST))
+	@test -f $(EQUIV_NETLIST) || { echo "equiv: no netlist $(EQUIV_NETLIST)"; exit 1; }
 	@rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/report.json $(EQUIV_DIR)/eqcheck.log
 	@mkdir -p $(EQUIV_DIR)/in
 	@echo "equiv: $(EQUIV_NETLIST) against $(words $(EQUIV_SOURCES)) RTL sources$(if $(EQUIV_STITCHED), with scan_out removed)"
@@ -33,7 +38,13 @@ equiv: $(EQUIV_NETLIST)
 	  || { tail -n 20 $(EQUIV_DIR)/reference.log; echo "equiv: the reference could not be written"; exit 1; }
 
 	@# Copy the netlist, without the scan outputs once they are stitched
-	@cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	@# A layout database is written out as Verilog by laypnr first.
+	@case "$(EQUIV_NETLIST)" in \
+	  *.odb) printf 'read_db %s\nwrite_verilog %s\n' $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v \
+	           | laypnr -no_init -exit /dev/stdin > $(EQUIV_DIR)/netlist.log 2>&1 \
+	           || { tail -n 20 $(EQUIV_DIR)/netlist.log; echo "equiv: no netlist from $(EQUIV_NETLIST)"; exit 1; } ;; \
+	  *) cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v ;; \
+	esac
 	@if [ -n "$(EQUIV_STITCHED)" ]; then \
 	  perl -0pi -e 's/,\s*scan_out(?=\s*[,)])//; s/\boutput\s+\[7:0\]\s+scan_out\s*;/wire [7:0] scan_out;/' $(EQUIV_DIR)/in/netlist.v; \
 	  if grep -qE 'output\s+\[7:0\]\s+scan_out' $(EQUIV_DIR)/in/netlist.v; then echo "equiv: scan_out is still a port of the netlist copy"; exit 1; fi; \
@@ -50,7 +61,7 @@ equiv: $(EQUIV_NETLIST)
 
 # Show that a changed reference fails
 # The case lowers the skid buffer's ready in every cycle that takes a beat, so the netlist no longer matches it.
-equiv-case: $(EQUIV_NETLIST)
+equiv-case: $(if $(EQUIV_STITCHED),,$(EQUIV_NETLIST))
 	@rm -rf $(EQUIV_DIR)/case_rtl
 	@mkdir -p $(EQUIV_DIR)/case_rtl
 	@cp $(EQUIV_SOURCES) $(wildcard $(EQUIV_RTL_DIR)/*.vh) $(EQUIV_DIR)/case_rtl/

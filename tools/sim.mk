@@ -4,7 +4,8 @@ XCHECK_DIR := $(BUILD)/xcheck
 XCHECK_BENCH := tb/fme_xcheck_tb.sv
 XCHECK_RTL_DIR ?= rtl
 XCHECK_SOURCES ?= $(sort $(wildcard $(XCHECK_RTL_DIR)/*.v))
-XCHECK_NETLIST ?= $(BUILD)/synth/abakan_fme.v
+XCHECK_FINAL := $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/base/6_final.odb
+XCHECK_NETLIST ?= $(or $(wildcard $(XCHECK_FINAL)),$(BUILD)/synth/abakan_fme.v)
 XCHECK_CASE := tests/cases/xcheck_apb_error_reset.patch
 XCHECK_SEED ?= 1
 
@@ -36,9 +37,18 @@ xcheck:
 	$(call xcheck_run,$(XCHECK_DIR)/rtl,$(XCHECK_RTL_DIR),$(XCHECK_SOURCES))
 
 # Check a netlist
-xcheck-netlist: $(XCHECK_NETLIST)
+# A layout database is written out as Verilog by laypnr first.
+xcheck-netlist: $(filter %.v,$(XCHECK_NETLIST))
 	@echo "xcheck: netlist $(XCHECK_NETLIST)"
-	$(call xcheck_run,$(XCHECK_DIR)/netlist,,$(XCHECK_NETLIST))
+	@rm -rf $(XCHECK_DIR)/layout
+	@mkdir -p $(XCHECK_DIR)/layout
+	@case "$(XCHECK_NETLIST)" in \
+	  *.odb) printf 'read_db %s\nwrite_verilog %s\n' $(XCHECK_NETLIST) $(XCHECK_DIR)/layout/netlist.v \
+	           | laypnr -no_init -exit /dev/stdin > $(XCHECK_DIR)/layout/netlist.log 2>&1 \
+	           || { tail -n 20 $(XCHECK_DIR)/layout/netlist.log; echo "xcheck: no netlist from $(XCHECK_NETLIST)"; exit 1; } ;; \
+	  *) cp $(XCHECK_NETLIST) $(XCHECK_DIR)/layout/netlist.v ;; \
+	esac
+	$(call xcheck_run,$(XCHECK_DIR)/netlist,,$(XCHECK_DIR)/layout/netlist.v)
 
 # Show that a lost reset fails
 # The case removes the reset of the APB error flag, which then drives apb_pslverr unknown until the first access ends.
