@@ -12,7 +12,7 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 source constraints/abakan_fme_environment.sdc
 
 # Leave test_mode and scan_en free, so that placement and repair also see the shift paths and
-# the APB registers clocked from clk through u_apb_clock_mux.
+# the APB registers clocked from clk through u_apb_clock_mux. Both get the scan ports' budget.
 set test_budget [expr {0.2 * $core_period}]
 set_input_delay -max $test_budget {*}$outside [get_ports {test_mode scan_en}]
 set_input_delay -min 0.0 {*}$outside [get_ports {test_mode scan_en}]
@@ -23,7 +23,9 @@ source constraints/abakan_fme_interfaces.sdc
 # Crossings and resets
 source constraints/abakan_fme_crossings.sdc
 
-# The APB ports meet clk only in test mode, where the shift constraints time them against clk
-# at 40 ns. Cut those paths here, because their apb_pclk budget does not fit a clk cycle.
+# Cut the APB inputs' paths to clk. They reach clk registers only through u_apb_clock_mux in
+# test mode, where the shift constraints time them at 40 ns, and their apb_pclk budget does not
+# fit a clk cycle.
 set_false_path -from $apb_inputs -to [get_clocks clk]
+# Cut the paths from clk to the APB outputs, which exist only in test mode for the same reason.
 set_false_path -from [get_clocks clk] -to $apb_outputs

@@ -8,15 +8,16 @@ create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Functional mode holds test_mode and scan_en low, so u_apb_clock_mux passes apb_pclk and the
-# reset synchronizers drive the resets.
+# Hold test_mode low, so that u_apb_clock_mux passes apb_pclk and the reset synchronizers drive
+# the resets.
 set_case_analysis 0 [get_ports test_mode]
+# Hold scan_en low, so that the scan flops take their functional data.
 set_case_analysis 0 [get_ports scan_en]
 
 # Environment
 source constraints/abakan_fme_environment.sdc
 
-# Test inputs held by case analysis
+# Time the held test inputs
 set_input_delay 0.0 {*}$outside [get_ports {test_mode scan_en}]
 
 # Interfaces
