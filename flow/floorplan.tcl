@@ -1,0 +1,62 @@
+# SRAM placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+puts "floorplan: core $core_left $core_bottom $core_right $core_top"
+
+# Find exactly one macro by name pattern and place it
+proc place_sram {pattern x y orientation} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 901 "floorplan: $pattern matches [llength $found] macros, not one"
+  }
+  set inst [lindex $found 0]
+  set name [$inst getName]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts "floorplan: $name ([[$inst getMaster] getName]) at $x $y $orientation"
+}
+
+# Place the window bank stacks
+# Pins lie on the south edge of the bank in R0, so R0 and MY face south, MX and R180 north.
+set bank_width 784.48
+set bank_height 118.78
+set channel 60.0
+set middle_gap 10.0
+set stack_height [expr {4 * $bank_height + 2 * $channel + $middle_gap}]
+set bank_y(3) [expr {$core_top - $bank_height}]
+set bank_y(2) [expr {$bank_y(3) - $channel - $bank_height}]
+set bank_y(1) [expr {$bank_y(2) - $middle_gap - $bank_height}]
+set bank_y(0) [expr {$bank_y(1) - $channel - $bank_height}]
+set west_x $core_left
+set east_x [expr {$core_right - $bank_width}]
+set west_orient {0 MX 1 R0 2 MX 3 R0}
+set east_orient {0 R180 1 MY 2 R180 3 MY}
+foreach bank {0 1 2 3} {
+  place_sram "*u_ref_fwd*u_bank_$bank*" $west_x $bank_y($bank) [dict get $west_orient $bank]
+  place_sram "*u_ref_bwd*u_bank_$bank*" $east_x $bank_y($bank) [dict get $east_orient $bank]
+}
+puts "floorplan: stacks $stack_height um tall, spine [expr {$east_x - $west_x - $bank_width}] um wide"
+
+# Place the current-MB row
+# Both pin edges face north, and the centre gap carries the refill and result buses.
+set source_width 784.48
+set source_gap 150.0
+set south_band 250.0
+set centre_x [expr {($core_left + $core_right) / 2.0}]
+set source_y [expr {$core_bottom + $south_band}]
+place_sram "*u_source*u_cur_left*" [expr {$centre_x - $source_gap / 2 - $source_width}] $source_y MX
+place_sram "*u_source*u_cur_right*" [expr {$centre_x + $source_gap / 2}] $source_y MX
+
+# Place the pins
+source [file join [file dirname [info script]] pins.tcl]

@@ -1,0 +1,53 @@
+# Macro keep-outs
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Drop the macro placer's soft blockages, which fill the bank channels
+foreach blockage [$block getBlockages] {
+  if {[$blockage getInstance] ne "NULL"} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Set halos and cut the rows
+# The halo also fills the 10 um slit between the back-to-back middle banks.
+set halo 5.0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set width [expr {round($halo * $dbu)}]
+    $inst setHalo $width $width $width $width
+    lappend macros $inst
+  }
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Block the channel mouths softly
+# The read data of two banks leaves each channel at the spine, so the mouth gets a soft
+# blockage that keeps the spine's cells from crowding it.
+set mouth_depth 40.0
+set mouth_margin 15.0
+foreach stack {u_ref_fwd u_ref_bwd} {
+  set boxes {}
+  foreach inst $macros {
+    if {[string match *$stack* [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set boxes [lsort -integer -index 1 $boxes]
+  foreach {lower upper} {0 1 2 3} {
+    lassign [lindex $boxes $lower] left - right bottom
+    lassign [lindex $boxes $upper] - top
+    set bottom [expr {$bottom / double($dbu) - $mouth_margin}]
+    set top [expr {$top / double($dbu) + $mouth_margin}]
+    if {$stack eq "u_ref_fwd"} {
+      set x1 [expr {$right / double($dbu)}]
+    } else {
+      set x1 [expr {$left / double($dbu) - $mouth_depth}]
+    }
+    create_blockage -region [list $x1 $bottom [expr {$x1 + $mouth_depth}] $top] -soft
+    puts "keepouts: $stack channel mouth at $x1 $bottom"
+  }
+}

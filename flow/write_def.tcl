@@ -1,0 +1,4 @@
+# DEF copy of a stage
+
+read_db $::env(FLOW_ODB)
+write_def $::env(FLOW_DEF)

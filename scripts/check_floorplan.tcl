@@ -1,0 +1,549 @@
+# Floorplan and scan check
+
+set passed 0
+set failed 0
+
+# Report one check
+proc verdict {ok text} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "check: ok   $text"
+  } else {
+    incr failed
+    puts "check: FAIL $text"
+  }
+}
+
+# Stop on anything that cannot be read
+proc give_up {text} {
+  puts "check: cannot $text"
+  exit 1
+}
+
+foreach name {CHECK_DEF CHECK_STAGE CHECK_CONFIG} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    give_up "run without $name"
+  }
+}
+set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan global detailed}} {
+  give_up "check stage $stage (floorplan, global or detailed)"
+}
+puts "check: $stage stage of $::env(CHECK_DEF) against $::env(CHECK_CONFIG)"
+
+# Flow settings
+if {[catch {open $::env(CHECK_CONFIG)} config_file]} {
+  give_up "read $::env(CHECK_CONFIG)"
+}
+set settings {}
+foreach line [split [read $config_file] "\n"] {
+  if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config_file
+proc setting {name} {
+  global settings
+  if {![dict exists $settings $name]} {
+    return ""
+  }
+  return [dict get $settings $name]
+}
+verdict [expr {[setting MAX_ROUTING_LAYER] eq "Metal5"}] "MAX_ROUTING_LAYER is Metal5 ([setting MAX_ROUTING_LAYER])"
+verdict [expr {[setting CORE_UTILIZATION] eq "52"}] "CORE_UTILIZATION is 52 ([setting CORE_UTILIZATION])"
+set ratio [setting CORE_ASPECT_RATIO]
+verdict [expr {[string is double -strict $ratio] && abs(1.0 / $ratio - 1.7) <= 0.05}] \
+  "CORE_ASPECT_RATIO gives 1.7:1 ($ratio)"
+verdict [expr {[setting SCAN_CHAINS] eq "8"}] "SCAN_CHAINS is 8 ([setting SCAN_CHAINS])"
+verdict [expr {[setting CORNERS] eq "slow fast"}] "CORNERS are slow and fast ([setting CORNERS])"
+
+# Layout
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+if {[catch {
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach sram $srams {
+    read_lef $platform/lef/$sram.lef
+  }
+  read_def $::env(CHECK_DEF)
+} message]} {
+  give_up "read the layout: $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  give_up "find a design in $::env(CHECK_DEF)"
+}
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+puts "check: core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]], die [um [$die xMax]] x [um [$die yMax]]"
+
+# Outline
+set aspect [expr {$core_width / $core_height}]
+verdict [expr {abs($aspect - 1.7) <= 0.05}] [format "core aspect ratio 1.7 +- 0.05 (%.3f)" $aspect]
+set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
+  [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+set margin_ok 1
+foreach margin $margins {
+  if {$margin < 20.0 || $margin > 20.0 + 3.78} {
+    set margin_ok 0
+  }
+}
+verdict $margin_ok "die margin 20 um each side ([join [lmap margin $margins {format %.2f $margin}] {, }])"
+
+# Utilization at the floorplan: cells and macros over the core
+# The outline is sized from the synthesized netlist, so each scan flop counts at the area of
+# the plain flop that it replaced.
+if {$stage eq "floorplan"} {
+  set area 0.0
+  set scan_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set scan_area [expr {$scan_area + $cell_area}]
+    if {[regexp {^sg13g2_sdf(.*)$} [$master getName] -> plain]} {
+      set twin [[ord::get_db] findMaster sg13g2_df$plain]
+      if {$twin ne "NULL"} {
+        set cell_area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
+      }
+    }
+    set area [expr {$area + $cell_area}]
+  }
+  set core_area [expr {$core_width * $core_height}]
+  set utilization [expr {100.0 * $area / $core_area}]
+  verdict [expr {abs($utilization - 52.0) <= 2.0}] \
+    [format "utilization 52 +- 2 %% (%.1f %%, %.1f %% with the scan flops)" $utilization [expr {100.0 * $scan_area / $core_area}]]
+}
+
+# Macros
+# Find the one macro whose name matches
+proc macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    verdict 0 "one macro matches $pattern ([llength $found])"
+    return "NULL"
+  }
+  return [lindex $found 0]
+}
+
+# Tell which edge of a placed macro its signal pins lie on
+proc pin_edge {inst} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {!$count} {
+    return none
+  }
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  return [expr {$sum / $count > $middle ? "north" : "south"}]
+}
+
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
+}
+verdict [expr {$macro_count == 10}] "ten SRAMs ($macro_count)"
+
+set plan {
+  *u_ref_fwd*u_bank_3* R0 south
+  *u_ref_fwd*u_bank_2* MX north
+  *u_ref_fwd*u_bank_1* R0 south
+  *u_ref_fwd*u_bank_0* MX north
+  *u_ref_bwd*u_bank_3* MY south
+  *u_ref_bwd*u_bank_2* R180 north
+  *u_ref_bwd*u_bank_1* MY south
+  *u_ref_bwd*u_bank_0* R180 north
+  *u_source*u_cur_left* MX north
+  *u_source*u_cur_right* MX north
+}
+set boxes {}
+foreach {pattern orientation edge} $plan {
+  set inst [macro $pattern]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  dict set boxes $pattern [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  verdict [expr {[$inst getOrient] eq $orientation}] "$name is $orientation ([$inst getOrient])"
+  set found [pin_edge $inst]
+  verdict [expr {$found eq $edge}] "$name pins face $edge ($found)"
+  verdict [expr {[$inst isFixed]}] "$name is fixed ([$inst getPlacementStatus])"
+  set halo [$inst getHalo]
+  verdict [expr {$halo ne "NULL" && min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]) > 0}] "$name has a halo"
+}
+
+# Stacks: flush north and to the sides, 60 um channels, 10 um middle gap
+if {[dict size $boxes] == 10} {
+  set core_left [um [$core xMin]]
+  set core_right [um [$core xMax]]
+  set core_top [um [$core yMax]]
+  foreach {stack side} {u_ref_fwd west u_ref_bwd east} {
+    lassign [dict get $boxes *${stack}*u_bank_3*] - - - top
+    verdict [expr {abs($top - $core_top) < 0.01}] "$stack stack flush with the north edge"
+    set flush 1
+    foreach bank {0 1 2 3} {
+      lassign [dict get $boxes *${stack}*u_bank_$bank*] left - right
+      if {($side eq "west" && abs($left - $core_left) > 0.01) || ($side eq "east" && abs($right - $core_right) > 0.01)} {
+        set flush 0
+      }
+    }
+    verdict $flush "$stack stack flush with the $side edge"
+    set gaps {}
+    foreach {lower upper} {0 1 1 2 2 3} {
+      lassign [dict get $boxes *${stack}*u_bank_$lower*] - - - lower_top
+      lassign [dict get $boxes *${stack}*u_bank_$upper*] - upper_bottom
+      lappend gaps [format %.2f [expr {$upper_bottom - $lower_top}]]
+    }
+    verdict [expr {$gaps eq {60.00 10.00 60.00}}] "$stack channels 60, 10 and 60 um ([join $gaps {, }])"
+  }
+  lassign [dict get $boxes *u_source*u_cur_left*] - left_bottom left_right
+  lassign [dict get $boxes *u_source*u_cur_right*] right_left right_bottom
+  set gap [expr {$right_left - $left_right}]
+  set centre [expr {($right_left + $left_right) / 2.0 - ($core_left + $core_right) / 2.0}]
+  verdict [expr {abs($gap - 150.0) <= 2.0 && abs($centre) <= 2.0 && abs($left_bottom - $right_bottom) < 0.01}] \
+    [format "current-MB SRAMs in one row, %.1f um apart at the centre" $gap]
+}
+
+# Keep-outs: no row inside a macro's halo, and soft blockages at the four channel mouths
+set intrusions 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getHalo] eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  set x1 [expr {[$box xMin] - [$halo xMin]}]
+  set y1 [expr {[$box yMin] - [$halo yMin]}]
+  set x2 [expr {[$box xMax] + [$halo xMax]}]
+  set y2 [expr {[$box yMax] + [$halo yMax]}]
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox xMin] < $x2 && [$rbox xMax] > $x1 && [$rbox yMin] < $y2 && [$rbox yMax] > $y1} {
+      incr intrusions
+    }
+  }
+}
+verdict [expr {$intrusions == 0}] "no rows within the macro halos ($intrusions)"
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+  }
+}
+verdict [expr {$soft >= 4}] "soft blockages at the channel mouths ($soft)"
+
+# Pins
+# Tell the side of a port and its position along that side
+proc pin_place {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    return {missing 0}
+  }
+  set pins [$bterm getBPins]
+  if {![llength $pins] || [[lindex $pins 0] getPlacementStatus] in {NONE UNPLACED}} {
+    return {unplaced 0}
+  }
+  set box [[lindex $pins 0] getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box yMin] == [$die yMin]} {
+    return [list south [$box xMin]]
+  } elseif {[$box xMin] == [$die xMin]} {
+    return [list west [$box yMin]]
+  } elseif {[$box yMax] == [$die yMax]} {
+    return [list north [$box xMin]]
+  } elseif {[$box xMax] == [$die xMax]} {
+    return [list east [$box yMin]]
+  }
+  return {inside 0}
+}
+
+# List a bus's ports LSB first
+proc bus {name} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set port [$bterm getName]
+    if {$port eq $name} {
+      lappend bits [list -1 $port]
+    } elseif {[regexp {^(.*)\[([0-9]+)\]$} $port -> base index] && $base eq $name} {
+      lappend bits [list $index $port]
+    }
+  }
+  if {![llength $bits]} {
+    verdict 0 "port $name exists"
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+set south {}
+foreach interface {src cand refill_fwd refill_bwd res} {
+  foreach name [list ${interface}_valid ${interface}_ready ${interface}_data] {
+    lappend south {*}[bus $name]
+  }
+}
+set west {}
+foreach name {apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata
+              apb_pready apb_pslverr clk rst_n test_mode scan_en scan_in scan_out} {
+  lappend west {*}[bus $name]
+}
+foreach {side ports direction} [list south $south 1 west $west -1] {
+  set wrong {}
+  set disorder {}
+  set last ""
+  foreach port $ports {
+    lassign [pin_place $port] found position
+    if {$found ne $side} {
+      lappend wrong "$port ($found)"
+      continue
+    }
+    if {$last ne "" && ($position - $last) * $direction <= 0} {
+      lappend disorder $port
+    }
+    set last $position
+  }
+  verdict [expr {![llength $wrong]}] "[llength $ports] ports on the $side edge[expr {[llength $wrong] ? ", not [lrange $wrong 0 4]" : ""}]"
+  verdict [expr {![llength $disorder]}] "$side edge in order[expr {[llength $disorder] ? ", not at [lrange $disorder 0 4]" : ""}]"
+}
+set signal_ports [expr {[llength $south] + [llength $west]}]
+set all_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr all_ports
+  }
+}
+verdict [expr {$all_ports == $signal_ports}] "every signal port has its side ($signal_ports of $all_ports)"
+if {[dict size $boxes] == 10} {
+  set stack_bottom [lindex [dict get $boxes *u_ref_fwd*u_bank_0*] 1]
+  set highest 0.0
+  foreach port $west {
+    lassign [pin_place $port] - position
+    set highest [expr {max($highest, [um $position])}]
+  }
+  verdict [expr {$highest < $stack_bottom}] [format "west pins south of the west stack (%.1f < %.1f)" $highest $stack_bottom]
+}
+
+# Supply taps: five on TopMetal2 a rail, north of the core, and no other supply pins
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  set taps 0
+  set others 0
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "TopMetal2" && [$box yMin] >= [$core yMax]} {
+          incr taps
+        } else {
+          incr others
+        }
+      }
+    }
+  }
+  verdict [expr {$taps == 5 && $others == 0}] "five $net_name taps on TopMetal2 at the north edge, no other pins ($taps, $others)"
+}
+
+if {$stage in {global detailed}} {
+  # Scan chains
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      dict set scan_flops [$inst getName] 0
+    }
+  }
+
+  # Follow a net through buffers to the scan inputs and ports that it reaches
+  proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend found [list flop $inst]
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    return $found
+  }
+
+  set sync_first [setting SCAN_SYNC_FIRST_STAGES]
+  set lengths {}
+  set chain_faults {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+      lappend chain_faults "scan_in\[$chain\] missing"
+      continue
+    }
+    set net [$scan_in getNet]
+    set length 0
+    set last ""
+    while 1 {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        lappend chain_faults "chain $chain breaks after $length flops ([llength $loads] scan loads)"
+        break
+      }
+      lassign [lindex $loads 0] kind what
+      if {$kind eq "port"} {
+        if {$what ne "scan_out\[$chain\]"} {
+          lappend chain_faults "chain $chain ends at $what"
+        }
+        break
+      }
+      set name [$what getName]
+      if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
+        lappend chain_faults "chain $chain reaches $name twice"
+        break
+      }
+      dict set scan_flops $name 1
+      incr length
+      set last $name
+      set net [[$what findITerm Q] getNet]
+    }
+    lappend lengths $length
+    if {$sync_first ne "" && [string match $sync_first $last]} {
+      lappend chain_faults "chain $chain ends on the synchronizer stage $last"
+    }
+  }
+  set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
+  verdict [expr {![llength $chain_faults]}] "eight chains from scan_in to scan_out[expr {[llength $chain_faults] ? ": [lrange $chain_faults 0 3]" : ""}]"
+  set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+  verdict [expr {[llength $lengths] == 8 && $spread <= 1}] "chains of equal length ([join $lengths {, }])"
+  verdict [expr {$unchained == 0}] "every scan flop on a chain ([expr {[dict size $scan_flops] - $unchained}] of [dict size $scan_flops])"
+
+  # Placement and macros
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+  }
+  verdict [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
+  set macro_faults {}
+  set macro_list {}
+  set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend macro_faults "[$inst getName] outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$grid > 0 && ($x % $grid || $y % $grid)} {
+      lappend macro_faults "[$inst getName] off the manufacturing grid"
+    }
+    foreach other $macro_list {
+      set obox [$other getBBox]
+      if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+        lappend macro_faults "[$inst getName] overlaps [$other getName]"
+      }
+    }
+    lappend macro_list $inst
+  }
+  verdict [expr {![llength $macro_faults]}] "macros legal[expr {[llength $macro_faults] ? ": [lrange $macro_faults 0 3]" : ""}]"
+
+  # Supplies: every supply pin on its net, and each net's grid in one piece
+  set open_supplies {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  verdict [expr {![llength $open_supplies]}] "every supply pin connected ([llength $open_supplies] open[expr {[llength $open_supplies] ? ", [lrange $open_supplies 0 3]" : ""}])"
+  # Cells off the rows are judged after legalization only
+  suppress_message PSM 38
+  suppress_message PSM 39
+  set grid_check [expr {$stage eq "detailed" ? {} : {-floorplanning}}]
+  foreach net_name {VDD VSS} {
+    set ok [expr {![catch {check_power_grid -net $net_name {*}$grid_check} message]}]
+    verdict $ok "$net_name grid connected[expr {$ok ? "" : ": $message"}]"
+  }
+  if {$stage eq "detailed"} {
+    set ok [expr {![catch {check_placement} message]}]
+    verdict $ok "placement legal[expr {$ok ? "" : ": $message"}]"
+  }
+
+  # Constraints: every name matches, and no endpoint is left unconstrained
+  if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
+    set libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+    foreach sram $srams {
+      lappend libs $platform/lib/${sram}_slow_1p08V_125C.lib
+    }
+    if {[catch {
+      foreach lib $libs {
+        read_liberty $lib
+      }
+    } message]} {
+      give_up "read the libraries: $message"
+    }
+    set sdc_log ""
+    if {[catch {with_output_to_variable sdc_log {read_sdc $::env(CHECK_SDC)}} message]} {
+      give_up "read $::env(CHECK_SDC): $message"
+    }
+    set unmatched [regexp -all -line {^.*(not found|matched nothing|no .* match).*$} $sdc_log]
+    if {$unmatched} {
+      puts [string trim $sdc_log]
+    }
+    verdict [expr {$unmatched == 0}] "every constraint in $::env(CHECK_SDC) matches ($unmatched do not)"
+    set setup_log ""
+    with_output_to_variable setup_log {check_setup -verbose -unconstrained_endpoints}
+    set unconstrained 0
+    regexp {There (?:are|is) (\d+) unconstrained endpoints?} $setup_log -> unconstrained
+    if {$unconstrained} {
+      puts [join [lrange [split [string trim $setup_log] "\n"] 0 10] "\n"]
+    }
+    verdict [expr {$unconstrained == 0}] "no unconstrained endpoints ($unconstrained)"
+  }
+}
+
+puts "check: $passed passed, $failed failed"
+puts "$passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]
