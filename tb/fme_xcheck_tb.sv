@@ -3,10 +3,11 @@
 
 module fme_xcheck_tb;
 
-  // Clocks
+  // Clocks and resets
+  // Each reset is held for its minimum assertion, which must be enough to clear every control output.
   localparam real CLK_PERIOD = 7.29;
   localparam real APB_PERIOD = 20.0;
-  localparam real RESET_LENGTH = 150.0;
+  localparam real RESET_LENGTH = 100.0;
   localparam integer IDLE_CYCLES = 40;
   localparam integer APB_TIMEOUT = 40;
 
