@@ -1,0 +1,392 @@
+// MB schedule
+module fme_sequencer #(
+  parameter FILTER_WIDTH = 16
+) (
+  input clk,
+  input rst_n,
+
+  input descriptor_ready,
+  input descriptor_row_start,
+  input source_ready,
+  input window_fwd_ready,
+  input window_bwd_ready,
+  input result_free,
+  input result_push,
+  input [7:0] mb_per_row,
+  input rounding,
+
+  output mb_start,
+  output mb_first,
+  output reg [7:0] mb_index,
+  output reg mb_slot,
+  output reg load_start,
+  output reg refill_start,
+
+  input prepared,
+  input best_ready,
+  output issue,
+  output [1:0] issue_kind,
+  output [3:0] issue_index,
+
+  input [3:0] fwd_fraction,
+  input [3:0] bwd_fraction,
+  output read,
+  output valid,
+  output [4:0] row,
+
+  output interp_shift,
+  output interp_half,
+  output interp_rnd,
+  output [1:0] fwd_fx,
+  output [1:0] fwd_fy,
+  output [1:0] bwd_fx,
+  output [1:0] bwd_fy,
+
+  output source_read,
+  output [3:0] source_row,
+  output source_slot,
+  output source_release,
+
+  output average_select,
+  output source_load,
+  output source_half,
+
+  output score_valid,
+  output score_first,
+  output score_last,
+  output score_half,
+  output [3:0] score_row,
+
+  output cost_valid,
+  output [1:0] cost_kind,
+  output [3:0] cost_index,
+  output cost_last,
+
+  output status_mb_active,
+  output reg [3:0] status_phase,
+  output [7:0] status_mb_index,
+  output reg [7:0] turnaround_cycles,
+  output reg ev_row_error
+);
+
+  // Width-dependent schedule
+  localparam HALVES = (FILTER_WIDTH == 8) ? 1 : 0;
+  localparam [5:0] SLOT_LAST = (FILTER_WIDTH == 8) ? 6'd37 : 6'd18;
+  localparam [3:0] HALF_LAST = (FILTER_WIDTH == 8) ? 4'd4 : 4'd8;
+  localparam [3:0] QUARTER_LAST = (FILTER_WIDTH == 8) ? 4'd3 : 4'd7;
+
+  localparam [1:0] KIND_DIRECT = 2'd0;
+  localparam [1:0] KIND_HALF = 2'd1;
+  localparam [1:0] KIND_QUARTER = 2'd2;
+  localparam [1:0] KIND_INTERP = 2'd3;
+
+  localparam [1:0] STATE_IDLE = 2'd0;
+  localparam [1:0] STATE_PREPARE = 2'd1;
+  localparam [1:0] STATE_SLOT = 2'd2;
+  localparam [1:0] STATE_TURN = 2'd3;
+
+  localparam [3:0] PHASE_IDLE = 4'd0;
+  localparam [3:0] PHASE_START = 4'd1;
+  localparam [3:0] PHASE_DIRECT = 4'd2;
+  localparam [3:0] PHASE_HALF = 4'd3;
+  localparam [3:0] PHASE_TURN_1 = 4'd4;
+  localparam [3:0] PHASE_QUARTER = 4'd5;
+  localparam [3:0] PHASE_TURN_2 = 4'd6;
+  localparam [3:0] PHASE_INTERP = 4'd7;
+  localparam [3:0] PHASE_DECISION = 4'd8;
+
+  reg [1:0] state;
+  reg [5:0] slot_cycle;
+  reg [1:0] slot_kind;
+  reg [3:0] slot_index;
+  reg [1:0] turn_kind;
+  reg mb_last;
+  reg mb_rnd;
+  reg [7:0] turn_count;
+
+  wire slot_active;
+  wire slot_end;
+  wire half_end;
+  wire quarter_end;
+  wire step_end;
+  wire issue_direct;
+  wire issue_turn;
+  wire issue_next;
+  wire mb_end;
+  wire last_now;
+  wire [8:0] index_next;
+
+  // Slot boundaries
+  assign slot_active = (state == STATE_SLOT);
+  assign slot_end = slot_active & (slot_cycle == SLOT_LAST);
+  assign half_end = (slot_kind == KIND_HALF) & (slot_index == HALF_LAST);
+  assign quarter_end = (slot_kind == KIND_QUARTER) & (slot_index == QUARTER_LAST);
+  assign step_end = half_end | quarter_end;
+  assign mb_end = slot_end & (slot_kind == KIND_INTERP);
+
+  // MB start conditions
+  assign mb_start = (state == STATE_IDLE) & descriptor_ready & source_ready & window_fwd_ready & window_bwd_ready & result_free;
+  assign mb_first = (mb_index == 8'd0);
+  assign index_next = {1'b0, mb_index} + 9'd1;
+  assign last_now = (index_next >= {1'b0, mb_per_row});
+
+  // Issue of the next slot
+  assign issue_direct = (state == STATE_PREPARE) & prepared;
+  assign issue_turn = (state == STATE_TURN) & best_ready;
+  assign issue_next = slot_end & ~step_end & (slot_kind != KIND_INTERP);
+  assign issue = issue_direct | issue_turn | issue_next;
+  assign issue_kind = issue_direct ? KIND_DIRECT : (issue_turn ? turn_kind : ((slot_kind == KIND_DIRECT) ? KIND_HALF : slot_kind));
+  assign issue_index = (issue_direct | issue_turn | (slot_kind == KIND_DIRECT)) ? 4'd0 : (slot_index + 4'd1);
+
+  // Schedule state
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      slot_cycle <= 6'd0;
+      slot_kind <= KIND_DIRECT;
+      slot_index <= 4'd0;
+      turn_kind <= KIND_QUARTER;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (mb_start) begin
+            state <= STATE_PREPARE;
+          end
+        end
+        STATE_PREPARE: begin
+          if (issue_direct) begin
+            state <= STATE_SLOT;
+            slot_cycle <= 6'd0;
+            slot_kind <= issue_kind;
+            slot_index <= issue_index;
+          end
+        end
+        STATE_SLOT: begin
+          if (issue_next) begin
+            slot_cycle <= 6'd0;
+            slot_kind <= issue_kind;
+            slot_index <= issue_index;
+          end else if (slot_end & step_end) begin
+            state <= STATE_TURN;
+            turn_kind <= half_end ? KIND_QUARTER : KIND_INTERP;
+          end else if (slot_end) begin
+            state <= STATE_IDLE;
+          end else begin
+            slot_cycle <= slot_cycle + 6'd1;
+          end
+        end
+        default: begin
+          if (issue_turn) begin
+            state <= STATE_SLOT;
+            slot_cycle <= 6'd0;
+            slot_kind <= issue_kind;
+            slot_index <= issue_index;
+          end
+        end
+      endcase
+    end
+  end
+
+  // MB index, slot parity and window phases
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mb_index <= 8'd0;
+      mb_slot <= 1'b0;
+      mb_last <= 1'b0;
+      mb_rnd <= 1'b0;
+      load_start <= 1'b0;
+      refill_start <= 1'b0;
+      ev_row_error <= 1'b0;
+    end else begin
+      load_start <= mb_end & mb_last;
+      refill_start <= mb_start & ~last_now;
+      ev_row_error <= mb_start & (descriptor_row_start != mb_first);
+      if (mb_start) begin
+        mb_last <= last_now;
+        mb_rnd <= rounding;
+      end
+      if (mb_end) begin
+        mb_index <= mb_last ? 8'd0 : index_next[7:0];
+        mb_slot <= ~mb_slot;
+      end
+    end
+  end
+
+  // Tag of the datapath cycle at the address stage
+  wire [4:0] tag_row;
+  wire tag_half;
+  wire tag_mb_row;
+  wire tag_first;
+  wire tag_last;
+  wire tag_step_last;
+  wire tag_release;
+
+  assign tag_half = (HALVES != 0) & slot_cycle[0];
+  assign tag_row = (HALVES != 0) ? slot_cycle[5:1] : slot_cycle[4:0];
+  assign tag_mb_row = (tag_row >= 5'd3);
+  assign tag_first = (tag_row == 5'd3) & ~tag_half;
+  assign tag_last = (tag_row == 5'd18) & (tag_half | (HALVES == 0));
+  assign tag_step_last = (slot_kind == KIND_DIRECT) | (slot_kind == KIND_INTERP) | step_end;
+  assign tag_release = (slot_kind == KIND_INTERP) & (tag_row == 5'd18);
+
+  assign valid = slot_active;
+  assign read = slot_active & ~tag_half;
+  assign row = tag_row;
+
+  // Early tag: valid, half, row, mb row, first, last, kind, index, step last, slot, release, rnd, fractions
+  localparam EARLY_WIDTH = 28;
+  localparam LATE_WIDTH = 19;
+  localparam COST_WIDTH = 8;
+
+  wire [EARLY_WIDTH-1:0] early_in;
+  reg [EARLY_WIDTH-1:0] early_1;
+  reg [EARLY_WIDTH-1:0] early_2;
+  reg [EARLY_WIDTH-1:0] early_3;
+  reg [EARLY_WIDTH-1:0] early_4;
+  reg [EARLY_WIDTH-1:0] early_5;
+  reg [EARLY_WIDTH-1:0] early_6;
+  reg [LATE_WIDTH-1:0] late_7;
+  reg [LATE_WIDTH-1:0] late_8;
+  reg [LATE_WIDTH-1:0] late_9;
+  reg [LATE_WIDTH-1:0] late_10;
+  reg [LATE_WIDTH-1:0] late_11;
+  reg [COST_WIDTH-1:0] cost_12;
+  reg [COST_WIDTH-1:0] cost_13;
+  reg [COST_WIDTH-1:0] cost_14;
+  reg [COST_WIDTH-1:0] cost_15;
+
+  assign early_in = {bwd_fraction, fwd_fraction, mb_rnd, tag_release, mb_slot, tag_step_last, slot_index, slot_kind, tag_last, tag_first, tag_mb_row, tag_row, tag_half, slot_active};
+
+  // Delay the tags alongside the datapath
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_1 <= {EARLY_WIDTH{1'b0}};
+      early_2 <= {EARLY_WIDTH{1'b0}};
+      early_3 <= {EARLY_WIDTH{1'b0}};
+      early_4 <= {EARLY_WIDTH{1'b0}};
+      early_5 <= {EARLY_WIDTH{1'b0}};
+      early_6 <= {EARLY_WIDTH{1'b0}};
+      late_7 <= {LATE_WIDTH{1'b0}};
+      late_8 <= {LATE_WIDTH{1'b0}};
+      late_9 <= {LATE_WIDTH{1'b0}};
+      late_10 <= {LATE_WIDTH{1'b0}};
+      late_11 <= {LATE_WIDTH{1'b0}};
+      cost_12 <= {COST_WIDTH{1'b0}};
+      cost_13 <= {COST_WIDTH{1'b0}};
+      cost_14 <= {COST_WIDTH{1'b0}};
+      cost_15 <= {COST_WIDTH{1'b0}};
+    end else begin
+      early_1 <= early_in;
+      early_2 <= early_1;
+      early_3 <= early_2;
+      early_4 <= early_3;
+      early_5 <= early_4;
+      early_6 <= early_5;
+      late_7 <= early_6[LATE_WIDTH-1:0];
+      late_8 <= late_7;
+      late_9 <= late_8;
+      late_10 <= late_9;
+      late_11 <= late_10;
+      cost_12 <= {late_11[16:10], late_11[0] & late_11[9]};
+      cost_13 <= cost_12;
+      cost_14 <= cost_13;
+      cost_15 <= cost_14;
+    end
+  end
+
+  // Interpolator controls
+  assign interp_shift = early_6[0] & (early_6[1] | (HALVES == 0));
+  assign interp_half = early_6[1];
+  assign interp_rnd = early_6[19];
+  assign fwd_fx = early_6[21:20];
+  assign fwd_fy = early_6[23:22];
+  assign bwd_fx = early_6[25:24];
+  assign bwd_fy = early_6[27:26];
+
+  // Source read, one row of both halves
+  wire [4:0] source_row_full;
+
+  assign source_row_full = late_7[6:2] - 5'd3;
+  assign source_read = late_7[0] & late_7[7] & ~late_7[1];
+  assign source_row = source_row_full[3:0];
+  assign source_slot = late_7[17];
+  assign source_release = source_read & late_7[18];
+
+  // Array input select and source transport
+  assign average_select = (late_10[11:10] == KIND_DIRECT) | (late_10[11:10] == KIND_INTERP);
+  assign source_load = late_10[0] & late_10[7];
+  assign source_half = late_10[1];
+
+  // Cost array controls
+  wire [4:0] score_row_full;
+
+  assign score_row_full = late_11[6:2] - 5'd3;
+  assign score_valid = late_11[0] & late_11[7];
+  assign score_first = late_11[0] & late_11[8];
+  assign score_last = late_11[0] & late_11[9];
+  assign score_half = late_11[1];
+  assign score_row = score_row_full[3:0];
+
+  // Cost tag at the array outputs
+  assign cost_valid = cost_15[0];
+  assign cost_kind = cost_15[2:1];
+  assign cost_index = cost_15[6:3];
+  assign cost_last = cost_15[7];
+
+  // Read events at the bank pins
+  wire pin_read;
+  wire pin_first_read;
+  wire pin_last_read;
+  wire address_first_read;
+
+  assign pin_read = early_1[0] & ~early_1[1];
+  assign pin_last_read = pin_read & (early_1[6:2] == 5'd18) & early_1[16];
+  assign pin_first_read = pin_read & (early_1[6:2] == 5'd0) & (early_1[15:12] == 4'd0);
+  assign address_first_read = read & (tag_row == 5'd0) & (slot_index == 4'd0);
+
+  // Phase of the schedule
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_phase <= PHASE_IDLE;
+    end else if (mb_start) begin
+      status_phase <= PHASE_START;
+    end else if (address_first_read) begin
+      case (slot_kind)
+        KIND_DIRECT: status_phase <= PHASE_DIRECT;
+        KIND_HALF: status_phase <= PHASE_HALF;
+        KIND_QUARTER: status_phase <= PHASE_QUARTER;
+        default: status_phase <= PHASE_INTERP;
+      endcase
+    end else if (pin_last_read) begin
+      case (early_1[11:10])
+        KIND_HALF: status_phase <= PHASE_TURN_1;
+        KIND_QUARTER: status_phase <= PHASE_TURN_2;
+        KIND_INTERP: status_phase <= PHASE_DECISION;
+        default: status_phase <= status_phase;
+      endcase
+    end else if (result_push & (status_phase == PHASE_DECISION)) begin
+      status_phase <= PHASE_IDLE;
+    end
+  end
+
+  assign status_mb_active = (status_phase != PHASE_IDLE);
+  assign status_mb_index = mb_index;
+
+  // Half-to-quarter turnaround at the bank pins
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_count <= 8'd0;
+      turnaround_cycles <= 8'd0;
+    end else begin
+      if (pin_last_read & (early_1[11:10] == KIND_HALF)) begin
+        turn_count <= 8'd1;
+      end else if (turn_count != 8'hff) begin
+        turn_count <= turn_count + 8'd1;
+      end
+      if (pin_first_read & (early_1[11:10] == KIND_QUARTER)) begin
+        turnaround_cycles <= turn_count;
+      end
+    end
+  end
+
+endmodule
