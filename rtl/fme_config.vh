@@ -1,2 +1,2 @@
 // Build configuration
-`define FME_FILTER_WIDTH 16
+`define FME_FILTER_WIDTH 8
