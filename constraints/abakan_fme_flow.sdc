@@ -16,6 +16,9 @@ source constraints/abakan_fme_environment.sdc
 set test_budget [expr {0.2 * $core_period}]
 set_input_delay -max $test_budget {*}$outside [get_ports {test_mode scan_en}]
 set_input_delay -min 0.0 {*}$outside [get_ports {test_mode scan_en}]
+# Cut the paths from test_mode. It is static in every mode and only selects the APB clock and
+# the reset bypass, so its paths through the reset nets are not real.
+set_false_path -from [get_ports test_mode]
 
 # Interfaces
 source constraints/abakan_fme_interfaces.sdc
