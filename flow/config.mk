@@ -45,6 +45,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL = $(FLOW_DIR)/reset_tree.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing

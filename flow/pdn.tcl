@@ -22,7 +22,14 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.4 -pitch 75.6 -offset 16.31
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 150.0 -offset 30.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 150.0 -offset 40.0
+
+# Keep the highest TopMetal2 strap 30 um under the north edge, because a strap just below a
+# north bar of the same net makes pdngen drop the bar.
+set mesh_offset [expr {fmod($core_height - 30.0, 75.0)}]
+if {$mesh_offset < 10.0} {
+  set mesh_offset [expr {$mesh_offset + 75.0}]
+}
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 150.0 -offset $mesh_offset
 
 # Add the north bars that join the taps, VSS then VDD
 # The offset gives the centre line of the first bar, counted from the bottom of the core.

@@ -8,17 +8,18 @@ foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
 }
 read_def $::env(FLOW_DEF)
 set images $::env(FLOW_IMAGES)
-file mkdir $images [file dirname $::env(FLOW_PICTURE)]
+file mkdir $images
 
-# Save cells, macros and pins without wires
-set cells {-display_option {{Layers/*} false} -display_option {{Misc/Scale bar} true}}
-save_image -width 700 {*}$cells $::env(FLOW_PICTURE)
-save_image -width 1600 {*}$cells $images/placed.png
+# Save the cells and macros without wires
+save_image -width 1600 -display_option {{Nets/*} false} $images/placed.png
 
 # Save the density and congestion maps
-save_image -width 1600 {*}$cells -display_option {{Heat Maps/Placement Density} true} $images/density.png
-save_image -width 1600 {*}$cells -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $images/congestion.png
+set outlines {-display_option {{Layers/*} false}}
+save_image -width 1600 {*}$outlines -display_option {{Heat Maps/Placement Density} true} $images/density.png
+save_image -width 1600 {*}$outlines -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+  $images/congestion.png
 
-# Save the grid over the macros
-save_image -width 1600 -display_option {{Instances/StdCells/*} false} -display_option {{Nets/Signal} false} \
-  $images/grid.png
+# Save the grid
+save_image -width 1600 -display_option {{Layers/*} true} -display_option {{Layers/Metal1} false} \
+  -display_option {{Instances/StdCells/*} false} -display_option {{Nets/Signal} false} \
+  -display_option {{Nets/Power} true} -display_option {{Nets/Ground} true} $images/grid.png

@@ -12,11 +12,12 @@ foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
 
   # Find the net's TopMetal2 bar north of the core
+  # A mesh strap of the same net just under the core edge can merge with the bar.
   set bar {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box getTechLayer] eq $top_metal2 && [$box yMin] >= $core_top} {
-        set bar [list [$box yMin] [$box yMax]]
+      if {[$box getTechLayer] eq $top_metal2 && [$box yMax] > $core_top} {
+        set bar [list [expr {max([$box yMin], $core_top)}] [$box yMax]]
       }
     }
   }
