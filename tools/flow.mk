@@ -58,9 +58,11 @@ ci-place: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_3_place_gp.def
 
 place: ci-place $(FLOW_RESULTS)/3_place.def
 	CHECK_STAGE=detailed CHECK_DEF=$(FLOW_RESULTS)/3_place.def $(FLOW_CHECK_RUN)
-	FLOW_DEF=$(FLOW_RESULTS)/3_place.def FLOW_IMAGES=$(FLOW_WORK)/images FLOW_PICTURE=$(FLOW_PICTURE) \
+	FLOW_DEF=$(FLOW_RESULTS)/3_place.def FLOW_IMAGES=$(FLOW_WORK)/images \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/picture.log; exit 1; }
+	@mkdir -p $(dir $(FLOW_PICTURE))
+	klayout -b -r flow/shrink_picture.py -rd source=$(FLOW_WORK)/images/placed.png -rd target=$(FLOW_PICTURE) -rd width=640
 
 # Each bad case must fail the check
 FLOW_CASE_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
