@@ -13,6 +13,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 # Hold scan_en low, so that the scan flops take their functional data.
 set_case_analysis 0 [get_ports scan_en]
+# Disable the clk input of u_apb_clock_mux as well. check_setup does not follow the case
+# analysis through the mux and would report both clocks on every APB register.
+set_disable_timing -from A1 -to X [get_cells u_apb_clock_mux*u_cell]
 
 # Environment
 source constraints/abakan_fme_environment.sdc
