@@ -499,10 +499,19 @@ module abakan_fme_tb;
     end
   endtask
 
-  task automatic start_session(int rows[$], int kinds[$], output int id);
+  // With defer_events the caller starts run_events itself, after its own first access
+  task automatic start_session(int rows[$], int kinds[$], output int id, input bit defer_events = 1'b0);
     session.generate_session(rows, kinds);
     id = session_id;
     last_progress_cycle = cycle;
+    if (!defer_events) begin
+      fork
+        run_events(id);
+      join_none
+    end
+  endtask
+
+  task automatic start_events(int id);
     fork
       run_events(id);
     join_none
@@ -860,13 +869,13 @@ module abakan_fme_tb;
   endtask
 
   // Start short rows and write MB_PER_ROW before their first descriptor
-  task automatic restart_rows(int mbs, int rows_count, output int id);
+  task automatic restart_rows(int mbs, int rows_count, output int id, input bit defer_events = 1'b0);
     int rows[$];
     int kinds[$];
     for (int r = 0; r < rows_count; r++) rows.push_back(mbs);
     kinds = '{PICTURE_SMOOTH, PICTURE_RANDOM};
     session.add_event(0, EVENT_BETWEEN, ADDRESS_MB_PER_ROW, mbs);
-    start_session(rows, kinds, id);
+    start_session(rows, kinds, id, defer_events);
   endtask
 
   // First APB access after a reset: either an error reading 0, or a correct value
@@ -878,7 +887,8 @@ module abakan_fme_tb;
     if (outcome != APB_DONE) fail($sformatf("%s: first access did not end", what));
     else if (slverr && rdata !== 32'h0) fail($sformatf("%s: first access with apb_pslverr read %h", what, rdata));
     else if (!slverr && rdata !== session.register_value(ADDRESS_MB_PER_ROW)) fail($sformatf("%s: first access read %h", what, rdata));
-    $display("%0.0f ns: %s, first access %s", $realtime, what, slverr ? "ended with apb_pslverr" : "read MB_PER_ROW");
+    $display("%0.0f ns: %s, first access started %0.1f ns after release and %s", $realtime, what,
+             apb_last_start_ns - last_reset_release_ns, slverr ? "ended with an error" : "read MB_PER_ROW");
   endtask
 
   // Reset during an APB write or read, swept across the transfer
@@ -955,23 +965,16 @@ module abakan_fme_tb;
     finish_session(id, "rows across an APB reset");
     check_settings("after the APB reset");
 
-    // Core reset alone in mid-traffic, with an access during it
+    // Core reset alone in mid-traffic; the streams restart in the first cycle after it
     $display("Core reset in mid-traffic");
     restart_rows(4, 2, id);
     wait_results(1, id);
     repeat (session.stimulus.range(0, 400)) @(negedge clk);
     reset_assert(1'b1, 1'b0, RESET_NS, 1'b1, release_ns);
-    fork
-      begin
-        apb_transfer(1'b0, ADDRESS_LAMBDA, '0, rdata, slverr, outcome);
-        if (outcome != APB_DONE || !slverr || rdata !== 32'h0) begin
-          fail($sformatf("access in a core reset: outcome %0d, apb_pslverr %b, apb_prdata %h", outcome, slverr, rdata));
-        end
-      end
-    join_none
-    restart_rows(4, 2, id);
+    restart_rows(4, 2, id, 1'b1);
     reset_release(1'b1, 1'b0, release_ns);
     first_access_after_reset("core reset alone");
+    start_events(id);
     finish_session(id, "rows after a core reset");
 
     // Core reset while results are held back, so that every queue is full
@@ -992,14 +995,15 @@ module abakan_fme_tb;
     wait_results(3, id);
     repeat (session.stimulus.range(0, 400)) @(negedge clk);
     reset_assert(1'b1, 1'b1, RESET_NS, 1'b1, release_ns);
-    restart_rows(4, 1, id);
+    restart_rows(4, 1, id, 1'b1);
     reset_release(1'b1, 1'b1, release_ns);
     first_access_after_reset("both resets");
+    start_events(id);
     finish_session(id, "rows after both resets");
 
     // A long core reset: every access ends at once with an error
     $display("Accesses during a long core reset");
-    reset_assert(1'b1, 1'b0, 1500.0, 1'b0, release_ns);
+    reset_assert(1'b1, 1'b0, 1500.0, 1'b1, release_ns);
     #(200.0);
     for (int n = 0; n < 4; n++) begin
       apb_transfer(n % 2 == 1, ADDRESS_FRACTION, 32'h55, rdata, slverr, outcome);
@@ -1008,6 +1012,7 @@ module abakan_fme_tb;
       end
     end
     reset_release(1'b1, 1'b0, release_ns);
+    first_access_after_reset("long core reset");
     #(APB_SETTLE_NS);
     check_settings("after a long core reset");
 
