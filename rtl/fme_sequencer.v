@@ -125,7 +125,8 @@ module fme_sequencer #(
   assign mb_end = slot_end & (slot_kind == KIND_INTERP);
 
   // MB start conditions
-  assign mb_start = (state == STATE_IDLE) & descriptor_ready & source_ready & window_fwd_ready & window_bwd_ready & result_free;
+  // Hold the start while a row load is being requested, because the windows only show it as busy a cycle later
+  assign mb_start = (state == STATE_IDLE) & ~load_start & descriptor_ready & source_ready & window_fwd_ready & window_bwd_ready & result_free;
   assign mb_first = (mb_index == 8'd0);
   assign index_next = {1'b0, mb_index} + 9'd1;
   assign last_now = (index_next >= {1'b0, mb_per_row});
