@@ -293,3 +293,53 @@ The testbench sees only the ports and checks every result field against the refe
      - each reset alone in mid-traffic and in every cycle of an APB transfer, both together, each at its minimum length, an access in the first cycle after each reset
 
 The review table (design review page) names the run that covers each finding. Gate-level runs of every bench run, from random start states, are part of sign-off.
+
+Floorplan
+---------
+
+The ten SRAMs take 0.846 mm2: eight banks of 784.48 by 118.78 um and two current-MB SRAMs of 784.48 by 64.36 um. The first synthesis at W = 8 gave 0.911 mm2 of standard cells, so 52% starting utilization sets a core of (0.846 + 0.911) / 0.52 = 3.38 mm2. At 1.7:1 that is a core of 2,396.6 by 1,406.2 um, and the die adds a 20 um margin on each side (2,437.3 by 1,450.1 um after rounding to the placement grid). The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - content
+   * - west stack
+     - 784.48 by 605.12 um, against the north and west edges
+     - forward banks F3 (top) to F0, in two facing pairs around 60 um pin channels, 10 um between the middle banks
+   * - east stack
+     - the mirror of the west stack
+     - backward banks B3 to B0
+   * - spine, north part
+     - 827.6 um wide, between the stacks
+     - rotators and interpolators, nearest the supply taps
+   * - spine, south part
+     - down to the current-MB row
+     - array input select, averager, cost arrays, sequencer, candidate unit
+   * - current-MB row
+     - two SRAMs 250 um above the core's south edge, 150 um apart at the centre
+     - ``u_source.u_cur_left`` and ``u_cur_right``, pins facing north
+   * - west bay
+     - under the west stack
+     - APB slave, registers, reset synchronizers, test clock mux, source loader, forward refill pipeline
+   * - east bay
+     - under the east stack
+     - result unit, backward refill pipeline
+   * - south band
+     - about 250 um deep
+     - boundary registers and skid buffers, each under its pins
+
+The stack height is 4 x 118.78 + 2 x 60 + 10 = 605.1 um. Each bank's pins lie on one long edge, so the orientations put the pin edges of each pair face to face across their channel: F3 and F1 in R0 with their pins south, F2 and F0 in MX with their pins north, and the east stack mirrored (MY and R180). The channels hold the capture registers and bank drivers and open into the spine. Each SRAM has a 5 um halo, and soft blockages at the channel mouths keep the placer from filling them. Over the SRAMs only Metal5 is free for signals, so buses that cross a macro take Metal5 tracks between the grid's stripes.
+
+Pins
+~~~~
+
+The data pins lie on the south edge at a 5.28 um pitch, west to east: source, descriptor, forward refill, backward refill, result, each bus LSB first with its valid and ready beside it. The APB, clock, reset and test pins lie on the west edge south of the west stack, at a 7.14 um pitch.
+
+Power grid
+----------
+
+The only supply pins are five TopMetal2 taps of 20 um for each of VDD and VSS on the north edge, evenly spaced and alternating. A 6 um TopMetal2 bar for each rail in the north margin joins its taps. TopMetal1 straps of 10 um at a 150 um pitch per rail run north to south over the whole die, and a TopMetal2 mesh of the same size crosses them. Metal5 straps of 1.4 um at a 75.6 um pitch lie over the logic, mid-row, where the via stacks down to the Metal1 rails still fit; wider straps block the rail via stacks. Over each SRAM a Metal5 grid of 2 um stripes at a 16 um pitch crosses the macro's Metal4 VDD!, VDDARRAY! and VSS! pins.
+
+The limit is 2% per rail at 1.25 times virus power, which is 1.6% at virus power (19.2 mV at 1.2 V), and the grid was sized for 1.2% (14.4 mV). At an assumed 60 mW (50 mA per rail) the current flows from the taps along the north bars and then south on the TopMetal1 straps. A sheet fed along one edge and loaded evenly drops I R L / (2 W) at its far edge, with R the sheet resistance of the straps (0.021 ohm per square over a 10 um in 150 um fill, so 0.315 ohm per square) and L / W about 1,406 / 2,397. That gives about 4.7 mV, plus about 1.5 mV along the bars and 0.3 mV in the rails and vias, about 6.5 mV or 0.55% in all. This is a hand estimate; the sign-off drop on the virus window is the figure that counts.
