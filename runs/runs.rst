@@ -1,0 +1,72 @@
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are the slow-corner setup and the worst hold slack, in ns; overflow is the global router's; area is the standard-cell area in mm2. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - R01 first synthesis, W = 16
+     - 92bfba2
+     - synthesis
+     - -1.56 (ideal, before repair)
+     - -
+     - -
+     - -
+     - -
+     - 1.282
+     - `r01_first_synthesis`_
+   * - R02 first synthesis, W = 8
+     - fe6458c
+     - synthesis
+     - -0.94 (ideal, before repair)
+     - -
+     - -
+     - -
+     - -
+     - 0.911
+     - `r01_first_synthesis`_
+   * - R03 trial placement, W = 16
+     - 92bfba2
+     - detailed placement
+     - -
+     - -58.6, then -3.0 with the reset trees rebuilt
+     - -
+     - -
+     - -
+     - -
+     - `r03_placement`_
+   * - R04 placement, W = 8
+     - fe6458c
+     - detailed placement
+     - -0.03
+     - -0.03
+     - -0.56
+     - 0.10 (placer estimate)
+     - -
+     - 0.996 after scan and repair
+     - `r03_placement`_
+   * - R05 bench on the first complete RTL
+     - fe6458c
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r05_row_load`_
+
+.. _r01_first_synthesis: r01_first_synthesis.rst
+.. _r03_placement: r03_placement.rst
+.. _r05_row_load: r05_row_load.rst
