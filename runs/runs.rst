@@ -54,7 +54,7 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - -0.56
      - 0.10 (placer estimate)
      - -
-     - 0.996 after scan and repair
+     - 1.14 (from the 58.9% utilization)
      - `r03_placement`_
    * - R05 bench on the first complete RTL
      - fe6458c
