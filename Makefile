@@ -11,3 +11,7 @@ include $(wildcard tools/*.mk)
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Landing checks, as CI runs them
+ci:
+	scripts/ci.sh
