@@ -37,7 +37,7 @@ verdict() {
 PLACED=$BUILD/flow/results/ihp-sg13g2/abakan_fme/base/3_3_place_gp.def
 
 # Function on the RTL
-step function verdict "$LOG/function" --only ${CI_FUNCTION:-lock,design,bench,mutants}
+step function verdict "$LOG/function" --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants}
 
 # Synthesis and the flow through global placement
 step synth make synth
