@@ -6,7 +6,7 @@ Abakan-FME is hardened as one flat macro, ``abakan_fme``, with its ten SRAMs ins
 Build configuration
 -------------------
 
-The filter and cost width is set by ``FME_FILTER_WIDTH`` in ``rtl/fme_config.vh``. The specification allows 8 or 16, and the candidate count per MB follows the width (11 slots per MB at 8, 19 at 16). The width of the build is the one that file names, and the README gives the figures of that build.
+The filter and cost width is set by ``FME_FILTER_WIDTH`` in ``rtl/fme_config.vh``. The specification allows 8 or 16, and the candidate count per MB follows the width (11 slots per MB at 8, 19 at 16). This build uses a width of 8, because it comes nearest the planned size (the first synthesis gave 57,577 instances at 8 and 87,783 at 16). At width 8 an MB takes 455 cycles in steady state.
 
 Pins
 ----
