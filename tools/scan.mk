@@ -62,6 +62,7 @@ scan-shift:
 # other's pattern while their lengths still match.
 scan-shift-case:
 	@echo "scan: netlist with $(SCAN_CASE), which must fail"
+	@rm -rf $(SCAN_DIR)/case
 	@if $(MAKE) --no-print-directory scan-shift-run-case; then echo "scan: the bad case passed"; exit 1; fi
 	@grep -q '^scan: FAIL chain [01]: bit' $(SCAN_DIR)/case/sim.log || { echo "scan: the bad case failed without a wrong bit"; exit 1; }
 	@echo "scan: the bad case failed as it must"
