@@ -3,7 +3,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all bench synth place route signoff ci clean
+.PHONY: all bench synth place route signoff ci clean power-ratio
 
 all: place
 
@@ -15,3 +15,9 @@ clean:
 # Landing checks, as CI runs them
 ci:
 	scripts/ci.sh
+
+# Virus against sustained standard-cell power, from the two sign-off power runs
+power-ratio:
+	signoff run signoff/abakan_fme.toml --only power --out $(BUILD)/power/virus
+	signoff run signoff/abakan_fme_sustained.toml --only power --out $(BUILD)/power/sustained
+	python3 scripts/power_ratio.py $(BUILD)/power/virus/report.json $(BUILD)/power/sustained/report.json

@@ -47,6 +47,11 @@ step floorplan-cases make flow-check-cases
 # Equivalence of the placed netlist
 step equiv make equiv EQUIV_NETLIST=${PLACED%.def}.odb
 step xcheck make xcheck
+step xcheck-case make xcheck-case
+
+# Scan chains of the placed design
+step scan-shift make scan-shift
+step scan-shift-case make scan-shift-case
 
 # Constraints and taps on the placed design
 step early verdict "$LOG/early" --early "$PLACED"
