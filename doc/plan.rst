@@ -254,7 +254,7 @@ Schedule
      - 19
      - 511
 
-The turnaround ends when the candidate unit has the best half-sample (or quarter-sample) position of both directions and the sequencer has issued the next address. The planned path is the 17 stages above, so seven cycles of the 24 are spare, and any register added to this loop for timing is counted against them.
+The turnaround ends when the candidate unit has the best half-sample (or quarter-sample) position of both directions and the sequencer has issued the next address. The planned path is the 17 stages above, so seven cycles of the 24 are spare, and any register added to this loop for timing is counted against them. ``TURNAROUND`` must therefore read from 17 to 24, and the same value after every MB of a run in which no input stalls and no result is held back.
 
 Clocking and test
 -----------------
