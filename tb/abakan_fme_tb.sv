@@ -8,6 +8,7 @@ module abakan_fme_tb;
   localparam real RESET_NS = 100.0;
   localparam real APB_SETTLE_NS = 600.0;
   localparam int APB_ACCESS_CYCLES = 10;
+  localparam int APB_BACK_TO_BACK_CYCLES = 9;
   localparam int APB_TIMEOUT_CYCLES = 200;
   localparam longint STALL_CYCLES = 40000;
 
@@ -370,6 +371,45 @@ module abakan_fme_tb;
     if (data !== value) fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, value));
   endtask
 
+  // Run accesses back to back, each setup phase in the cycle after the previous completion.
+  // Each read's expected value is taken after the writes before it.
+  task automatic apb_back_to_back(input bit writes[$], input logic [11:0] addresses[$], input logic [31:0] wdata[$],
+                                  output logic [31:0] rdata[$], output bit slverr[$], output int cycles[$],
+                                  output logic [31:0] expected[$]);
+    int count;
+    while (apb_busy) @(negedge apb_pclk);
+    apb_busy = 1'b1;
+    rdata.delete();
+    slverr.delete();
+    cycles.delete();
+    expected.delete();
+    @(negedge apb_pclk);
+    foreach (addresses[n]) begin
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = writes[n];
+      apb_paddr = {addresses[n][11:2], 2'(noise.next())};
+      apb_pwdata = writes[n] ? wdata[n] : noise.next();
+      @(negedge apb_pclk);
+      apb_penable = 1'b1;
+      count = 0;
+      forever begin
+        count++;
+        if (apb_pready === 1'b1 || count >= APB_TIMEOUT_CYCLES) break;
+        @(negedge apb_pclk);
+      end
+      expected.push_back(session.register_value(addresses[n]));
+      rdata.push_back(apb_prdata);
+      slverr.push_back(apb_pslverr);
+      cycles.push_back(count);
+      if (apb_pready === 1'b1 && apb_pslverr === 1'b0 && writes[n]) session.note_write(addresses[n], wdata[n]);
+      @(negedge apb_pclk);
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy = 1'b0;
+  endtask
+
   // Compare every settings register with the bench's view
   task automatic check_settings(string what);
     logic [11:0] address;
@@ -551,6 +591,7 @@ module abakan_fme_tb;
     int id;
     longint first_beat;
     logic [31:0] data;
+    int turnaround_first;
 
     session.set_gaps(0, 0, 0, 0);
     set_back_pressure(100, 1);
@@ -560,12 +601,19 @@ module abakan_fme_tb;
     kinds.push_back(PICTURE_SMOOTH);
     start_session(rows, kinds, id);
 
-    // Read TURNAROUND through the row
+    // Read TURNAROUND through the row, which has no stalls, so it must keep one value
     wait_results(1, id);
+    turnaround_first = -1;
     while (session.results < session.mbs && id == session_id && !finished) begin
       apb_read(ADDRESS_TURNAROUND, data);
       if (int'(data[7:0]) > turnaround_max) turnaround_max = int'(data[7:0]);
-      if (data[31:8] != 0) fail($sformatf("TURNAROUND reads %h", data));
+      if (data[31:8] != 0 || data[7:0] < TURNAROUND_MIN || data[7:0] > TURNAROUND_MAX) begin
+        fail($sformatf("TURNAROUND reads %h after %0d results, expected %0d to %0d", data, session.results, TURNAROUND_MIN, TURNAROUND_MAX));
+      end else if (turnaround_first < 0) begin
+        turnaround_first = int'(data[7:0]);
+      end else if (int'(data[7:0]) != turnaround_first) begin
+        fail($sformatf("TURNAROUND changed from %0d to %0d after %0d results", turnaround_first, data[7:0], session.results));
+      end
     end
 
     finish_session(id, "workload row");
@@ -729,7 +777,7 @@ module abakan_fme_tb;
     int kinds[$];
     int id;
 
-    rows = '{5, 5, 5, 5};
+    rows = '{5, 5, 5, 5, 5};
     kinds = '{PICTURE_SMOOTH, PICTURE_RANDOM, PICTURE_SMOOTH, PICTURE_RANDOM};
     session.set_gaps(5, 3, 0, 0);
     set_back_pressure(80, 10);
@@ -738,11 +786,15 @@ module abakan_fme_tb;
     session.add_event(0, EVENT_BETWEEN, ADDRESS_MB_PER_ROW, 5);
     session.add_event(5, EVENT_BETWEEN, ADDRESS_FRACTION, 256);
     session.add_event(5, EVENT_BETWEEN, ADDRESS_LAMBDA, 0);
-    session.add_event(10, EVENT_BETWEEN, ADDRESS_FRACTION, 0);
-    session.add_event(10, EVENT_BETWEEN, ADDRESS_LAMBDA, 255);
-    session.add_event(10, EVENT_BETWEEN, ADDRESS_ROUNDING, 1);
-    session.add_event(15, EVENT_BETWEEN, ADDRESS_FRACTION, 511);
-    session.add_event(15, EVENT_BETWEEN, ADDRESS_LAMBDA, 40);
+    session.add_event(13, EVENT_BETWEEN, ADDRESS_FRACTION, 0);
+    session.add_event(13, EVENT_BETWEEN, ADDRESS_LAMBDA, 255);
+    session.add_event(13, EVENT_BETWEEN, ADDRESS_ROUNDING, 1);
+    session.add_event(21, EVENT_BETWEEN, ADDRESS_FRACTION, 511);
+    session.add_event(21, EVENT_BETWEEN, ADDRESS_LAMBDA, 40);
+
+    // Each direct-pair bound, forward at FRACTION 256 and backward at FRACTION 0
+    session.plan_direct_bounds(5, 1'b0);
+    session.plan_direct_bounds(13, 1'b1);
     start_session(rows, kinds, id);
     finish_session(id, "edge rows");
     $display("Edge rows: %0d clamps, %0d unavailable direct pairs, %0d saturated costs, %0d static MBs",
@@ -757,6 +809,22 @@ module abakan_fme_tb;
     apb_write(ADDRESS_CLAMP_COUNT, 0);
     apb_write(ADDRESS_ROW_ERRORS, noise.next());
     check_counters("after clearing");
+
+    // Sources equal to a prediction at horizontal fraction 3 over sharp stripes keep the
+    // costs far below saturation, so that an error in one sample shows in the result
+    $display("Stripe rows");
+    rows = '{5, 5};
+    kinds = '{PICTURE_STRIPES};
+    session.recipe = RECIPE_STRIPES;
+    session.add_event(0, EVENT_BETWEEN, ADDRESS_FRACTION, 128);
+    session.add_event(0, EVENT_BETWEEN, ADDRESS_LAMBDA, 255);
+    session.add_event(0, EVENT_BETWEEN, ADDRESS_ROUNDING, seed % 2);
+    session.add_event(5, EVENT_BETWEEN, ADDRESS_ROUNDING, (seed + 1) % 2);
+    start_session(rows, kinds, id);
+    finish_session(id, "stripe rows");
+    $display("Stripe rows: %0d forward, %0d backward and %0d direct MBs matched at fraction 3 with zero cost",
+             session.seen_sharp_fwd, session.seen_sharp_bwd, session.seen_sharp_direct);
+    if (session.seen_sharp_fwd == 0 || session.seen_sharp_bwd == 0 || session.seen_sharp_direct == 0) fail("stripe rows missed a case");
   endtask
 
   task automatic test_apb();
@@ -770,6 +838,13 @@ module abakan_fme_tb;
     int rows[$];
     int kinds[$];
     int id;
+    bit chain_writes[$];
+    logic [11:0] chain_addresses[$];
+    logic [31:0] chain_wdata[$];
+    logic [31:0] chain_rdata[$];
+    bit chain_slverr[$];
+    int chain_cycles[$];
+    logic [31:0] chain_expected[$];
 
     // Reset values
     $display("Reset values");
@@ -843,6 +918,55 @@ module abakan_fme_tb;
     check_settings("after unmapped accesses");
     check_counters("after unmapped accesses");
 
+    // Back-to-back accesses: settings writes and reads, a read-only write and an unmapped address
+    $display("Back-to-back accesses");
+    for (int chain = 0; chain < 3; chain++) begin
+      chain_writes.delete();
+      chain_addresses.delete();
+      chain_wdata.delete();
+      for (int n = 0; n < 8; n++) begin
+        chain_wdata.push_back(noise.next());
+        case (n)
+          0, 2, 5: begin
+            chain_writes.push_back(1'b1);
+            chain_addresses.push_back(12'(4 * session.stimulus.range(0, 3)));
+          end
+          6: begin
+            chain_writes.push_back(1'b1);
+            chain_addresses.push_back((chain == 0) ? ADDRESS_STATUS : (chain == 1) ? ADDRESS_MB_COUNT : ADDRESS_TURNAROUND);
+          end
+          7: begin
+            chain_writes.push_back(chain == 1);
+            chain_addresses.push_back(12'(4 * session.stimulus.range(10, 1023)));
+          end
+          default: begin
+            // STATUS is left out, since it shows the row load that the block waits for
+            chain_writes.push_back(1'b0);
+            address = 12'(4 * session.stimulus.range(0, 8));
+            chain_addresses.push_back((address == ADDRESS_STATUS) ? ADDRESS_TURNAROUND : address);
+          end
+        endcase
+      end
+
+      apb_back_to_back(chain_writes, chain_addresses, chain_wdata, chain_rdata, chain_slverr, chain_cycles, chain_expected);
+      foreach (chain_addresses[n]) begin
+        address = chain_addresses[n];
+        if (chain_cycles[n] > APB_BACK_TO_BACK_CYCLES) begin
+          fail($sformatf("back-to-back access %0d to %h took %0d cycles", n, address, chain_cycles[n]));
+        end
+        if (chain_slverr[n] !== (address > ADDRESS_TURNAROUND)) begin
+          fail($sformatf("back-to-back access %0d to %h ended with apb_pslverr %b", n, address, chain_slverr[n]));
+        end
+        if (!chain_writes[n] && chain_rdata[n] !== chain_expected[n]) begin
+          fail($sformatf("back-to-back read %0d of %h returned %h, expected %h", n, address, chain_rdata[n], chain_expected[n]));
+        end
+      end
+      $display("Back-to-back chain %0d: %0d accesses of %0d to %0d cycles", chain, chain_cycles.size(),
+               chain_cycles.min()[0], chain_cycles.max()[0]);
+    end
+    check_settings("after back-to-back accesses");
+    check_counters("after back-to-back accesses");
+
     // Counters from a few MBs, then their clearing writes
     $display("Counters");
     apb_write(ADDRESS_FRACTION, 128);
@@ -858,7 +982,7 @@ module abakan_fme_tb;
     start_session(rows, kinds, id);
     finish_session(id, "counter rows");
     apb_read(ADDRESS_TURNAROUND, data);
-    if (data[7:0] == 0 || data[31:8] != 0) fail($sformatf("TURNAROUND reads %h after MBs", data));
+    if (data[31:8] != 0 || data[7:0] < TURNAROUND_MIN || data[7:0] > TURNAROUND_MAX) fail($sformatf("TURNAROUND reads %h after MBs", data));
     if (session.count_row_errors != 2) fail($sformatf("bench counted %0d row errors", session.count_row_errors));
     apb_write(ADDRESS_DIRECT_ERRORS, 32'h1234_5678);
     apb_write(ADDRESS_CLAMP_COUNT, 32'hFFFF_FFFF);
@@ -949,6 +1073,7 @@ module abakan_fme_tb;
     logic [31:0] rdata;
     bit slverr;
     int outcome;
+    bit in_slot;
 
     session.recipe = RECIPE_MIXED;
     session.set_gaps(10, 3, 0, 0);
@@ -988,6 +1113,23 @@ module abakan_fme_tb;
     restart_rows(3, 1, id);
     reset_release(1'b1, 1'b0, release_ns);
     finish_session(id, "rows after a reset under back-pressure");
+
+    // Core reset in the half-sample step, while every stage of the slot pipeline is busy
+    $display("Core reset in a slot");
+    restart_rows(4, 1, id);
+    wait_results(1, id);
+    in_slot = 1'b0;
+    for (int poll = 0; poll < 400 && !in_slot && !finished; poll++) begin
+      apb_read(ADDRESS_STATUS, rdata);
+      in_slot = rdata[0] && rdata[7:4] == 4'd3;
+    end
+    if (!in_slot) fail("STATUS never showed a half-sample step before the reset");
+    $display("%0.0f ns: core reset in the half-sample step of MB %0d of the row", $realtime, rdata[15:8]);
+    reset_assert(1'b1, 1'b0, RESET_NS, 1'b0, release_ns);
+    restart_rows(4, 1, id, 1'b1);
+    reset_release(1'b1, 1'b0, release_ns);
+    start_events(id);
+    finish_session(id, "rows after a reset in a slot");
 
     // Both resets together
     $display("Both resets together");

@@ -22,6 +22,10 @@ package fme_bench_pkg;
   localparam int RESET_ROUNDING = 0;
   localparam int RESET_MB_PER_ROW = 120;
 
+  // TURNAROUND bounds of a run without stalls
+  localparam int TURNAROUND_MIN = 17;
+  localparam int TURNAROUND_MAX = 24;
+
   // Stream framing
   localparam int MAX_MBS = 120;
   localparam int MAX_COLUMNS = 16 * MAX_MBS + 96;
@@ -33,6 +37,7 @@ package fme_bench_pkg;
   localparam int PICTURE_RANDOM = 1;
   localparam int PICTURE_FLAT = 2;
   localparam int PICTURE_VIRUS = 3;
+  localparam int PICTURE_STRIPES = 4;
 
   // Source kinds
   localparam int SOURCE_COPY = 0;
@@ -48,6 +53,7 @@ package fme_bench_pkg;
   localparam int RECIPE_VIRUS = 1;
   localparam int RECIPE_MIXED = 2;
   localparam int RECIPE_EDGE = 3;
+  localparam int RECIPE_STRIPES = 4;
 
   // Planned register events
   localparam int EVENT_BETWEEN = 0;
@@ -203,6 +209,9 @@ package fme_bench_pkg;
     event_t events[$];
     int mb_row_index[$];
     int flip_row_start[$];
+    int planned_anchor_x[int];
+    int planned_anchor_y[int];
+    bit planned_available[int];
     int hold_beats[int];
     settings_t plan;
     int recipe;
@@ -228,6 +237,9 @@ package fme_bench_pkg;
     int seen_static;
     int seen_modes [4];
     int steered;
+    int seen_sharp_fwd;
+    int seen_sharp_bwd;
+    int seen_sharp_direct;
 
     // Pictures of the row being generated
     logic [7:0] fwd_picture [64][MAX_COLUMNS];
@@ -256,6 +268,9 @@ package fme_bench_pkg;
       seen_static = 0;
       seen_modes = '{0, 0, 0, 0};
       steered = 0;
+      seen_sharp_fwd = 0;
+      seen_sharp_bwd = 0;
+      seen_sharp_direct = 0;
       virus_dx = 0;
       virus_dy = 0;
       abort();
@@ -273,6 +288,9 @@ package fme_bench_pkg;
       events.delete();
       mb_row_index.delete();
       flip_row_start.delete();
+      planned_anchor_x.delete();
+      planned_anchor_y.delete();
+      planned_available.delete();
       hold_beats.delete();
       fwd_stream.clear();
       bwd_stream.clear();
@@ -447,6 +465,11 @@ package fme_bench_pkg;
           if (kind == PICTURE_FLAT) begin
             fwd_picture[y][x] = level[7:0];
             bwd_picture[y][x] = 8'(255 - level);
+          end else if (kind == PICTURE_STRIPES) begin
+            // Rows bright, dark, dark, bright drive the vertical pass negative, which
+            // random texture rarely does. The dark rows stay low enough for any sample.
+            fwd_picture[y][x] = 8'((y % 4 == 0 || y % 4 == 3) ? stimulus.range(224, 255) : stimulus.range(0, 8));
+            bwd_picture[y][x] = 8'((y % 4 == 1 || y % 4 == 2) ? stimulus.range(224, 255) : stimulus.range(0, 8));
           end else begin
             fwd_picture[y][x] = 8'(stimulus.next());
             bwd_picture[y][x] = 8'(stimulus.next());
@@ -519,6 +542,27 @@ package fme_bench_pkg;
       return found[stimulus.range(0, found.size() - 1)] + stimulus.range(-1, 0);
     endfunction
 
+    // Put each direct-pair component alone just beyond and just inside each bound. At FRACTION 256
+    // the forward pair equals the anchor and the backward pair is 0; at FRACTION 0 it is the reverse.
+    function void plan_direct_bounds(int first_mb, bit backward);
+      int bound;
+      int component;
+      bit beyond;
+      for (int n = 0; n < 8; n++) begin
+        case (n / 2)
+          0: bound = DIRECT_X_MAX;
+          1: bound = DIRECT_X_MIN;
+          2: bound = DIRECT_Y_MAX;
+          default: bound = DIRECT_Y_MIN;
+        endcase
+        beyond = (n % 2 == 0);
+        component = bound + (beyond ? (((n / 2) % 2 == 0) ? 1 : -1) : 0);
+        planned_anchor_x[first_mb + n] = (n < 4) ? (backward ? -component : component) : 0;
+        planned_anchor_y[first_mb + n] = (n < 4) ? 0 : (backward ? -component : component);
+        planned_available[first_mb + n] = !beyond;
+      end
+    endfunction
+
     function void add_noise(int amplitude);
       int value;
       for (int n = 0; n < 256; n++) begin
@@ -554,6 +598,12 @@ package fme_bench_pkg;
       int hy;
       int gx;
       int gy;
+      int whole_fwd_x;
+      int whole_fwd_y;
+      int whole_bwd_x;
+      int whole_bwd_y;
+      int attempts;
+      bit sharp;
 
       d = '0;
       range_x = 60;
@@ -571,6 +621,14 @@ package fme_bench_pkg;
           endcase
         end
         RECIPE_VIRUS: kind = SOURCE_VIRUS;
+        RECIPE_STRIPES: begin
+          amplitude = 0;
+          case (index % 3)
+            0: kind = SOURCE_FORWARD;
+            1: kind = SOURCE_BACKWARD;
+            default: kind = SOURCE_DIRECT;
+          endcase
+        end
         RECIPE_EDGE: begin
           range_x = 187;
           range_y = 91;
@@ -597,6 +655,19 @@ package fme_bench_pkg;
       d.anchor_x = stimulus.range(-80, 80);
       d.anchor_y = stimulus.range(-40, 40);
 
+      // Aim at horizontal fraction 3 and vertical fraction 2, which the search reaches
+      // from the integer vector through (0, +2) or (0, -2) and then (-1, 0)
+      if (recipe == RECIPE_STRIPES) begin
+        whole_fwd_x = stimulus.range(-30, 30);
+        whole_fwd_y = stimulus.range(-15, 15);
+        whole_bwd_x = stimulus.range(-30, 30);
+        whole_bwd_y = stimulus.range(-15, 15);
+        tfx = 4 * whole_fwd_x - 1;
+        tfy = 4 * whole_fwd_y + (stimulus.chance(50) ? 2 : -2);
+        tbx = 4 * whole_bwd_x - 1;
+        tby = 4 * whole_bwd_y + (stimulus.chance(50) ? 2 : -2);
+      end
+
       case (kind)
         SOURCE_COPY: begin
           tfx = 4 * limit(nearest_integer(tfx), -CLAMP_X, CLAMP_X);
@@ -618,10 +689,19 @@ package fme_bench_pkg;
           add_noise(amplitude);
         end
         SOURCE_DIRECT: begin
-          for (int attempt = 0; attempt < 20; attempt++) begin
+          // Stripe rows want fraction 3 across and an odd fraction down, forward and backward in turn
+          attempts = (recipe == RECIPE_STRIPES) ? 400 : 20;
+          for (int attempt = 0; attempt < attempts; attempt++) begin
             d.anchor_x = stimulus.range(-range_x, range_x);
             d.anchor_y = stimulus.range(-range_y, range_y);
-            if (direct_pair(d, plan.fraction, dfx, dfy, dbx, dby)) break;
+            if (recipe == RECIPE_STRIPES) begin
+              sharp = direct_pair(d, plan.fraction, dfx, dfy, dbx, dby);
+              if (mbs % 2 == 0) sharp &= (dfx & 3) == 3 && (dfy & 1) == 1;
+              else sharp &= (dbx & 3) == 3 && (dby & 1) == 1;
+              if (sharp) break;
+            end else if (direct_pair(d, plan.fraction, dfx, dfy, dbx, dby)) begin
+              break;
+            end
           end
           if (!direct_pair(d, plan.fraction, dfx, dfy, dbx, dby)) begin
             d.anchor_x = 0;
@@ -680,6 +760,17 @@ package fme_bench_pkg;
       d.bwd_pred_x = tbx + ((kind == SOURCE_VIRUS) ? 0 : stimulus.range(-6, 6));
       d.bwd_pred_y = tby + ((kind == SOURCE_VIRUS) ? 0 : stimulus.range(-6, 6));
 
+      if (recipe == RECIPE_STRIPES && kind != SOURCE_DIRECT) begin
+        d.fwd_int_x = whole_fwd_x;
+        d.fwd_int_y = whole_fwd_y;
+        d.bwd_int_x = whole_bwd_x;
+        d.bwd_int_y = whole_bwd_y;
+        d.fwd_pred_x = tfx;
+        d.fwd_pred_y = tfy;
+        d.bwd_pred_x = tbx;
+        d.bwd_pred_y = tby;
+      end
+
       if (recipe == RECIPE_EDGE) begin
         // Integer vectors at and beyond the clamp, anchors at the readable edge
         if (kind != SOURCE_COPY && stimulus.chance(60)) d.fwd_int_x = edge_value(1'b0);
@@ -732,6 +823,11 @@ package fme_bench_pkg;
       extract_windows(index);
       apply_events(mbs);
       make_content(index, d, kind);
+      if (planned_anchor_x.exists(mbs)) begin
+        d.anchor_x = planned_anchor_x[mbs];
+        d.anchor_y = planned_anchor_y[mbs];
+        d.anchor_intra = 1'b0;
+      end
 
       flip = 1'b0;
       foreach (flip_row_start[n]) if (flip_row_start[n] == mbs) flip = 1'b1;
@@ -752,6 +848,16 @@ package fme_bench_pkg;
       expected.push_back(entry);
 
       // Stimulus coverage
+      if (planned_available.exists(mbs) && r.direct_unavailable == planned_available[mbs]) begin
+        error($sformatf("MB %0d: anchor (%0d, %0d) at FRACTION %0d gives a direct pair %savailable, against the plan",
+                        mbs, d.anchor_x, d.anchor_y, plan.fraction, r.direct_unavailable ? "un" : ""));
+      end
+      if (recipe == RECIPE_STRIPES) begin
+        if (r.fwd_cost == 0 && (r.fwd_x & 3) == 3 && (r.fwd_y & 3) != 0) seen_sharp_fwd++;
+        if (r.bwd_cost == 0 && (r.bwd_x & 3) == 3 && (r.bwd_y & 3) != 0) seen_sharp_bwd++;
+        if (!r.direct_unavailable && r.direct_cost == 0 && (((r.direct_fwd_x & 3) == 3 && (r.direct_fwd_y & 1) == 1)
+            || ((r.direct_bwd_x & 3) == 3 && (r.direct_bwd_y & 1) == 1))) seen_sharp_direct++;
+      end
       seen_clamps += entry.clamps;
       seen_unavailable += int'(r.direct_unavailable);
       seen_modes[r.mode]++;
@@ -838,6 +944,9 @@ package fme_bench_pkg;
         end
       end
       flip_row_start.delete();
+      planned_anchor_x.delete();
+      planned_anchor_y.delete();
+      planned_available.delete();
       $display("%0.0f ns: session of %0d MBs in %0d rows, %0d register events", $realtime, mbs, row_lengths.size(), events.size());
     endfunction
 
