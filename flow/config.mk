@@ -48,8 +48,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(FLOW_DIR)/reset_tree.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
-# Routing
+# Clock tree
+# The trunk and tree are built by clock_tree.tcl, and timing is repaired in cts_repair.tcl
+# once the constraints have been read again with the tree in place.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_TRUNK_SPACING = 600
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export LAYOUT_SDC_FILE = $(SDC_FILE)
+
+# Global routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 
-export NUM_CORES ?= 4
+# Detailed routing and fill
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain filler cells.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+export NUM_CORES ?= 8

@@ -10,6 +10,19 @@ read_def $::env(FLOW_DEF)
 set images $::env(FLOW_IMAGES)
 file mkdir $images
 
+# Save the routed layout with its wires, when there are any
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  save_image -width 1600 -display_option {{Instances/Physical/*} false} $images/routed.png
+  return
+}
+
 # Save the cells and macros without wires
 save_image -width 1600 -display_option {{Nets/*} false} $images/placed.png
 
