@@ -9,17 +9,27 @@ FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/abakan_fme/base
 FLOW_PNR = $(shell command -v laypnr)
 FLOW_CHECK = scripts/check_floorplan.tcl
 FLOW_PICTURE = doc/images/abakan_fme_placed.png
+FLOW_ROUTED_PICTURE = doc/images/abakan_fme_routed.png
 
 # The netlist and constraints are copied in by hand and held old with -o, because the stock
 # rules would otherwise redo synthesis on every call.
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# laypnr's own settings: the flow's clock_tree_synthesis call keeps the tree that the hook
+# built, the hook's tree is held to a skew of 0.3 ns (laypnr spends skew on timing without a
+# bound), and the repairs leave out the cures against crosstalk, which no limit asks for and
+# which flood the die with buffers.
+FLOW_PNR_SETTINGS = CTS_ARGS=-keep_tree CLOCK_TREE_ARGS='-max_skew 0.3' PNR_AIM_PARTS='-noise_cures 0'
+FLOW_ORFS = $(FLOW_PNR_SETTINGS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) \
   OPENROAD_EXE=$(FLOW_PNR) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
-FLOW_SOURCES = $(FLOW_CONFIG) $(wildcard flow/*.tcl) $(wildcard constraints/*.sdc)
+FLOW_PLACE_HOOKS = $(addprefix flow/,floorplan.tcl pins.tcl keepouts.tcl pdn.tcl supply_taps.tcl \
+  scan_replace.tcl scan_stitch.tcl reset_tree.tcl make_tracks.tcl fastroute.tcl)
+FLOW_SOURCES = $(FLOW_CONFIG) $(FLOW_PLACE_HOOKS) $(wildcard constraints/*.sdc)
+FLOW_CTS_HOOKS = flow/clock_tree.tcl flow/cts_repair.tcl
+FLOW_ROUTE_HOOKS = flow/global_route.tcl flow/antennas.tcl
 
-.PHONY: floorplan place ci-place flow-check-cases flow-clean
+.PHONY: floorplan place ci-place cts route gds flow-check-cases clock-check clock-check-cases flow-clean
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	@mkdir -p $(dir $@)
@@ -44,6 +54,25 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_ORFS) $(abspath $@)
 
+# Clock tree, routing and GDS, each stage redone when its hooks change
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CTS_HOOKS)
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW_ORFS) $(abspath $@)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE_HOOKS)
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW_ORFS) $(abspath $@)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) $(abspath $@)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_ORFS) $(abspath $@)
+
+# The final DEF comes with the GDS
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.gds
+	@test -f $@
+
 # DEF copies for the open tools
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb flow/write_def.tcl
 	FLOW_ODB=$< FLOW_DEF=$@ $(FLOW_PNR) -exit flow/write_def.tcl > $(FLOW_LOGS)/$*_def.log 2>&1 \
@@ -63,6 +92,16 @@ place: ci-place $(FLOW_RESULTS)/3_place.def
 	  || { tail -n 20 $(FLOW_LOGS)/picture.log; exit 1; }
 	@mkdir -p $(dir $(FLOW_PICTURE))
 	klayout -b -r flow/shrink_picture.py -rd source=$(FLOW_WORK)/images/placed.png -rd target=$(FLOW_PICTURE) -rd width=640
+
+cts: $(FLOW_RESULTS)/4_cts.def
+
+route: $(FLOW_RESULTS)/5_route.def
+
+gds: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def
+	FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGES=$(FLOW_WORK)/images \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_LOGS)/picture_final.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/picture_final.log; exit 1; }
+	klayout -b -r flow/shrink_picture.py -rd source=$(FLOW_WORK)/images/routed.png -rd target=$(FLOW_ROUTED_PICTURE) -rd width=640
 
 # Each bad case must fail the check
 FLOW_CASE_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
@@ -84,3 +123,35 @@ flow-check-cases: $(FLOW_CASE_DEF)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# Clock tree: skew, insertion delay and port registers over every sink of clk, in each mode
+# and at each corner, on the final layout with extracted wires
+CLOCK_CHECK_DEF ?= $(FLOW_RESULTS)/6_final.def
+CLOCK_CHECK_LOGS = $(FLOW_WORK)/clock_check
+CLOCK_CHECK_RUN = openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl
+
+clock-check: $(CLOCK_CHECK_DEF)
+	@mkdir -p $(CLOCK_CHECK_LOGS)
+	@for mode in func shift; do for corner in slow typ fast; do \
+	  CHECK_DEF=$(CLOCK_CHECK_DEF) CHECK_SDC=constraints/abakan_fme_$$mode.sdc CHECK_CORNER=$$corner \
+	    $(CLOCK_CHECK_RUN) > $(CLOCK_CHECK_LOGS)/$${mode}_$$corner.log 2>&1 & \
+	done; done; wait; status=0; \
+	for mode in func shift; do for corner in slow typ fast; do \
+	  echo "== $$mode $$corner"; \
+	  grep -E '^check: (ok|FAIL|cannot)' $(CLOCK_CHECK_LOGS)/$${mode}_$$corner.log || status=1; \
+	  tail -n 1 $(CLOCK_CHECK_LOGS)/$${mode}_$$corner.log | grep -q '^[0-9]* passed, 0 failed$$' || status=1; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "clock-check: FAIL"; exit 1; fi; echo "clock-check: every mode and corner passed"
+
+# Each bad case must fail the clock check
+clock-check-cases: $(CLOCK_CHECK_DEF)
+	@mkdir -p $(CLOCK_CHECK_LOGS)
+	@set -e; for case in tests/cases/clock_tree_*; do \
+	  echo "== $$case"; \
+	  sed -f $$case $(CLOCK_CHECK_DEF) > $(CLOCK_CHECK_LOGS)/case.def; \
+	  if CHECK_DEF=$(CLOCK_CHECK_LOGS)/case.def CHECK_SDC=constraints/abakan_fme_func.sdc CHECK_CORNER=slow \
+	     $(CLOCK_CHECK_RUN) > $(CLOCK_CHECK_LOGS)/case.log 2>&1; then \
+	    echo "$$case: passed the check, but must fail"; exit 1; \
+	  fi; \
+	  grep -E '^check: (FAIL|cannot)' $(CLOCK_CHECK_LOGS)/case.log; \
+	done; echo "clock-check-cases: every bad case failed"
