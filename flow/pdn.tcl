@@ -17,10 +17,12 @@ set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
 # Build the core grid
 # TopMetal1 carries the current south from the north edge, and TopMetal2 spreads it sideways.
 # The Metal5 straps lie mid-row and are at most 1.4 um wide, because wider ones leave no room for
-# the rail via stacks beside them (PDN-0179).
+# the rail via stacks beside them (PDN-0179). The offset gives the strap's centre line, 4.5 rows
+# up. At 16.31 um a VSS strap came within 0.18 um of the Metal5 pad of a VSS rail stack under
+# each TopMetal1 strap, which the router's check counts as a Metal5 spacing fault.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 1.4 -pitch 75.6 -offset 16.31
+add_pdn_stripe -grid core -layer Metal5 -width 1.4 -pitch 75.6 -offset 17.01
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 150.0 -offset 30.0 -extend_to_boundary
 
 # Keep the highest TopMetal2 strap 30 um under the north edge, because a strap just below a
