@@ -10,7 +10,7 @@ read_def $::env(FLOW_DEF)
 set images $::env(FLOW_IMAGES)
 file mkdir $images
 
-# Save the routed layout with its wires, when there are any
+# Save the routed layout with its wires, or the placed one with its maps
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -19,20 +19,21 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  save_image -width 1600 -display_option {{Instances/Physical/*} false} $images/routed.png
-  return
+  save_image -width 1600 -display_option {{Instances/Physical/*} false} -display_option {{Nets/Power} false} \
+    -display_option {{Nets/Ground} false} -display_option {{Layers/TopMetal1} false} \
+    -display_option {{Layers/TopMetal2} false} $images/routed.png
+} else {
+  # Save the cells and macros without wires
+  save_image -width 1600 -display_option {{Nets/*} false} $images/placed.png
+
+  # Save the density and congestion maps
+  set outlines {-display_option {{Layers/*} false}}
+  save_image -width 1600 {*}$outlines -display_option {{Heat Maps/Placement Density} true} $images/density.png
+  save_image -width 1600 {*}$outlines -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+    $images/congestion.png
+
+  # Save the grid
+  save_image -width 1600 -display_option {{Layers/*} true} -display_option {{Layers/Metal1} false} \
+    -display_option {{Instances/StdCells/*} false} -display_option {{Nets/Signal} false} \
+    -display_option {{Nets/Power} true} -display_option {{Nets/Ground} true} $images/grid.png
 }
-
-# Save the cells and macros without wires
-save_image -width 1600 -display_option {{Nets/*} false} $images/placed.png
-
-# Save the density and congestion maps
-set outlines {-display_option {{Layers/*} false}}
-save_image -width 1600 {*}$outlines -display_option {{Heat Maps/Placement Density} true} $images/density.png
-save_image -width 1600 {*}$outlines -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
-  $images/congestion.png
-
-# Save the grid
-save_image -width 1600 -display_option {{Layers/*} true} -display_option {{Layers/Metal1} false} \
-  -display_option {{Instances/StdCells/*} false} -display_option {{Nets/Signal} false} \
-  -display_option {{Nets/Power} true} -display_option {{Nets/Ground} true} $images/grid.png
