@@ -750,8 +750,14 @@ module abakan_fme_tb;
     int kinds[$];
     int id;
     int mb;
+    logic [31:0] data;
+    int phases_seen [9];
+    int longest_row;
+    string counts;
 
     rows = '{3, 3, 2, 1, 3};
+    longest_row = 3;
+    phases_seen = '{default: 0};
     kinds = '{PICTURE_SMOOTH, PICTURE_RANDOM};
     session.set_gaps(15, 4, 1, 80);
     set_back_pressure(70, 20);
@@ -767,7 +773,25 @@ module abakan_fme_tb;
     // Descriptors whose row_start disagrees with the block's count
     session.flip_row_start = '{1, 3, 8, 10};
     start_session(rows, kinds, id);
+
+    // Poll STATUS through the rows, yielding the bus to the register events after each read
+    while (session.results < session.mbs && id == session_id && !finished) begin
+      apb_read(ADDRESS_STATUS, data);
+      if (data[31:16] != 0 || data[3:2] != 0 || data[7:4] > 8 || data[0] != (data[7:4] != 0) || data[15:8] >= longest_row) begin
+        fail($sformatf("STATUS reads %h", data));
+      end else begin
+        phases_seen[data[7:4]]++;
+      end
+      @(negedge apb_pclk);
+      #1.0;
+    end
     finish_session(id, "short rows");
+
+    // The MB start is too short for the polls, but the decision phase shows at the row ends,
+    // where the held row load keeps the next MB from starting
+    foreach (phases_seen[phase]) counts = {counts, $sformatf(" %0d", phases_seen[phase])};
+    $display("STATUS polls in phases 0 to 8:%s", counts);
+    for (int phase = 2; phase <= 8; phase++) if (phases_seen[phase] == 0) fail($sformatf("STATUS never showed phase %0d", phase));
     apb_expect(ADDRESS_STATUS, 32'h2, "STATUS after the last row");
     if (session.count_row_errors != 4) fail($sformatf("bench counted %0d row errors", session.count_row_errors));
   endtask
