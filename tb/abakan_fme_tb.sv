@@ -8,6 +8,7 @@ module abakan_fme_tb;
   localparam real RESET_NS = 100.0;
   localparam real APB_SETTLE_NS = 600.0;
   localparam int APB_ACCESS_CYCLES = 10;
+  localparam int APB_HANDSHAKE_CYCLES = 4;
   localparam int APB_BACK_TO_BACK_CYCLES = 9;
   localparam int APB_TIMEOUT_CYCLES = 200;
   localparam longint STALL_CYCLES = 40000;
@@ -311,7 +312,7 @@ module abakan_fme_tb;
           fail($sformatf("APB access to %h never ended", apb_request_address));
         end else if (apb_response_slverr) begin
           fail($sformatf("APB %s of %h ended with apb_pslverr", apb_request_write ? "write" : "read", apb_request_address));
-        end else if (cycles > APB_ACCESS_CYCLES) begin
+        end else if (cycles < APB_HANDSHAKE_CYCLES || cycles > APB_ACCESS_CYCLES) begin
           fail($sformatf("APB access to %h took %0d cycles", apb_request_address, cycles));
         end
       end
@@ -975,7 +976,8 @@ module abakan_fme_tb;
       apb_back_to_back(chain_writes, chain_addresses, chain_wdata, chain_rdata, chain_slverr, chain_cycles, chain_expected);
       foreach (chain_addresses[n]) begin
         address = chain_addresses[n];
-        if (chain_cycles[n] > APB_BACK_TO_BACK_CYCLES) begin
+        // A request must wait for the previous acknowledge to fall, so no access is shorter than a single one
+        if (chain_cycles[n] < APB_HANDSHAKE_CYCLES || chain_cycles[n] > APB_BACK_TO_BACK_CYCLES) begin
           fail($sformatf("back-to-back access %0d to %h took %0d cycles", n, address, chain_cycles[n]));
         end
         if (chain_slverr[n] !== (address > ADDRESS_TURNAROUND)) begin
