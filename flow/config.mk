@@ -15,7 +15,9 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/abakan_fme_flow.sdc
 # Macros and corners
 SRAM_BANK = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_SOURCE = RM_IHPSG13_1P_64x64_c2_bm_bist
-SRAM_VIEWS = $(PLATFORM_DIR)/lib/$(SRAM_BANK)_$(1).lib $(PLATFORM_DIR)/lib/$(SRAM_SOURCE)_$(1).lib
+# The flow reads run-time copies of the SRAM views, with a read-data load limit that cells can meet
+SRAM_LIB_DIR = $(WORK_HOME)/lib
+SRAM_VIEWS = $(SRAM_LIB_DIR)/$(SRAM_BANK)_$(1).lib $(SRAM_LIB_DIR)/$(SRAM_SOURCE)_$(1).lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_BANK).lef $(PLATFORM_DIR)/lef/$(SRAM_SOURCE).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_BANK).gds $(PLATFORM_DIR)/gds/$(SRAM_SOURCE).gds
 export CORNERS = slow fast
@@ -39,6 +41,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_taps.tcl
 # Scan
 export SCAN_CHAINS = 8
 export SCAN_SYNC_FIRST_STAGES = *sync?stage_1*
+export SCAN_OTHER_CLOCK_DRIVERS = *u_apb_clock_mux*
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Placement
@@ -46,7 +49,10 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(FLOW_DIR)/reset_tree.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Hold into the SRAM inputs needs a margin, and the extracted loads of long nets come out
+# up to half again over the global-route estimate.
+export HOLD_SLACK_MARGIN = 0.15
+export CAP_MARGIN = 40
 
 # Clock tree
 # The trunk and tree are built by clock_tree.tcl, and timing is repaired in cts_repair.tcl

@@ -28,3 +28,6 @@ puts "reset: [dict size $chain] buffers on the reset nets removed"
 if {[dict size $chain]} {
   remove_buffers [dict values $chain]
 }
+
+# Place the SRAM capture registers
+source [file join [file dirname [info script]] capture_registers.tcl]

@@ -2,7 +2,22 @@
 
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
-set sync_first $::env(SCAN_SYNC_FIRST_STAGES)
+
+# Tell whether a flop may start or end a chain
+proc chain_end_ok {inst} {
+  if {[string match $::env(SCAN_SYNC_FIRST_STAGES) [$inst getName]]} {
+    return 0
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL"} {
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match $::env(SCAN_OTHER_CLOCK_DRIVERS) [[$iterm getInst] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 
 # Collect the scan flops with their places
 set flops {}
@@ -47,6 +62,12 @@ proc remove_dead_driver {net} {
   }
 }
 
+# Find the test mode input and the scan_out cells
+set test_mode [[$block findBTerm test_mode] getNet]
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set core [$block getCoreArea]
+
 # Cut the die into one band a chain, south to north, with equal counts
 # Each band is walked in an even number of rows, east then west, so that a chain starts and
 # ends near the scan pins on the west edge.
@@ -71,18 +92,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend order {*}[lmap cell $cells {lindex $cell 0}]
   }
 
-  # Keep a synchronizer's first stage off the end of the chain
-  for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
-    if {![string match $sync_first [[lindex $order $last] getName]]} {
-      break
+  # Keep both ends of the chain on core-clock flops
+  # A synchronizer's first stage at the end fails the crossing check, and so does an APB
+  # flop at either end, since scan_in and scan_out are timed on clk in functional mode.
+  foreach end {last first} {
+    set index [expr {$end eq "last" ? [llength $order] - 1 : 0}]
+    set step [expr {$end eq "last" ? -1 : 1}]
+    for {set found $index} {$found >= 0 && $found < [llength $order]} {incr found $step} {
+      if {[chain_end_ok [lindex $order $found]]} {
+        break
+      }
     }
-  }
-  if {$last != [llength $order] - 1} {
-    set tail [lindex $order $last]
-    set order [linsert [lreplace $order $last $last] end $tail]
-  }
-  if {[string match $sync_first [[lindex $order end] getName]]} {
-    utl::error FLW 921 "scan: chain $chain can only end on a synchronizer"
+    if {$found < 0 || $found >= [llength $order]} {
+      utl::error FLW 921 "scan: chain $chain has no flop that may end it"
+    }
+    if {$found != $index} {
+      set flop [lindex $order $found]
+      set order [lreplace $order $found $found]
+      set order [expr {$end eq "last" ? [linsert $order end $flop] : [linsert $order 0 $flop]}]
+    }
   }
 
   # Stitch scan_in through the flops to scan_out
@@ -104,7 +132,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
   remove_dead_driver $tied
+
+  # Gate scan_out with test_mode, so that it stays low in functional mode as the RTL has it
+  # The port gets a buffer of its own behind the gate, kept out of the repairs, because a
+  # port that meets logic directly fails the sign-off's port check.
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm X] connect $gated
+  set port_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  [$port_buffer findITerm A] connect $gated
+  set port_net [odb::dbNet_create $block scan_out_$chain]
+  [$port_buffer findITerm X] connect $port_net
+  $scan_out connect $port_net
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  foreach inst [list $gate $port_buffer] offset {10 5} {
+    $inst setLocation [expr {[$core xMin] + round($offset * $dbu)}] [$pin_box yMin]
+    $inst setPlacementStatus PLACED
+  }
+  $port_buffer setDoNotTouch 1
   puts "scan: chain $chain of [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
+
+# Join the new gates to the supplies
+global_connect

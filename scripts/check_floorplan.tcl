@@ -373,7 +373,7 @@ if {$stage in {global detailed}} {
     }
   }
 
-  # Follow a net through buffers to the scan inputs and ports that it reaches
+  # Follow a net through buffers and the scan_out gates to the scan inputs and ports that it reaches
   proc scan_loads {net} {
     set found {}
     set nets [list $net]
@@ -392,7 +392,7 @@ if {$stage in {global detailed}} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           lappend found [list flop $inst]
-        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate|and2)} $master]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend nets [$output getNet]
