@@ -26,12 +26,15 @@ set_output_delay -max 3.3 {*}$outside [get_ports {res_valid res_data[*]}]
 set_output_delay -min 0.0 {*}$outside [get_ports {res_valid res_data[*]}]
 
 # APB, on its own clock
+# Its budgets count from the mean arrival of apb_pclk at the APB registers, as the core's do
+# from that of clk, because a bare -clock apb_pclk leaves the tree's latency out of the budget.
+set apb_outside [at_mean_arrival apb_pclk]
 set apb_inputs [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay -max 8.0 -clock apb_pclk $apb_inputs
-set_input_delay -min 0.0 -clock apb_pclk $apb_inputs
-set_output_delay -max 8.0 -clock apb_pclk $apb_outputs
-set_output_delay -min 0.0 -clock apb_pclk $apb_outputs
+set_input_delay -max 8.0 {*}$apb_outside $apb_inputs
+set_input_delay -min 0.0 {*}$apb_outside $apb_inputs
+set_output_delay -max 8.0 {*}$apb_outside $apb_outputs
+set_output_delay -min 0.0 {*}$apb_outside $apb_outputs
 
 # Core reset and scan ports
 set test_budget [expr {0.2 * $core_period}]
