@@ -16,15 +16,17 @@ FLOW_ROUTED_PICTURE = doc/images/abakan_fme_routed.png
 # laypnr's own settings: the flow's clock_tree_synthesis call keeps the tree that the hook
 # built, the hook's tree is held to a skew of 0.3 ns (laypnr spends skew on timing without a
 # bound), and the repairs leave out the cures against crosstalk, which no limit asks for and
-# which flood the die with buffers.
-FLOW_PNR_SETTINGS = CTS_ARGS=-keep_tree CLOCK_TREE_ARGS='-max_skew 0.3' PNR_AIM_PARTS='-noise_cures 0'
+# which flood the die with buffers. Every port keeps a buffer of its own, which laypnr leaves
+# out on outputs without a slew limit.
+FLOW_PNR_SETTINGS = CTS_ARGS=-keep_tree CLOCK_TREE_ARGS='-max_skew 0.3' PNR_AIM_PARTS='-noise_cures 0' \
+  PNR_KEEP_PORT_BUFFERS=1
 FLOW_ORFS = $(FLOW_PNR_SETTINGS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) \
   OPENROAD_EXE=$(FLOW_PNR) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 FLOW_PLACE_HOOKS = $(addprefix flow/,floorplan.tcl pins.tcl keepouts.tcl pdn.tcl supply_taps.tcl \
-  scan_replace.tcl scan_stitch.tcl reset_tree.tcl make_tracks.tcl fastroute.tcl)
+  scan_replace.tcl scan_stitch.tcl reset_tree.tcl make_tracks.tcl fastroute.tcl capture_registers.tcl)
 FLOW_SOURCES = $(FLOW_CONFIG) $(FLOW_PLACE_HOOKS) $(wildcard constraints/*.sdc)
 FLOW_CTS_HOOKS = flow/clock_tree.tcl flow/cts_repair.tcl
 FLOW_ROUTE_HOOKS = flow/global_route.tcl flow/antennas.tcl
@@ -39,7 +41,20 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC_FILE) $(wildcard constraints/*.sdc)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_SOURCES)
+# Run-time SRAM views
+# They give A_DOUT a max_capacitance of 6.4e-14 pF, which is the last load of its own tables
+# (0.064 pF) written in farads. Left as it is, repair finds every read net over the limit and
+# cannot buffer it, so the copies take 0.064 pF.
+FLOW_LIB = $(FLOW_WORK)/lib
+FLOW_SRAM_VIEWS = $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist, \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(FLOW_LIB)/$(sram)_$(corner).lib))
+
+$(FLOW_LIB)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+	grep -q 'max_capacitance : 0.064' $@
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_SOURCES) $(FLOW_SRAM_VIEWS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	$(FLOW_ORFS) $(abspath $@)
 
@@ -125,19 +140,23 @@ flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
 # Clock tree: skew, insertion delay and port registers over every sink of clk, in each mode
-# and at each corner, on the final layout with extracted wires
+# and at each corner, on the final layout with extracted wires. CLOCK_CHECK_SPEF may name the
+# sign-off parasitics, with % for the corner (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C).
 CLOCK_CHECK_DEF ?= $(FLOW_RESULTS)/6_final.def
+CLOCK_CHECK_SPEF ?=
 CLOCK_CHECK_LOGS = $(FLOW_WORK)/clock_check
 CLOCK_CHECK_RUN = openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl
+CLOCK_CHECK_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 clock-check: $(CLOCK_CHECK_DEF)
 	@mkdir -p $(CLOCK_CHECK_LOGS)
-	@for mode in func shift; do for corner in slow typ fast; do \
-	  CHECK_DEF=$(CLOCK_CHECK_DEF) CHECK_SDC=constraints/abakan_fme_$$mode.sdc CHECK_CORNER=$$corner \
+	@for mode in func shift; do for pair in $(CLOCK_CHECK_CORNERS); do \
+	  corner=$${pair%%:*}; spef=$$(echo '$(CLOCK_CHECK_SPEF)' | sed "s/%/$${pair#*:}/"); \
+	  CHECK_DEF=$(CLOCK_CHECK_DEF) CHECK_SDC=constraints/abakan_fme_$$mode.sdc CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
 	    $(CLOCK_CHECK_RUN) > $(CLOCK_CHECK_LOGS)/$${mode}_$$corner.log 2>&1 & \
 	done; done; wait; status=0; \
-	for mode in func shift; do for corner in slow typ fast; do \
-	  echo "== $$mode $$corner"; \
+	for mode in func shift; do for pair in $(CLOCK_CHECK_CORNERS); do \
+	  corner=$${pair%%:*}; echo "== $$mode $$corner"; \
 	  grep -E '^check: (ok|FAIL|cannot)' $(CLOCK_CHECK_LOGS)/$${mode}_$$corner.log || status=1; \
 	  tail -n 1 $(CLOCK_CHECK_LOGS)/$${mode}_$$corner.log | grep -q '^[0-9]* passed, 0 failed$$' || status=1; \
 	done; done; \
