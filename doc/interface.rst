@@ -97,7 +97,7 @@ Every port is registered at the boundary. Each valid/ready input passes through 
      - ``clk``
      - scan chains 0 to 7
 
-In functional mode ``test_mode`` and ``scan_en`` must be held at 0. The scan outputs are driven by the last flip-flop of each chain; in the RTL they are tied low.
+In functional mode ``test_mode`` and ``scan_en`` must be held at 0. The scan outputs read 0 whenever ``test_mode`` is low. In test mode each is driven by the last flip-flop of its chain, which is stitched in the layout, so in the RTL they are tied low.
 
 Samples and windows
 -------------------
