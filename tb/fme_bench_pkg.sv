@@ -466,8 +466,8 @@ package fme_bench_pkg;
             fwd_picture[y][x] = level[7:0];
             bwd_picture[y][x] = 8'(255 - level);
           end else if (kind == PICTURE_STRIPES) begin
-            // Rows bright, dark, dark, bright drive the vertical pass negative, which
-            // random texture rarely does. The dark rows stay low enough for any sample.
+            // Rows bright, dark, dark, bright drive the vertical pass negative, which random texture
+            // rarely does. The dark rows are kept below 9 so that every such sum stays negative.
             fwd_picture[y][x] = 8'((y % 4 == 0 || y % 4 == 3) ? stimulus.range(224, 255) : stimulus.range(0, 8));
             bwd_picture[y][x] = 8'((y % 4 == 1 || y % 4 == 2) ? stimulus.range(224, 255) : stimulus.range(0, 8));
           end else begin
@@ -543,7 +543,7 @@ package fme_bench_pkg;
     endfunction
 
     // Put each direct-pair component alone just beyond and just inside each bound. At FRACTION 256
-    // the forward pair equals the anchor and the backward pair is 0; at FRACTION 0 it is the reverse.
+    // the forward pair equals the anchor and the backward pair is 0, and at FRACTION 0 it is the reverse.
     function void plan_direct_bounds(int first_mb, bit backward);
       int bound;
       int component;
