@@ -284,13 +284,13 @@ The testbench sees only the ports and checks every result field against the refe
    * - ``test=random``
      - random texture and vectors with random gaps on every input and random back-pressure on the result; APB writes between and in the middle of MBs
    * - ``test=rowstart``
-     - several short rows, so that row ends and row loads repeat
+     - several short rows, so that row ends and row loads repeat; STATUS polled throughout, with every phase from the direct pair to the decision seen
    * - ``test=edge``
-     - vectors at and beyond the clamp limits, direct pairs outside the window, a static MB, cost saturation
+     - vectors at and beyond the clamp limits; each direct-pair component alone just inside and just beyond its bound; a static MB; cost saturation; stripe rows whose sources equal a prediction at horizontal fraction 3, so that a single wrong sample shows in a zero cost
    * - ``test=apb``
-     - every register, reset values, unmapped addresses, read-only writes, counter clears
+     - every register, reset values, unmapped addresses, read-only writes, counter clears, back-to-back accesses with the handshake's least length
    * - ``test=reset``
-     - each reset alone in mid-traffic and in every cycle of an APB transfer, both together, each at its minimum length, an access in the first cycle after each reset
+     - each reset alone in mid-traffic, in the half-sample step and in every cycle of an APB transfer, both together, each at its minimum length, an access in the first cycle after each reset
 
 The review table (design review page) names the run that covers each finding. Gate-level runs of every bench run, from random start states, are part of sign-off.
 
