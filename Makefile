@@ -21,3 +21,7 @@ power-ratio:
 	signoff run signoff/abakan_fme.toml --only power --out $(BUILD)/power/virus
 	signoff run signoff/abakan_fme_sustained.toml --only power --out $(BUILD)/power/sustained
 	python3 scripts/power_ratio.py $(BUILD)/power/virus/report.json $(BUILD)/power/sustained/report.json
+
+# Full sign-off from a clean checkout: layout to GDS, the sign-off command, then the project's own checks
+signoff:
+	scripts/signoff.sh

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Full sign-off
+
+cd "$(dirname "$0")/.."
+BUILD=${BUILD:-build}
+LOG=$BUILD/signoff-log
+mkdir -p "$LOG"
+passed=0
+failed=0
+failures=""
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "signoff: $name: $*"
+  if "$@" > "$LOG/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: $name: pass ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    tail -n 40 "$LOG/$name.log"
+    echo "signoff: $name: FAIL ($(( $(date +%s) - start )) s)"
+  fi
+}
+
+# Build the layout
+step synth make synth
+step layout make place gds
+
+# Judge it
+step verdict signoff run signoff/abakan_fme.toml --out "$BUILD/signoff/abakan_fme"
+grep -E '^SIGNOFF' "$LOG/verdict.log"
+
+# Own checks
+step power-ratio make power-ratio
+step clock-check make clock-check
+step scan-shift make scan-shift
+step xcheck make xcheck
+step xcheck-netlist make xcheck-netlist
+step equiv make equiv
+
+echo "signoff: failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
