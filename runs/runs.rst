@@ -67,6 +67,29 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - -
      - `r05_row_load`_
 
+   * - R06 first full sign-off
+     - fe6458c
+     - GDS, full sign-off
+     - +0.044
+     - 0
+     - +0.027
+     - 0
+     - 32
+     - 1.189
+     - `r06_first_signoff`_
+   * - R07 virus windows and sustained power
+     - fe6458c
+     - power on the R06 layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r07_power_windows`_
+
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
 .. _r05_row_load: r05_row_load.rst
+.. _r06_first_signoff: r06_first_signoff.rst
+.. _r07_power_windows: r07_power_windows.rst
