@@ -46,10 +46,10 @@ module abakan_fme #(
 
   localparam ROW_BITS = 8 * FILTER_WIDTH;
 
-  // Scan chains are stitched after placement
+  // Tie the scan outputs until the chains are stitched after placement
   assign scan_out = 8'd0;
 
-  // Clocks and resets
+  // Select the APB clock and synchronize the resets
   wire apb_clk;
   wire core_rst_n;
   wire apb_rst_n;
@@ -75,7 +75,7 @@ module abakan_fme #(
     .rst_n_out(apb_rst_n)
   );
 
-  // Input skid buffers
+  // Buffer every input stream
   wire source_valid;
   wire source_ready;
   wire [127:0] source_data;
@@ -141,7 +141,7 @@ module abakan_fme #(
     .out_data(refill_bwd_beat_data)
   );
 
-  // APB side and register file
+  // Connect the APB side and the register file
   wire request;
   wire [9:0] request_address;
   wire request_write;
@@ -212,7 +212,7 @@ module abakan_fme #(
     .turnaround_cycles(turnaround_cycles)
   );
 
-  // Sequencer
+  // Schedule the MB
   wire candidate_descriptor_ready;
   wire descriptor_row_start;
   wire source_slot_ready;
@@ -324,7 +324,7 @@ module abakan_fme #(
     .ev_row_error(ev_row_error)
   );
 
-  // Candidate unit
+  // Choose the candidates and the mode
   wire cost_arrival;
   wire cost_0_valid;
   wire cost_1_valid;
@@ -401,7 +401,7 @@ module abakan_fme #(
     .ev_clamp(ev_clamp)
   );
 
-  // Reference windows
+  // Hold the reference windows
   wire fwd_window_valid;
   wire [1:0] fwd_first_bank;
   wire [2:0] fwd_offset;
@@ -457,7 +457,7 @@ module abakan_fme #(
     .out_data(bwd_window_data)
   );
 
-  // Row rotators
+  // Align the footprint rows
   wire fwd_row_valid;
   wire [151:0] fwd_row;
   wire bwd_row_valid;
@@ -487,7 +487,7 @@ module abakan_fme #(
     .out_row(bwd_row)
   );
 
-  // Interpolators
+  // Interpolate both directions
   wire fwd_prediction_valid;
   wire [ROW_BITS-1:0] fwd_prediction;
   wire bwd_prediction_valid;
@@ -527,7 +527,7 @@ module abakan_fme #(
     .out_row(bwd_prediction)
   );
 
-  // Array input select
+  // Select the array inputs
   wire prediction_pair_valid;
   wire prediction_valid;
   wire [ROW_BITS-1:0] prediction_0;
@@ -550,7 +550,7 @@ module abakan_fme #(
     .out_pred_1(prediction_1)
   );
 
-  // Source rows
+  // Hold the source rows
   wire [ROW_BITS-1:0] source_row_data;
 
   fme_source #(
@@ -573,7 +573,7 @@ module abakan_fme #(
     .out_src(source_row_data)
   );
 
-  // Cost arrays
+  // Score both arrays
   wire score_in_valid;
 
   assign score_in_valid = prediction_valid & score_valid;
@@ -615,7 +615,7 @@ module abakan_fme #(
     .out_cost(cost_1)
   );
 
-  // Result queue
+  // Queue the results
   fme_result u_result (
     .clk(clk),
     .rst_n(core_rst_n),

@@ -79,7 +79,7 @@ module fme_candidate (
     end
   endfunction
 
-  // Offset of candidate j, in steps of the search
+  // Look up the offset of candidate j in steps of the search
   function [1:0] offset_x;
     input [3:0] index;
     begin
@@ -122,7 +122,7 @@ module fme_candidate (
     end
   endfunction
 
-  // Descriptor holding register
+  // Hold both descriptor beats
   reg [1:0] held;
   reg [63:0] held_beat_0;
   reg [49:0] held_beat_1;
@@ -192,7 +192,7 @@ module fme_candidate (
   assign fwd_changed = ({{3{clamped_fwd_x[6]}}, clamped_fwd_x} != held_beat_0[9:0]) | ({{3{clamped_fwd_y[6]}}, clamped_fwd_y} != held_beat_0[19:10]);
   assign bwd_changed = ({{3{clamped_bwd_x[6]}}, clamped_bwd_x} != held_beat_0[29:20]) | ({{3{clamped_bwd_y[6]}}, clamped_bwd_y} != held_beat_0[39:30]);
 
-  // MB context, sampled at the start
+  // Sample the MB context at the start
   wire context_clk;
   reg [6:0] center_fwd_x;
   reg [5:0] center_fwd_y;
@@ -253,7 +253,7 @@ module fme_candidate (
     end
   end
 
-  // Direct pair pipeline controls
+  // Time the direct pair
   reg start_1;
   reg start_2;
   reg start_3;
@@ -280,7 +280,7 @@ module fme_candidate (
     end
   end
 
-  // Direct scaling, partial products of the fraction
+  // Form the partial products of the fraction
   wire product_clk;
   reg signed [17:0] product_x_high;
   reg signed [16:0] product_x_low;
@@ -308,7 +308,7 @@ module fme_candidate (
     end
   end
 
-  // Direct scaling, rounded forward vector
+  // Round the forward direct vector
   wire scale_clk;
   wire signed [21:0] scaled_x;
   wire signed [21:0] scaled_y;
@@ -335,7 +335,7 @@ module fme_candidate (
     end
   end
 
-  // Direct scaling, backward vector and availability
+  // Derive the backward direct vector and check both
   wire signed [12:0] direct_bwd_x_full;
   wire signed [12:0] direct_bwd_y_full;
   wire direct_available_next;
@@ -373,7 +373,7 @@ module fme_candidate (
     end
   end
 
-  // Search positions in quarter samples
+  // Keep the search positions in quarter samples
   wire [8:0] center_fwd_vector_x;
   wire [7:0] center_fwd_vector_y;
   wire [8:0] center_bwd_vector_x;
@@ -394,7 +394,7 @@ module fme_candidate (
   assign center_bwd_vector_x = {center_bwd_x, 2'b00};
   assign center_bwd_vector_y = {center_bwd_y, 2'b00};
 
-  // Candidate of a slot from its kind and index
+  // Find a slot's vectors from its kind and index
   function [33:0] candidate;
     input [1:0] kind;
     input [3:0] index;
@@ -428,7 +428,7 @@ module fme_candidate (
     end
   endfunction
 
-  // Slot vectors, held while the slot is read
+  // Hold the slot vectors while the slot is read
   wire slot_clk;
   wire [33:0] issued;
   reg [8:0] slot_fwd_x;
@@ -469,7 +469,7 @@ module fme_candidate (
   assign fwd_fraction = {slot_fwd_y[1:0], slot_fwd_x[1:0]};
   assign bwd_fraction = {slot_bwd_y[1:0], slot_bwd_x[1:0]};
 
-  // Vector cost pipeline controls
+  // Time the vector cost
   reg issue_1;
   reg issue_2;
   reg issue_3;
@@ -489,7 +489,7 @@ module fme_candidate (
     end
   end
 
-  // Vector cost, differences from the predictors
+  // Subtract the predictors
   wire difference_clk;
   reg signed [12:0] difference_fwd_x;
   reg signed [12:0] difference_fwd_y;
@@ -517,7 +517,7 @@ module fme_candidate (
     end
   end
 
-  // Vector cost, sum of magnitudes
+  // Add the magnitudes
   wire distance_clk;
   wire [12:0] magnitude_fwd_x;
   wire [12:0] magnitude_fwd_y;
@@ -548,7 +548,7 @@ module fme_candidate (
     end
   end
 
-  // Vector cost, lambda weight
+  // Weight by lambda
   wire weight_clk;
   wire [20:0] weighted_fwd;
   wire [20:0] weighted_bwd;
@@ -575,7 +575,7 @@ module fme_candidate (
     end
   end
 
-  // Vector cost of each array for the slot
+  // Select each array's vector cost
   wire issued_clk;
   reg [17:0] issued_mvcost_0;
   reg [17:0] issued_mvcost_1;
@@ -621,7 +621,7 @@ module fme_candidate (
     end
   end
 
-  // Position of the candidate whose cost arrives
+  // Compare the arriving costs with the best
   wire search_cost;
   wire [33:0] scored;
   wire better_fwd;
@@ -634,7 +634,7 @@ module fme_candidate (
   assign better_fwd = first_half | (cost_0 < best_fwd_cost);
   assign better_bwd = first_half | (cost_1 < best_bwd_cost);
 
-  // Best forward position
+  // Keep the best forward position
   wire best_fwd_clk;
 
   fme_clock_gate u_best_fwd_gate (
@@ -656,7 +656,7 @@ module fme_candidate (
     end
   end
 
-  // Best backward position
+  // Keep the best backward position
   wire best_bwd_clk;
 
   fme_clock_gate u_best_bwd_gate (
@@ -678,7 +678,7 @@ module fme_candidate (
     end
   end
 
-  // Half-sample best, the base of the quarter-sample step
+  // Keep the half-sample best for the quarter-sample step
   wire half_fwd_clk;
   wire half_bwd_clk;
 
@@ -716,7 +716,7 @@ module fme_candidate (
     end
   end
 
-  // Direct cost
+  // Keep the direct cost
   wire direct_cost_clk;
   reg [18:0] direct_cost;
 
@@ -735,7 +735,7 @@ module fme_candidate (
     end
   end
 
-  // Step end
+  // Report the step end
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       best_ready <= 1'b0;
@@ -805,7 +805,7 @@ module fme_candidate (
     end
   end
 
-  // Decision, comparisons with the interpolated cost
+  // Compare the four mode costs
   wire interp_arrives;
   wire compare_clk;
   reg decide;
@@ -856,7 +856,7 @@ module fme_candidate (
     end
   end
 
-  // Decision, mode with ties to the lower code
+  // Choose the mode, ties to the lower code
   wire result_clk;
   wire choose_fwd;
   wire choose_bwd;
@@ -866,7 +866,7 @@ module fme_candidate (
   assign choose_fwd = fwd_le_bwd & fwd_le_interp & fwd_le_direct;
   assign choose_bwd = bwd_le_interp & bwd_le_direct;
   assign choose_interp = interp_le_direct;
-  assign mode = choose_fwd ? KIND_DIRECT : (choose_bwd ? 2'd1 : (choose_interp ? 2'd2 : 2'd3));
+  assign mode = choose_fwd ? 2'd0 : (choose_bwd ? 2'd1 : (choose_interp ? 2'd2 : 2'd3));
 
   fme_clock_gate u_result_gate (
     .clk(clk),

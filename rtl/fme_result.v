@@ -28,12 +28,12 @@ module fme_result (
   output ev_result_issued
 );
 
-  // Result word
+  // Pack the result word
   wire [95:0] word;
 
   assign word = {row_start, direct_unavailable, bwd_clamped, fwd_clamped, direct_cost, interp_cost, bwd_cost, fwd_cost, mode, bwd_y, bwd_x, fwd_y, fwd_x};
 
-  // Queue occupancy
+  // Count the entries and reservations
   reg head_valid;
   reg spare_valid;
   reg [1:0] reserved;
@@ -73,7 +73,7 @@ module fme_result (
     end
   end
 
-  // Entry holding the next result for the port
+  // Load the entry seen at the port
   wire head_clk;
   reg [95:0] head_data;
   reg [95:0] spare_data;
@@ -93,7 +93,7 @@ module fme_result (
     end
   end
 
-  // Second entry
+  // Load the second entry
   wire spare_clk;
 
   fme_clock_gate u_spare_gate (

@@ -69,7 +69,7 @@ module fme_sequencer #(
   output reg ev_row_error
 );
 
-  // Width-dependent schedule
+  // Size the schedule for the width
   localparam HALVES = (FILTER_WIDTH == 8) ? 1 : 0;
   localparam [5:0] SLOT_LAST = (FILTER_WIDTH == 8) ? 6'd37 : 6'd18;
   localparam [3:0] HALF_LAST = (FILTER_WIDTH == 8) ? 4'd4 : 4'd8;
@@ -116,7 +116,7 @@ module fme_sequencer #(
   wire last_now;
   wire [8:0] index_next;
 
-  // Slot boundaries
+  // Find the slot and step ends
   assign slot_active = (state == STATE_SLOT);
   assign slot_end = slot_active & (slot_cycle == SLOT_LAST);
   assign half_end = (slot_kind == KIND_HALF) & (slot_index == HALF_LAST);
@@ -124,14 +124,14 @@ module fme_sequencer #(
   assign step_end = half_end | quarter_end;
   assign mb_end = slot_end & (slot_kind == KIND_INTERP);
 
-  // MB start conditions
+  // Check the MB start conditions
   // Hold the start while a row load is being requested, because the windows only show it as busy a cycle later
   assign mb_start = (state == STATE_IDLE) & ~load_start & descriptor_ready & source_ready & window_fwd_ready & window_bwd_ready & result_free;
   assign mb_first = (mb_index == 8'd0);
   assign index_next = {1'b0, mb_index} + 9'd1;
   assign last_now = (index_next >= {1'b0, mb_per_row});
 
-  // Issue of the next slot
+  // Issue the next slot
   assign issue_direct = (state == STATE_PREPARE) & prepared;
   assign issue_turn = (state == STATE_TURN) & best_ready;
   assign issue_next = slot_end & ~step_end & (slot_kind != KIND_INTERP);
@@ -139,7 +139,7 @@ module fme_sequencer #(
   assign issue_kind = issue_direct ? KIND_DIRECT : (issue_turn ? turn_kind : ((slot_kind == KIND_DIRECT) ? KIND_HALF : slot_kind));
   assign issue_index = (issue_direct | issue_turn | (slot_kind == KIND_DIRECT)) ? 4'd0 : (slot_index + 4'd1);
 
-  // Schedule state
+  // Step through the schedule
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
@@ -188,7 +188,7 @@ module fme_sequencer #(
     end
   end
 
-  // MB index, slot parity and window phases
+  // Count the MBs of the row
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mb_index <= 8'd0;
@@ -213,7 +213,7 @@ module fme_sequencer #(
     end
   end
 
-  // Tag of the datapath cycle at the address stage
+  // Tag each datapath cycle at the address stage
   wire [4:0] tag_row;
   wire tag_half;
   wire tag_mb_row;
@@ -234,9 +234,31 @@ module fme_sequencer #(
   assign read = slot_active & ~tag_half;
   assign row = tag_row;
 
-  // Early tag: valid, half, row, mb row, first, last, kind, index, step last, slot, release, rnd, fractions
+  // Name the tag fields
+  localparam TAG_VALID = 0;
+  localparam TAG_HALF = 1;
+  localparam TAG_ROW = 2;
+  localparam TAG_MB_ROW = 7;
+  localparam TAG_FIRST = 8;
+  localparam TAG_LAST = 9;
+  localparam TAG_KIND = 10;
+  localparam TAG_INDEX = 12;
+  localparam TAG_STEP_LAST = 16;
+  localparam TAG_SLOT = 17;
+  localparam TAG_RELEASE = 18;
+  localparam TAG_RND = 19;
+  localparam TAG_FWD_FX = 20;
+  localparam TAG_FWD_FY = 22;
+  localparam TAG_BWD_FX = 24;
+  localparam TAG_BWD_FY = 26;
   localparam EARLY_WIDTH = 28;
   localparam LATE_WIDTH = 19;
+
+  // Name the fields of the cost tag
+  localparam COST_VALID = 0;
+  localparam COST_KIND = 1;
+  localparam COST_INDEX = 3;
+  localparam COST_STEP_LAST = 7;
   localparam COST_WIDTH = 8;
 
   wire [EARLY_WIDTH-1:0] early_in;
@@ -288,64 +310,64 @@ module fme_sequencer #(
       late_9 <= late_8;
       late_10 <= late_9;
       late_11 <= late_10;
-      cost_12 <= {late_11[16:10], late_11[0] & late_11[9]};
+      cost_12 <= {late_11[TAG_STEP_LAST], late_11[TAG_INDEX +: 4], late_11[TAG_KIND +: 2], late_11[TAG_VALID] & late_11[TAG_LAST]};
       cost_13 <= cost_12;
       cost_14 <= cost_13;
       cost_15 <= cost_14;
     end
   end
 
-  // Interpolator controls
-  assign interp_shift = early_6[0] & (early_6[1] | (HALVES == 0));
-  assign interp_half = early_6[1];
-  assign interp_rnd = early_6[19];
-  assign fwd_fx = early_6[21:20];
-  assign fwd_fy = early_6[23:22];
-  assign bwd_fx = early_6[25:24];
-  assign bwd_fy = early_6[27:26];
+  // Drive the interpolators
+  assign interp_shift = early_6[TAG_VALID] & (early_6[TAG_HALF] | (HALVES == 0));
+  assign interp_half = early_6[TAG_HALF];
+  assign interp_rnd = early_6[TAG_RND];
+  assign fwd_fx = early_6[TAG_FWD_FX +: 2];
+  assign fwd_fy = early_6[TAG_FWD_FY +: 2];
+  assign bwd_fx = early_6[TAG_BWD_FX +: 2];
+  assign bwd_fy = early_6[TAG_BWD_FY +: 2];
 
-  // Source read, one row of both halves
+  // Read one source row with both halves
   wire [4:0] source_row_full;
 
-  assign source_row_full = late_7[6:2] - 5'd3;
-  assign source_read = late_7[0] & late_7[7] & ~late_7[1];
+  assign source_row_full = late_7[TAG_ROW +: 5] - 5'd3;
+  assign source_read = late_7[TAG_VALID] & late_7[TAG_MB_ROW] & ~late_7[TAG_HALF];
   assign source_row = source_row_full[3:0];
-  assign source_slot = late_7[17];
-  assign source_release = source_read & late_7[18];
+  assign source_slot = late_7[TAG_SLOT];
+  assign source_release = source_read & late_7[TAG_RELEASE];
 
-  // Array input select and source transport
-  assign average_select = (late_10[11:10] == KIND_DIRECT) | (late_10[11:10] == KIND_INTERP);
-  assign source_load = late_10[0] & late_10[7];
-  assign source_half = late_10[1];
+  // Select the array inputs and move the source half
+  assign average_select = (late_10[TAG_KIND +: 2] == KIND_DIRECT) | (late_10[TAG_KIND +: 2] == KIND_INTERP);
+  assign source_load = late_10[TAG_VALID] & late_10[TAG_MB_ROW];
+  assign source_half = late_10[TAG_HALF];
 
-  // Cost array controls
+  // Drive the cost arrays
   wire [4:0] score_row_full;
 
-  assign score_row_full = late_11[6:2] - 5'd3;
-  assign score_valid = late_11[0] & late_11[7];
-  assign score_first = late_11[0] & late_11[8];
-  assign score_last = late_11[0] & late_11[9];
-  assign score_half = late_11[1];
+  assign score_row_full = late_11[TAG_ROW +: 5] - 5'd3;
+  assign score_valid = late_11[TAG_VALID] & late_11[TAG_MB_ROW];
+  assign score_first = late_11[TAG_VALID] & late_11[TAG_FIRST];
+  assign score_last = late_11[TAG_VALID] & late_11[TAG_LAST];
+  assign score_half = late_11[TAG_HALF];
   assign score_row = score_row_full[3:0];
 
-  // Cost tag at the array outputs
-  assign cost_valid = cost_15[0];
-  assign cost_kind = cost_15[2:1];
-  assign cost_index = cost_15[6:3];
-  assign cost_last = cost_15[7];
+  // Tag the costs at the array outputs
+  assign cost_valid = cost_15[COST_VALID];
+  assign cost_kind = cost_15[COST_KIND +: 2];
+  assign cost_index = cost_15[COST_INDEX +: 4];
+  assign cost_last = cost_15[COST_STEP_LAST];
 
-  // Read events at the bank pins
+  // Find the reads at the bank pins
   wire pin_read;
   wire pin_first_read;
   wire pin_last_read;
   wire address_first_read;
 
-  assign pin_read = early_1[0] & ~early_1[1];
-  assign pin_last_read = pin_read & (early_1[6:2] == 5'd18) & early_1[16];
-  assign pin_first_read = pin_read & (early_1[6:2] == 5'd0) & (early_1[15:12] == 4'd0);
+  assign pin_read = early_1[TAG_VALID] & ~early_1[TAG_HALF];
+  assign pin_last_read = pin_read & (early_1[TAG_ROW +: 5] == 5'd18) & early_1[TAG_STEP_LAST];
+  assign pin_first_read = pin_read & (early_1[TAG_ROW +: 5] == 5'd0) & (early_1[TAG_INDEX +: 4] == 4'd0);
   assign address_first_read = read & (tag_row == 5'd0) & (slot_index == 4'd0);
 
-  // Phase of the schedule
+  // Track the STATUS phase
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_phase <= PHASE_IDLE;
@@ -359,7 +381,7 @@ module fme_sequencer #(
         default: status_phase <= PHASE_INTERP;
       endcase
     end else if (pin_last_read) begin
-      case (early_1[11:10])
+      case (early_1[TAG_KIND +: 2])
         KIND_HALF: status_phase <= PHASE_TURN_1;
         KIND_QUARTER: status_phase <= PHASE_TURN_2;
         KIND_INTERP: status_phase <= PHASE_DECISION;
@@ -373,18 +395,18 @@ module fme_sequencer #(
   assign status_mb_active = (status_phase != PHASE_IDLE);
   assign status_mb_index = mb_index;
 
-  // Half-to-quarter turnaround at the bank pins
+  // Count the half-to-quarter turnaround at the bank pins
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_count <= 8'd0;
       turnaround_cycles <= 8'd0;
     end else begin
-      if (pin_last_read & (early_1[11:10] == KIND_HALF)) begin
+      if (pin_last_read & (early_1[TAG_KIND +: 2] == KIND_HALF)) begin
         turn_count <= 8'd1;
       end else if (turn_count != 8'hff) begin
         turn_count <= turn_count + 8'd1;
       end
-      if (pin_first_read & (early_1[11:10] == KIND_QUARTER)) begin
+      if (pin_first_read & (early_1[TAG_KIND +: 2] == KIND_QUARTER)) begin
         turnaround_cycles <= turn_count;
       end
     end

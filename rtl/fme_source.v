@@ -23,7 +23,7 @@ module fme_source #(
   output [8*FILTER_WIDTH-1:0] out_src
 );
 
-  // Slot state
+  // Track the slots
   reg [1:0] full;
   reg write_slot;
   reg [3:0] write_row;
@@ -60,7 +60,7 @@ module fme_source #(
     end
   end
 
-  // SRAM controls at the pins
+  // Register the SRAM controls at the pins
   reg enable;
   reg write;
   reg read_1;
@@ -80,7 +80,7 @@ module fme_source #(
     end
   end
 
-  // Address at the pins
+  // Register the address at the pins
   wire address_clk;
   reg [5:0] addr;
 
@@ -99,7 +99,7 @@ module fme_source #(
     end
   end
 
-  // Write data at the pins
+  // Register the write data at the pins
   wire wdata_clk;
   reg [127:0] wdata;
 
@@ -118,7 +118,7 @@ module fme_source #(
     end
   end
 
-  // Column halves
+  // Instantiate the column halves
   wire [63:0] rdata_left;
   wire [63:0] rdata_right;
 
@@ -159,7 +159,7 @@ module fme_source #(
     end
   end
 
-  // Transport to the cost arrays, one half a cycle at the narrow width
+  // Send to the cost arrays, one half a cycle at the narrow width
   wire transport_clk;
   reg [8*FILTER_WIDTH-1:0] transport;
 

@@ -29,7 +29,7 @@ module fme_window (
   localparam [9:0] LOAD_BEATS = 10'd896;
   localparam [9:0] REFILL_BEATS = 10'd128;
 
-  // Footprint position in the circular window
+  // Place the footprint in the circular window
   wire [6:0] column;
   wire [5:0] stored_row;
   wire [3:0] first_group;
@@ -38,7 +38,7 @@ module fme_window (
   assign stored_row = vector_y[7:2] + 6'd23 + {1'b0, row};
   assign first_group = column[6:3];
 
-  // Word of each bank for the four groups touched
+  // Address the four groups touched, one per bank
   wire [7:0] read_word_0;
   wire [7:0] read_word_1;
   wire [7:0] read_word_2;
@@ -49,7 +49,7 @@ module fme_window (
   assign read_word_2 = {stored_row, first_group[3:2] + {1'b0, (first_group[1:0] > 2'd2)}};
   assign read_word_3 = {stored_row, first_group[3:2]};
 
-  // Write sequence state
+  // Track the writes
   reg load_active;
   reg refill_active;
   reg accept_open;
@@ -76,7 +76,7 @@ module fme_window (
   assign ready = ~load_active & ~refill_active;
   assign loading = load_active;
 
-  // Row load and refill sequence
+  // Step through the row load or refill
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_active <= 1'b1;
@@ -136,7 +136,7 @@ module fme_window (
     end
   end
 
-  // Holding register for one refill beat
+  // Hold one refill beat
   wire hold_clk;
 
   fme_clock_gate u_hold_gate (
@@ -154,7 +154,7 @@ module fme_window (
     end
   end
 
-  // Bank controls at the pins
+  // Register the bank controls at the pins
   reg [3:0] bank_enable;
   reg bank_write;
   reg read_1;
@@ -189,7 +189,7 @@ module fme_window (
     end
   end
 
-  // Bank addresses at the pins
+  // Register the bank addresses at the pins
   wire address_clk;
   wire access;
   reg [7:0] bank_addr_0;
@@ -223,7 +223,7 @@ module fme_window (
     end
   end
 
-  // Write data at the pins
+  // Register the write data at the pins
   wire wdata_clk;
   reg [63:0] bank_wdata;
 
@@ -242,7 +242,7 @@ module fme_window (
     end
   end
 
-  // Banks
+  // Instantiate the banks
   wire [63:0] rdata_0;
   wire [63:0] rdata_1;
   wire [63:0] rdata_2;
@@ -284,7 +284,7 @@ module fme_window (
     .rdata(rdata_3)
   );
 
-  // Column of the read in flight
+  // Carry the column of the read in flight
   wire column_clk;
   reg [6:0] column_2;
 
@@ -325,7 +325,7 @@ module fme_window (
     end
   end
 
-  // Transport toward the rotator, loaded twice per read when a row is held
+  // Send toward the rotator, twice per read when a row is held
   wire transport_clk;
   reg [255:0] transport_data;
   reg [6:0] transport_column;
