@@ -294,7 +294,7 @@ The registers sit in the ``clk`` domain and are reached through APB. Every regis
      - ``MB_COUNT``
      - read only
      - 0
-     - 15:0 results issued since reset, wrapping
+     - 15:0 results transferred at the result port since reset, wrapping
    * - 0x020
      - ``ROW_ERRORS``
      - read, write clears
@@ -305,6 +305,8 @@ The registers sit in the ``clk`` domain and are reached through APB. Every regis
      - read only
      - 0
      - 7:0 cycles from the last reference-row read of the half-sample step to the first read of the quarter-sample step, in the last MB
+
+A phase of ``STATUS`` starts in the cycle of its first bank read, and each turnaround and the decision start in the cycle after the last read of the step before. Phase 1 runs from the MB start to the first read of the direct pair, and phase 8 ends when the result enters the output queue. Bit 1 is high while either window waits for or takes its row load, from reset or from the last read of a row's last MB until the 896th beat is written.
 
 An access to any other address goes through the handshake like any other, completes with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register is ignored without an error. A write to a counter that clears clears it whatever the data.
 
