@@ -63,3 +63,20 @@ if {[info exists ::env(CLOCK_TREE_ARGS)]} {
 }
 clock_tree_synthesis {*}$tree_args
 set_propagated_clock [all_clocks]
+
+# Delay the SRAM clock pins
+# The tree balances them by its own estimate, but extracted at the slow corner they came 0.1 to
+# 0.3 ns ahead of the registers' mean and set the skew. Two small buffers bring them into the
+# registers' range, and the read path keeps over 1 ns of slack.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  foreach cell $::env(CLOCK_SRAM_DELAY_CELLS) {
+    set pin [get_pins $name/A_CLK]
+    set delay [insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name clk_sram_delay -net_name clk_sram_delay]
+    set_dont_touch $delay
+  }
+  puts "clock tree: [llength $::env(CLOCK_SRAM_DELAY_CELLS)] delay buffers before $name/A_CLK"
+}

@@ -60,6 +60,7 @@ export CAP_MARGIN = 40
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_TRUNK_SPACING = 600
+export CLOCK_SRAM_DELAY_CELLS = sg13g2_buf_1 sg13g2_buf_1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
