@@ -39,7 +39,9 @@ foreach net_name {VDD VSS} {
   $bterm setIoType INOUT
   $bterm setSpecial
   for {set tap 0} {$tap < 5} {incr tap} {
-    set centre [expr {$die_width * (2 * $tap + 1) / 10.0}]
+    # Round the centre to 0.01 um, because a tenth of the die width leaves the tap edges off the
+    # kit's 5 nm drawing grid (rule topmetal2_pin_Offgrid).
+    set centre [expr {round($die_width * (2 * $tap + 1) * 10.0) / 100.0}]
     set x1 [expr {round(($centre - $tap_length / 2) * $dbu)}]
     set x2 [expr {round(($centre + $tap_length / 2) * $dbu)}]
     set pin [odb::dbBPin_create $bterm]
