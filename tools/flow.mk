@@ -17,9 +17,9 @@ FLOW_ROUTED_PICTURE = doc/images/abakan_fme_routed.png
 # built, the hook's tree is held to a skew of 0.3 ns (laypnr spends skew on timing without a
 # bound), and the repairs leave out the cures against crosstalk, which no limit asks for and
 # which flood the die with buffers. Every port keeps a buffer of its own, which laypnr leaves
-# out on outputs without a slew limit.
+# out on outputs without a slew limit. After detailed routing laypnr repairs on extracted wires.
 FLOW_PNR_SETTINGS = CTS_ARGS=-keep_tree CLOCK_TREE_ARGS='-max_skew 0.3' PNR_AIM_PARTS='-noise_cures 0' \
-  PNR_KEEP_PORT_BUFFERS=1
+  PNR_KEEP_PORT_BUFFERS=1 POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl)
 FLOW_ORFS = $(FLOW_PNR_SETTINGS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) \
   OPENROAD_EXE=$(FLOW_PNR) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
@@ -78,7 +78,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE_HOOKS)
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW_ORFS) $(abspath $@)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb tools/routed_repair.tcl
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
 	$(FLOW_ORFS) $(abspath $@)
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
