@@ -152,6 +152,10 @@ dict for {name value} $latency {
   }
 }
 set mean [expr {$register_sum / $register_count}]
+set registers [dict filter $latency script {name value} {expr {$name ni $macro_pins}}]
+lassign [extreme $registers min] first_register first_time
+lassign [extreme $registers max] last_register last_time
+puts [format "check:      registers from %.3f ns (%s) to %.3f ns (%s)" $first_time $first_register $last_time $last_register]
 foreach name [lsort $macro_pins] {
   puts [format "check:      %-45s %.3f ns, %+.3f ns from the registers' mean" $name [dict get $latency $name] \
     [expr {[dict get $latency $name] - $mean}]]
