@@ -4,7 +4,8 @@ set block [ord::get_db_block]
 
 # Collect the loads behind a net, through buffers and inverters
 # Placement repair may buffer a Q net, so the next SCD can sit behind a buffer. Inverters
-# are followed too and counted, because an odd number of them inverts the chain.
+# are followed too and counted, because an odd number of them inverts the chain. The AND gate
+# that holds each scan output low outside test mode is followed from its A input.
 proc chain_loads {net inverted} {
   set loads {}
   foreach bterm [$net getBTerms] {
@@ -21,7 +22,7 @@ proc chain_loads {net inverted} {
     set pin [[$iterm getMTerm] getName]
     if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
       lappend loads [list flop $inst $inverted]
-    } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+    } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master] || ([string match sg13g2_and2* $master] && $pin eq "A")} {
       set flip [expr {$inverted ^ [string match sg13g2_inv* $master]}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
