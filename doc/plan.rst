@@ -343,3 +343,8 @@ Power grid
 The only supply pins are five TopMetal2 taps of 20 um for each of VDD and VSS on the north edge, evenly spaced and alternating. A 6 um TopMetal2 bar for each rail in the north margin joins its taps. TopMetal1 straps of 10 um at a 150 um pitch per rail run north to south over the whole die, and a TopMetal2 mesh of the same size crosses them. Metal5 straps of 1.4 um at a 75.6 um pitch lie over the logic, mid-row, where the via stacks down to the Metal1 rails still fit; wider straps block the rail via stacks. Over each SRAM a Metal5 grid of 2 um stripes at a 16 um pitch crosses the macro's Metal4 VDD!, VDDARRAY! and VSS! pins.
 
 The limit is 2% per rail at 1.25 times virus power, which is 1.6% at virus power (19.2 mV at 1.2 V), and the grid was sized for 1.2% (14.4 mV). At an assumed 60 mW (50 mA per rail) the current flows from the taps along the north bars and then south on the TopMetal1 straps. A sheet fed along one edge and loaded evenly drops I R L / (2 W) at its far edge, with R the sheet resistance of the straps (0.021 ohm per square over a 10 um in 150 um fill, so 0.315 ohm per square) and L / W about 1,406 / 2,397. That gives about 4.7 mV, plus about 1.5 mV along the bars and 0.3 mV in the rails and vias, about 6.5 mV or 0.55% in all. This is a hand estimate; the sign-off drop on the virus window is the figure that counts.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``fcffd8e``, built at a filter width of 8. The synthesized netlist holds 0.916 mm2 of standard cells, which with the SRAMs' 0.846 mm2 fills 52.3% of the core, and the scan netlist at the floorplan holds 1.061 mm2 (56.6% with the SRAMs). The outline is fixed from here on: a core of 2,396.64 by 1,406.16 um (1.704:1) inside a die of 2,437.26 by 1,450.07 um. A later change to the RTL needs a reason from a report, a review or a failing test, given in its commit.
