@@ -80,8 +80,8 @@ The plan was reviewed against the requirements before the RTL was written, and a
    * - R14
      - At W = 16 the half-sample step needs only 12 of its 18 filter passes, while a diagonal half-sample winner makes the quarter-sample step use all 16 with the heavier coefficients, so normal operation can draw more filter power than the virus window.
      - moderate
-     - The virus steers the source so that the half-sample winners are not the centre, which makes the quarter-sample candidates fractional in both axes where the width allows. Its windows are printed for both steps, and the power of each is measured before the higher one is used for the drop.
-     - ``test=virus``: both phase windows; two power runs
+     - The virus steers the source so that the half-sample winners are not the centre, which makes the quarter-sample candidates fractional in both axes where the width allows. Its windows are printed for both steps, and the power of each was measured: the standard cells draw the same within 0.5% in both, and the half-sample window draws 19% more in total, so it is the one used for the drop.
+     - ``test=virus``: both phase windows; power runs on both (run R07)
    * - R15
      - A core reset between the acknowledge and the APB side's capture clears the core's read data, so the read completes with zeros and no error.
      - moderate

@@ -2,58 +2,67 @@
 
 Abakan-FME is the B-picture fractional motion estimation block of a VC-1 Blu-ray encoder. For every macroblock it takes the integer forward and backward vectors and the co-located anchor vector from integer search, scores half-sample and quarter-sample candidates with VC-1 bicubic interpolation and a 4x4 Hadamard cost, scores the direct-mode and interpolated pairs, and returns the best mode with its vectors and costs. It sustains one macroblock per 560 cycles of 137.1 MHz (1080p at 30 frames). It is one flat level, `abakan_fme`, in IHP SG13G2, with eight 256x64 window banks and two 64x64 current-macroblock SRAMs, built at a filter width of 8.
 
-![Placed layout](doc/images/abakan_fme_placed.png)
+![Routed layout](doc/images/abakan_fme_routed.png)
 
-The picture shows the design after detailed placement: the forward and backward window banks in two stacks against the north edge, the datapath spine between them, and the current-macroblock SRAMs in one row above the south pin band.
+The picture shows the routed block: the forward and backward window banks in two stacks against the north edge, the datapath spine between them, and the current-macroblock SRAMs in one row above the south pin band. The supply enters only at the ten TopMetal2 taps on the north edge.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from commit `7f54c4e`; synthesis and placement figures from commit `fe6458c`, whose RTL differs from it only in the row-load start condition. Each run is recorded in [runs/runs.rst](runs/runs.rst). The layout has reached detailed placement; the figures of later stages are open.
+The RTL is frozen at commit `fcffd8e`. The layout figures come from run R08 (commit `@FIGCOMMIT@`), a rebuild from a clean checkout to GDS followed by the whole sign-off run; each run is recorded in [runs/runs.rst](runs/runs.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per MB, steady state | at most 560 | 455 | sign-off bench, `test=workload` |
-| cycles per 120-MB row with its window load | at most 67,200 | 55,515 | sign-off bench, `test=workload` |
-| half-to-quarter turnaround | at most 24 cycles | 18 | sign-off bench, `test=workload` |
-| instances | about 32,000 planned, 64,000 ceiling | 57,577 after synthesis | R02 |
-| setup at the slow corner, 7.29 ns with OCV and 0.22 ns uncertainty | WNS no worse than about -0.36 ns at placement, 0 at sign-off | -0.03 ns at detailed placement, ideal clocks | R04 |
-| hold at the fast corner | 0 | -0.56 ns at placement, before hold repair | R04 |
-| outline | 1.7:1 at 52% starting utilization | core 2,396.6 by 1,406.2 um (1.704:1), 52.6% | R04 |
-| die | | 2,437.3 by 1,450.1 um (3.53 mm2) | R04 |
-| scan chains | 8 of equal length | 8 of 1,150 or 1,151 flops | R04 |
-| RTL coverage | 90% of lines and branches | 99.2% of lines, 97.6% of branches | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control logic | passing | sign-off mutants |
-| clock skew and insertion delay | 0.6 ns and 3.0 ns | open | |
-| static IR drop at virus power | 1.6% per rail | open | |
-| routing, DRC, LVS, antennas | clean | open | |
+| cycles per MB, steady state | at most 560 | 455 | R08, bench `test=workload` |
+| cycles per 120-MB row with its window load | at most 67,200 | 55,515 | R08, bench `test=workload` |
+| half-to-quarter turnaround | at most 24 cycles | 18 | R08, bench `test=workload` |
+| instances | about 32,000 planned, 64,000 ceiling | 57,986 after synthesis | R08 |
+| setup, 7.29 ns, slow corner with OCV and 0.22 ns uncertainty | 0 | @SETUP@ | R08 |
+| hold, every mode and corner | 0 | @HOLD@ | R08 |
+| scan shift at 25 MHz | 0 | @SHIFT@ | R08 |
+| clock insertion delay and skew | 3.0 ns and 0.6 ns | @CLOCK@ | R08 |
+| port registers from the mean clock arrival | 0.3 ns | @PORTSKEW@ | R08 |
+| static IR drop at virus power | 1.6% per rail | @IR@ | R08 |
+| virus against sustained standard-cell power | above 1 | @RATIO@ | R08 |
+| outline | 1.7:1 at 52% starting utilization | core 2,396.64 by 1,406.16 um (1.704:1), 52.3% | R08 |
+| die | | 2,437.26 by 1,450.07 um (3.53 mm2) | R08 |
+| routing on Metal1 to Metal5, DRC, LVS, antennas | clean | @DECKS@ | R08 |
+| scan chains | 8 of equal length | 8 of 1,150 or 1,151 flops, shifted bit by bit | R08 |
+| RTL coverage | 90% of lines and branches | 99.2% of lines, 97.6% of branches | R08 |
+| mutants | 26 of 30, and 14 of 20 in control logic | @MUTANTS@ | R08 |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and the design review table; the reference model and the RTL at full size; the self-checking testbench with the workload, virus, random, row-start, edge, APB and reset runs, which passes sign-off's lock, design, bench, coverage and mutant checks; the four-state reset simulation; synthesis at 7.29 ns; equivalence of the placed netlist with the RTL; the constraints in both modes, which pass sign-off's early checks on the placed design; the floorplan, pins, power grid, scan swap and stitching, and placement within 0.03 ns of the period.
+The block is not signed off. The last sign-off run ends in @VERDICT@.
 
-Open: the instance count is 1.8 times the planned 32,000 (the interpolators take about 15,700 cells each; see R01); the clock tree, routing, GDS and the full sign-off in both modes; the measured IR drop and the virus-to-sustained power ratio; the hand-off views. Nothing is signed off yet.
+Closed: the specification, interface, design review and integration notes; the reference model, the RTL at full size and the self-checking testbench, which passes sign-off's bench, coverage, mutant and gate-level checks; equivalence of the final netlist with the synthesized one and with the RTL; constraints in both modes; the floorplan, pins, power grid, scan, clock tree, routing and GDS; timing in both modes at every corner; static IR drop on the virus; DRC without the kit's extra rules, LVS and antennas; the project's own checks (scan shift, four-state simulation on the RTL and the final netlist, clock skew and insertion delay, floorplan and scan targets, power ratio).
+
+Open, each in `signoff/pending`: two repeaters over their 300 fF load limit and one scan input without a port buffer (sign-off's electrical check), and global-route overflow at the west stack's lower channel mouth, which detailed routing absorbs. The instance count is 1.8 times the planned 32,000, because the two interpolators take about 15,700 cells each (R01); nothing was cut or padded. The kit's extra DRC rules are left out, as sign-off allows above 10,000 cells. Not done: metal density fill on TopMetal1 and TopMetal2, the hand-off views (LEF, Liberty), and the hot-spot work after the first grid, which the drop figure did not call for.
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls. It runs sign-off's lock, design, bench, coverage and mutant checks on the RTL, synthesis, the flow through global placement with the floorplan and scan checks and their bad cases, the equivalence proof of the placed netlist, the four-state reset simulation, and sign-off's early checks on the placed design, and it ends with a line `N passed, N failed`.
+The test command is `make ci`, which `.ci/run` calls. It runs sign-off's lock, design, bench, coverage and mutant checks on the RTL, synthesis, the flow through global placement with the floorplan and scan checks and their bad cases, the equivalence proof of the placed netlist, the four-state reset simulation and its bad case, the scan shift simulation and its bad case, and sign-off's early checks on the placed design. It ends with a line `N passed, N failed`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks above, about eight minutes |
+| `make ci` | the landing checks above, about ten minutes |
+| `make signoff` | synthesis, the flow to GDS, the whole sign-off run, the power ratio and the project's own checks, about an hour |
 | `make synth` | synthesis into `build/synth/` |
-| `make place` | the flow through detailed placement into `build/flow/`, with the floorplan check and the layout picture |
+| `make place`, `make gds` | the flow through detailed placement, or to GDS, into `build/flow/`, with the layout pictures |
 | `make equiv` | proves the last layout netlist equal to the RTL |
-| `make xcheck` | the four-state reset simulation on the RTL |
+| `make xcheck`, `make xcheck-netlist` | the four-state reset simulation on the RTL or a netlist |
+| `make scan-shift` | shifts every scan chain of the last layout |
+| `make clock-check` | clock skew, insertion delay and port-register arrival over every sink of `clk` |
+| `make power-ratio` | the virus and sustained power runs and their ratio |
 
 Make `build/` a link to a folder outside the checkout before a long run; every result is rebuilt from the committed files.
 
 ## Tools
 
-The project needs the installed sign-off command `signoff`, which judges everything it builds. Synthesis, the router, the simulator and the equivalence checker, with their versions and the step each runs, are described in [tools/README.rst](tools/README.rst); nothing outside `tools/` depends on their names. The layout flow is OpenROAD-flow-scripts for the IHP SG13G2 platform, with the project's own floorplan, pin, power grid, scan and reset-tree hooks in `flow/`. The block is one flat level, so no flat timing script across a hierarchy is needed.
+The project needs the installed sign-off command `signoff`, which judges everything it builds. Where sign-off passes no verdict, the project's own scripts in `scripts/` stand in. Synthesis, the router, the simulator and the equivalence checker, with their versions and the step each runs, are described in [tools/README.rst](tools/README.rst); nothing outside `tools/` depends on their names. The layout flow is OpenROAD-flow-scripts for the IHP SG13G2 platform, with the project's own floorplan, pin, power grid, scan, reset-tree, clock-tree, capture-register and repair hooks in `flow/`. The block is one flat level, so no flat timing script across a hierarchy is needed.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with the function, structure, schedule, floorplan and power grid
+- [doc/plan.rst](doc/plan.rst): the specification, with the function, structure, schedule, floorplan, power grid and the RTL freeze
 - [doc/interface.rst](doc/interface.rst): ports, fields, registers, resets and what happens where requests meet
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the test or run that covers each
 - [doc/integration.rst](doc/integration.rst): what chip integration provides and gets
