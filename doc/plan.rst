@@ -347,4 +347,4 @@ The limit is 2% per rail at 1.25 times virus power, which is 1.6% at virus power
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``fcffd8e``, built at a filter width of 8. The synthesized netlist holds 0.916 mm2 of standard cells, which with the SRAMs' 0.846 mm2 fills 52.3% of the core, and the scan netlist at the floorplan holds 1.061 mm2 (56.6% with the SRAMs). The outline is fixed from here on: a core of 2,396.64 by 1,406.16 um (1.704:1) inside a die of 2,437.26 by 1,450.07 um. A later change to the RTL needs a reason from a report, a review or a failing test, given in its commit.
+The RTL is frozen at commit ``fcffd8e``, built at a filter width of 8. The synthesized netlist holds 0.916 mm2 of standard cells, which with the SRAMs' 0.846 mm2 fills 52.3% of the core, and the scan netlist at the floorplan holds 1.061 mm2 (56.6% with the SRAMs). The outline is fixed from here on: a core of 2,400.48 by 1,406.16 um (1.707:1) inside a die of 2,440.77 by 1,452.14 um (3.54 mm2). A later change to the RTL needs a reason from a report, a review or a failing test, given in its commit.

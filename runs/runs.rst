@@ -87,9 +87,20 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - -
      - -
      - `r07_power_windows`_
+   * - R08 frozen RTL, full sign-off
+     - fcffd8e (flow at 882cbb7)
+     - GDS, full sign-off
+     - +0.557
+     - 0
+     - +0.019
+     - about 3,700 at global route
+     - 0
+     - 1.201
+     - `r08_frozen_signoff`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
 .. _r05_row_load: r05_row_load.rst
 .. _r06_first_signoff: r06_first_signoff.rst
 .. _r07_power_windows: r07_power_windows.rst
+.. _r08_frozen_signoff: r08_frozen_signoff.rst
