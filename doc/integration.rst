@@ -11,7 +11,7 @@ The filter and cost width is set by ``FME_FILTER_WIDTH`` in ``rtl/fme_config.vh`
 Pins
 ----
 
-Every data interface is on the south edge, in the bus order of the neighbour, west to east: source, descriptor, forward refill, backward refill, result. Within each interface the bus bits run LSB first from the west, and the valid and ready pins sit beside their bus. The APB, clock, reset and test pins are on the west edge, south of the west SRAM stack. Signal pins are on Metal2 to Metal5 only; nothing of the block's signals is routed above Metal5.
+Every data interface is on the south edge, in the bus order of the neighbour, west to east: source, descriptor, forward refill, backward refill, result. Within each interface the bus bits run LSB first from the west, and the valid and ready pins sit beside their bus. The APB, clock, reset and test pins are on the west edge, south of the west SRAM stack. The south pins are on Metal2 and the west pins on Metal3; nothing of the block's signals is routed above Metal5.
 
 .. list-table::
    :header-rows: 1
