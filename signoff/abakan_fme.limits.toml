@@ -100,3 +100,10 @@ max = 67200
 [[goal]]
 figure = "bench_hq_turnaround_cycles"
 max = 24
+
+# Outline fixed at RTL freeze: a die of 2,440.77 by 1,452.14 um around a core of
+# 2,400.48 by 1,406.16 um (1.707:1 at 52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 3542000
+max = 3547000
