@@ -139,8 +139,7 @@ def read_power(path, label):
 def unit_of_name(name):
     if "." not in name:
         return None
-    top = name.split(".")[0]
-    return top if any(top == unit for unit, _ in UNITS) else "rest"
+    return name.split(".")[0]
 
 
 def attribute(instances, library):
@@ -282,6 +281,11 @@ def main():
                 srams += watts
             else:
                 totals[units[name]] += watts
+        listed = {unit for unit, _ in UNITS}
+        others = {unit: watts for unit, watts in totals.items() if unit not in listed}
+        for unit, watts in others.items():
+            totals["rest"] += watts
+            del totals[unit]
         unknown = [name for name in instances if name not in power]
         if abs(missing) > 0.001 * sum(power.values()):
             fail(f"{label}: {1000 * missing:.3f} mW of {path} is on instances that the netlist lacks")
@@ -289,13 +293,18 @@ def main():
             fail(f"{label}: {len(unknown)} netlist instances have no power in {path}")
         print(f"unit_power: {label}: standard cells {1000 * sum(totals.values()):.3f} mW, SRAMs {1000 * srams:.3f} mW,"
               f" {1000 * missing:.4f} mW on instances outside the netlist (physical cells)")
+        print(f"unit_power: {label}: the rest holds "
+              + ", ".join(f"{unit} {1000 * watts:.3f}" for unit, watts in sorted(others.items(), key=lambda item: -item[1]))
+              + " mW")
         runs[label] = (totals, srams)
 
     # Print the table
     rows = []
+    listed = {unit for unit, _ in UNITS}
+    counts = Counter(unit if unit in listed else "rest" for name, unit in units.items()
+                     if not instances[name][0].startswith(SRAM_PREFIX))
     for unit, label in UNITS:
-        rows.append((label, 1000 * runs["virus"][0][unit], 1000 * runs["sustained"][0][unit],
-                     sum(1 for value in units.values() if value == unit)))
+        rows.append((label, 1000 * runs["virus"][0][unit], 1000 * runs["sustained"][0][unit], counts[unit]))
     rows.append(("standard cells", 1000 * sum(runs["virus"][0].values()), 1000 * sum(runs["sustained"][0].values()),
                  sum(1 for name in units if not instances[name][0].startswith(SRAM_PREFIX))))
     rows.append(("SRAMs (macro power, apart)", 1000 * runs["virus"][1], 1000 * runs["sustained"][1],
