@@ -15,7 +15,6 @@ CLOCK_PREFIXES = ("clkbuf", "clkload", "clk_", "clknet")
 CLOCK_MASTERS = ("sg13g2_slgcp",)
 UNIT_KINDS = [("u_rot_", "rotator"), ("u_interp_", "interpolator"), ("u_ref_", "window"),
               ("u_cost_", "cost array"), ("u_average", "averager")]
-SEARCH = 150.0
 
 
 def fail(message):
@@ -96,18 +95,18 @@ def read_vias(path, pairs):
     return {pair: numpy.unique(numpy.array(nodes[pair]), axis=0) for pair in pairs}, pitch
 
 
-# Distance from each point to the nearest target, searched within SEARCH um of its tile
+# Distance from each point to the nearest target, searched within a strap pitch of its tile
 # With a rail height, only targets on the point's own rail count, since current reaches a cell along its rail.
-def nearest_distance(points, tiles, targets, tile, rail_height=None):
-    distance = numpy.full(len(points), SEARCH)
+def nearest_distance(points, tiles, targets, tile, search, rail_height=None):
+    distance = numpy.full(len(points), search)
     order = numpy.argsort(tiles, kind="stable")
     keys, starts = numpy.unique(tiles[order], return_index=True)
     ends = list(starts[1:]) + [len(order)]
     for key, start, end in zip(keys, starts, ends):
         members = order[start:end]
         column, row = divmod(int(key), 100000)
-        x0, y0 = column * tile - SEARCH, row * tile - SEARCH
-        x1, y1 = (column + 1) * tile + SEARCH, (row + 1) * tile + SEARCH
+        x0, y0 = column * tile - search, row * tile - search
+        x1, y1 = (column + 1) * tile + search, (row + 1) * tile + search
         near = targets[(targets[:, 0] >= x0) & (targets[:, 0] <= x1) & (targets[:, 1] >= y0) & (targets[:, 1] <= y1)]
         if not len(near):
             continue
@@ -115,9 +114,9 @@ def nearest_distance(points, tiles, targets, tile, rail_height=None):
         offsets = chunk[:, None, :] - near[None, :, :]
         gaps = numpy.sqrt((offsets ** 2).sum(-1))
         if rail_height:
-            gaps = numpy.where(numpy.abs(offsets[:, :, 1]) < rail_height, numpy.abs(offsets[:, :, 0]), SEARCH)
+            gaps = numpy.where(numpy.abs(offsets[:, :, 1]) < rail_height, numpy.abs(offsets[:, :, 0]), search)
         gaps = gaps.min(1)
-        distance[members] = numpy.minimum(gaps, SEARCH)
+        distance[members] = numpy.minimum(gaps, search)
     return distance
 
 
@@ -196,6 +195,8 @@ def main():
         row = (points[:, 1] // args.tile).astype(int)
         keys = column * 100000 + row
         tiles, inverse = numpy.unique(keys, return_inverse=True)
+        if len(tiles) < 10:
+            fail(f"{voltage_file} covers only {len(tiles)} tiles, too few to fit the drop against distance")
         worst = numpy.full(len(tiles), -numpy.inf)
         numpy.maximum.at(worst, inverse, points[:, 2])
         centre_x = (tiles // 100000 + 0.5) * args.tile
@@ -209,8 +210,8 @@ def main():
         # Measure how far each pin lies from its rail's via stacks
         vias, pitch = read_vias(current_file, [("Metal1", "Metal2"), ("Metal5", "TopMetal1")])
         print(f"ir_hotspots: {rail}: measuring pin distances to the via stacks")
-        stack = nearest_distance(points[:, :2], keys, vias[("Metal1", "Metal2")], args.tile, args.row / 2)
-        upper = nearest_distance(points[:, :2], keys, vias[("Metal5", "TopMetal1")], args.tile)
+        stack = nearest_distance(points[:, :2], keys, vias[("Metal1", "Metal2")], args.tile, pitch, args.row / 2)
+        upper = nearest_distance(points[:, :2], keys, vias[("Metal5", "TopMetal1")], args.tile, pitch)
         stack_worst = numpy.zeros(len(tiles))
         upper_worst = numpy.zeros(len(tiles))
         numpy.maximum.at(stack_worst, inverse, stack)
