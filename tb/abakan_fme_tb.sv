@@ -12,6 +12,8 @@ module abakan_fme_tb;
   localparam int APB_BACK_TO_BACK_CYCLES = 9;
   localparam int APB_TIMEOUT_CYCLES = 200;
   localparam longint STALL_CYCLES = 40000;
+  localparam longint SOURCE_WAIT_CYCLES = 100;
+  localparam int SOURCE_BURST_MIN = 4 * (16 / FILTER_WIDTH);
 
   localparam int APB_DONE = 0;
   localparam int APB_ABORTED = 1;
@@ -103,11 +105,20 @@ module abakan_fme_tb;
   longint cycle = 0;
   longint last_progress_cycle = 0;
   int beats_before = 0;
+  int source_before = 0;
   int ready_edges_since_release = 2;
   bit port_checks = 1'b0;
   int session_id = 0;
   int reset_epoch = 0;
   real last_reset_release_ns = 0.0;
+
+  // Source bursts after a wait for a free slot
+  bit source_burst_check = 1'b0;
+  longint source_last_cycle = -1;
+  int source_run = 0;
+  bit source_run_waited = 1'b0;
+  int source_bursts = 0;
+  int source_shortest_burst = 0;
 
   // Result back-pressure
   int ready_percent = 100;
@@ -151,9 +162,54 @@ module abakan_fme_tb;
   // Cycle count
   always @(posedge clk) cycle++;
 
+  // Track runs of source transfers in back-to-back cycles.
+  // Once the slot of MB k frees, no source row is read until the first output row of the direct
+  // pair of MB k+1. The second half of the last row, at least one MB start cycle and the pair's
+  // three filter rows come first, so the beats that waited for the slot must pass back to back
+  // for at least four row times.
+  function automatic void end_source_run();
+    if (source_burst_check && source_run_waited) begin
+      source_bursts++;
+      if (source_bursts == 1 || source_run < source_shortest_burst) source_shortest_burst = source_run;
+      if (source_run < SOURCE_BURST_MIN) begin
+        fail($sformatf("source beats ran back to back for only %0d cycles after a wait, expected at least %0d", source_run, SOURCE_BURST_MIN));
+      end
+    end
+    source_run = 0;
+    source_run_waited = 1'b0;
+  endfunction
+
+  function automatic void note_source_transfer();
+    // The transfer took place at the rising edge that counted this cycle
+    if (source_run > 0 && cycle == source_last_cycle + 1) begin
+      source_run++;
+    end else begin
+      end_source_run();
+      source_run = 1;
+      source_run_waited = source_last_cycle >= 0 && cycle - source_last_cycle > SOURCE_WAIT_CYCLES;
+    end
+    source_last_cycle = cycle;
+  endfunction
+
+  function automatic void start_source_bursts();
+    source_burst_check = 1'b1;
+    source_last_cycle = -1;
+    source_run = 0;
+    source_run_waited = 1'b0;
+    source_bursts = 0;
+  endfunction
+
+  function automatic void finish_source_bursts();
+    end_source_run();
+    source_burst_check = 1'b0;
+    $display("Source bursts after a wait for a free slot: %0d, the shortest %0d beats", source_bursts, source_shortest_burst);
+    if (source_bursts == 0) fail("no source beat waited for a free slot");
+  endfunction
+
   // Stream drivers; every input changes on the falling edge
   always @(negedge clk) begin
     beats_before = session.beats_accepted();
+    source_before = session.source_stream.accepted;
     if (!rst_n) begin
       session.fwd_stream.hold();
       session.bwd_stream.hold();
@@ -176,9 +232,17 @@ module abakan_fme_tb;
     cand_valid = session.descriptor_stream.valid;
     cand_data = cand_valid ? session.descriptor_stream.data[63:0] : {noise.next(), noise.next()};
     if (session.beats_accepted() != beats_before) last_progress_cycle = cycle;
+    if (session.source_stream.accepted != source_before) note_source_transfer();
   end
 
-  // Result checker with random back-pressure
+  // Result checker with random back-pressure.
+  // Three changes to the datapath control leave every port as it is, so this check cannot see them.
+  // The backward window's valid held high (u_ref_bwd.valid_2) only meets the forward path in the
+  // averager's pair valid, and its rotator and interpolator stages are pure pipelines whose line
+  // buffer shifts on the sequencer's shift tag. A source capture enabled in every cycle
+  // (u_source.read_2) loads the same data, because the SRAM output holds between reads. A cost
+  // arrival taken from array 1 alone matches the full condition, because the sequencer's cost tag
+  // and both arrays' valids are the same slot tag delayed by the same stages and reset together.
   always @(negedge clk) begin
     if (!rst_n) begin
       result_pending = 1'b0;
@@ -221,6 +285,10 @@ module abakan_fme_tb;
     end
   endfunction
 
+  // A tag or valid register that loses its reset (u_sequencer.late_9, u_ref_bwd.valid_1) cannot
+  // show here either. The reset synchronizer keeps the core in reset for at least one clock edge
+  // after rst_n rises, at which the register loads the cleared stage before it, and a stale tag
+  // would still be masked by a datapath valid that does reset.
   always @(negedge clk) begin
     if (port_checks) begin
       if (!rst_n) check_core_ports_quiet("core in reset");
@@ -459,6 +527,8 @@ module abakan_fme_tb;
       rst_n = 1'b0;
       session_id++;
       session.abort();
+      source_last_cycle = -1;
+      source_run = 0;
     end
     if (apb) begin
       apb_presetn = 1'b0;
@@ -600,6 +670,7 @@ module abakan_fme_tb;
     apb_expect(ADDRESS_MB_PER_ROW, RESET_MB_PER_ROW, "MB_PER_ROW after reset");
     rows.push_back(RESET_MB_PER_ROW);
     kinds.push_back(PICTURE_SMOOTH);
+    start_source_bursts();
     start_session(rows, kinds, id);
 
     // Read TURNAROUND through the row, which has no stalls, so it must keep one value
@@ -618,6 +689,7 @@ module abakan_fme_tb;
     end
 
     finish_session(id, "workload row");
+    finish_source_bursts();
     first_beat = (session.fwd_stream.first_cycle < session.bwd_stream.first_cycle) ? session.fwd_stream.first_cycle : session.bwd_stream.first_cycle;
     if (turnaround_max == 0) fail("TURNAROUND stayed 0 over the row");
     $display("FIGURE cycles_per_mb %0d", session.longest_result_interval);
