@@ -129,6 +129,23 @@ module abakan_fme_tb;
   bit result_hold = 1'b0;
   logic [95:0] result_captured = '0;
 
+  // Unit activity in the virus run
+  bit activity_check = 1'b0;
+  bit activity_record = 1'b0;
+  real activity_edge_ns[$];
+  logic [4:0] activity_taken[$];
+
+`ifdef FME_UNIT_PROBES
+  // These probes read the input valid of each datapath unit through the hierarchy, which only the
+  // RTL has, so the build that also runs on netlists leaves them out
+  localparam bit UNIT_PROBES = 1'b1;
+  wire [4:0] unit_taking = {dut.u_cost_1.in_valid, dut.u_cost_0.in_valid, dut.u_average.in_valid,
+                            dut.u_interp_bwd.in_valid, dut.u_interp_fwd.in_valid};
+`else
+  localparam bit UNIT_PROBES = 1'b0;
+  wire [4:0] unit_taking = 5'b0;
+`endif
+
   // APB master state
   bit apb_busy = 1'b0;
   real apb_last_start_ns = 0.0;
@@ -271,6 +288,32 @@ module abakan_fme_tb;
       result_captured = res_data;
     end
   end
+
+  // Record which units take new data at the next rising edge
+  always @(negedge clk) begin
+    if (activity_record) begin
+      activity_edge_ns.push_back($realtime + clk_period_ns / 2.0);
+      activity_taken.push_back(unit_taking);
+    end
+  end
+
+  // Count the cycles in which each unit takes new data inside the power window
+  function automatic void check_virus_activity(int start_ns, int end_ns);
+    string names [5] = '{"u_interp_fwd", "u_interp_bwd", "u_average", "u_cost_0", "u_cost_1"};
+    int taken [5] = '{default: 0};
+    int window = 0;
+    foreach (activity_edge_ns[n]) begin
+      if (activity_edge_ns[n] >= start_ns && activity_edge_ns[n] <= end_ns) begin
+        window++;
+        for (int unit = 0; unit < 5; unit++) if (activity_taken[n][unit]) taken[unit]++;
+      end
+    end
+    if (window == 0) fail($sformatf("no clock edge between %0d and %0d ns", start_ns, end_ns));
+    for (int unit = 0; unit < 5; unit++) begin
+      $display("virus activity: %s %0d/%0d cycles", names[unit], taken[unit], window);
+      if (taken[unit] != window) fail($sformatf("%s took new data in %0d of the %0d cycles of the virus window", names[unit], taken[unit], window));
+    end
+  endfunction
 
   // Port checks in reset and between transfers
   always @(posedge clk or negedge rst_n) begin
@@ -718,6 +761,7 @@ module abakan_fme_tb;
     apb_write(ADDRESS_MB_PER_ROW, 8);
     rows.push_back(8);
     kinds.push_back(PICTURE_VIRUS);
+    activity_record = activity_check;
     start_session(rows, kinds, id);
     if (session.steered != session.mbs) begin
       fail($sformatf("only %0d of %0d virus MBs have both half-sample winners off centre", session.steered, session.mbs));
@@ -760,7 +804,10 @@ module abakan_fme_tb;
       $display("FIGURE virus_half_end_ns %0d", $rtoi(half_end));
       $display("FIGURE virus_quarter_start_ns %0d", $rtoi(quarter_start));
       $display("FIGURE virus_quarter_end_ns %0d", $rtoi(quarter_end));
+      if (activity_check && UNIT_PROBES) check_virus_activity($rtoi(half_start), $rtoi(half_end));
+      else $display("virus activity: not counted, which needs +activity and a build with FME_UNIT_PROBES");
     end
+    activity_record = 1'b0;
     if (session.seen_saturated == 0) fail("no cost saturated in the virus row");
   endtask
 
@@ -1280,6 +1327,7 @@ module abakan_fme_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    activity_check = $test$plusargs("activity");
 
     session = new(seed);
     noise = new(seed * 65537 + 5);
@@ -1313,6 +1361,10 @@ module abakan_fme_tb;
         finish_bench();
       end
     join_none
+
+    // The activity count needs the unit probes and the virus run
+    if (activity_check && !UNIT_PROBES) fail("+activity needs a build with FME_UNIT_PROBES defined");
+    if (activity_check && test_name != "virus") fail("+activity applies to the virus run only");
 
     start_up();
     case (test_name)
