@@ -11,8 +11,8 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [files]
 synth = "build/synth/abakan_fme.v"
-def = "build/flow/results/ihp-sg13g2/abakan_fme/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/abakan_fme/base/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.gds"
 
 # Modes
 [[mode]]
