@@ -8,7 +8,7 @@ EQUIV_SOURCES ?= $(sort $(wildcard $(EQUIV_RTL_DIR)/*.v))
 EQUIV_STAGES ?= $(BUILD)/synth/stages
 EQUIV_SYNTH_NETLIST := $(BUILD)/synth/abakan_fme.v
 EQUIV_FLOW_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/base
-EQUIV_FLOW_STAGES := 6_final 5_route 4_cts 3_place 3_3_place_gp
+EQUIV_FLOW_STAGES := ../eco/6_final 6_final 5_route 4_cts 3_place 3_3_place_gp
 EQUIV_FLOW_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(EQUIV_FLOW_STAGES),$(EQUIV_FLOW_RESULTS)/$(stage).odb)))
 EQUIV_NETLIST ?= $(or $(EQUIV_FLOW_NETLIST),$(EQUIV_SYNTH_NETLIST))
 

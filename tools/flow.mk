@@ -20,10 +20,11 @@ FLOW_ROUTED_PICTURE = doc/images/abakan_fme_routed.png
 # out on outputs without a slew limit. After detailed routing laypnr repairs on extracted wires.
 FLOW_PNR_SETTINGS = CTS_ARGS=-keep_tree CLOCK_TREE_ARGS='-max_skew 0.3' PNR_AIM_PARTS='-noise_cures 0' \
   PNR_KEEP_PORT_BUFFERS=1 POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl)
-FLOW_ORFS = $(FLOW_PNR_SETTINGS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_ORFS_CALL = $(FLOW_PNR_SETTINGS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) \
   OPENROAD_EXE=$(FLOW_PNR) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
-  -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+  RCX_MAX_RULES=$(abspath $(FLOW_MAX_RULES))
+FLOW_ORFS = $(FLOW_ORFS_CALL) -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 FLOW_PLACE_HOOKS = $(addprefix flow/,floorplan.tcl pins.tcl keepouts.tcl pdn.tcl supply_taps.tcl \
   scan_replace.tcl scan_stitch.tcl reset_tree.tcl make_tracks.tcl fastroute.tcl capture_registers.tcl)
@@ -54,6 +55,12 @@ $(FLOW_LIB)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 	grep -q 'max_capacitance : 0.064' $@
 
+# Extraction rules of sign-off's slow corner: maximum RC, 1.12 times the nominal capacitance
+FLOW_MAX_RULES = $(FLOW_LIB)/rcx_max.rules
+$(FLOW_MAX_RULES): scripts/rcx_corner.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+	@mkdir -p $(dir $@)
+	python3 scripts/rcx_corner.py --rules $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules --scale 1.12 --output $@
+
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_SOURCES) $(FLOW_SRAM_VIEWS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	$(FLOW_ORFS) $(abspath $@)
@@ -78,15 +85,42 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE_HOOKS)
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW_ORFS) $(abspath $@)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb tools/routed_repair.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb tools/routed_repair.tcl $(FLOW_MAX_RULES)
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
-	$(FLOW_ORFS) $(abspath $@)
+	$(FLOW_ORFS) $(abspath $@) $(abspath $(FLOW_RESULTS))/5_route.sdc
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(FLOW_ORFS) $(abspath $@)
+# Routed-layout ECO, as a flow variant of its own that takes the routed database and finishes it
+# The ECO reads the wires at sign-off's slow corner and mends what is still over a slew or load
+# limit. Its database is held old with -o, so that the stock rules do not route it again.
+FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/abakan_fme/eco
+FLOW_ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/abakan_fme/eco
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+$(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl $(FLOW_MAX_RULES) $(FLOW_SRAM_VIEWS)
+	@mkdir -p $(FLOW_ECO_RESULTS) $(FLOW_ECO_LOGS) $(FLOW_WORK)/reports/ihp-sg13g2/abakan_fme/eco
+	rm -f $(FLOW_ECO_RESULTS)/*
+	PLATFORM_DIR=$(FLOW_PLATFORM) RCX_MAX_RULES=$(abspath $(FLOW_MAX_RULES)) \
+	ECO_SLOW_LIBS="$(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(FLOW_SRAM_VIEWS))" \
+	ECO_FAST_LIBS="$(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %fast_1p32V_m55C.lib,$(FLOW_SRAM_VIEWS))" \
+	ECO_INPUT_ODB=$(FLOW_RESULTS)/5_route.odb ECO_INPUT_SDC=$(FLOW_RESULTS)/5_route.sdc \
+	ECO_OUTPUT_ODB=$(FLOW_ECO_RESULTS)/5_route.tmp.odb ECO_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/abakan_fme/eco \
+	ECO_BUFFER=sg13g2_buf_4 FILL_CELLS="$(FLOW_FILL_CELLS)" \
+	  $(FLOW_PNR) -threads $(or $(NUM_CORES),8) -exit flow/eco.tcl > $(FLOW_ECO_LOGS)/5_4_eco.log 2>&1 \
+	  || { grep -E '^eco:|ERROR' $(FLOW_ECO_LOGS)/5_4_eco.log | tail -n 30; exit 1; }
+	grep -E '^eco:' $(FLOW_ECO_LOGS)/5_4_eco.log | tail -n 12
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
+	mv $(FLOW_ECO_RESULTS)/5_route.tmp.odb $@
 
-# The final DEF comes with the GDS
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.gds
+FLOW_ECO = $(FLOW_ORFS_CALL) FLOW_VARIANT=eco \
+  -o $(abspath $(FLOW_ECO_RESULTS))/5_route.odb -o $(abspath $(FLOW_ECO_RESULTS))/5_route.sdc
+
+$(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_RESULTS)/5_route.odb
+	rm -f $(FLOW_ECO_RESULTS)/6_*
+	$(FLOW_ECO) $(abspath $@)
+
+# The final layout is the ECO's; its DEF comes with the GDS
+FLOW_FINAL = $(FLOW_ECO_RESULTS)
+$(FLOW_FINAL)/6_final.def: $(FLOW_FINAL)/6_final.gds
 	@test -f $@
 
 # DEF copies for the open tools
@@ -113,8 +147,8 @@ cts: $(FLOW_RESULTS)/4_cts.def
 
 route: $(FLOW_RESULTS)/5_route.def
 
-gds: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def
-	FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGES=$(FLOW_WORK)/images \
+gds: $(FLOW_FINAL)/6_final.gds $(FLOW_FINAL)/6_final.def
+	FLOW_DEF=$(FLOW_FINAL)/6_final.def FLOW_IMAGES=$(FLOW_WORK)/images \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_LOGS)/picture_final.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/picture_final.log; exit 1; }
 	klayout -b -r flow/shrink_picture.py -rd source=$(FLOW_WORK)/images/routed.png -rd target=$(FLOW_ROUTED_PICTURE) -rd width=640
@@ -124,13 +158,14 @@ FLOW_CASE_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
 flow-check-cases: $(FLOW_CASE_DEF)
 	@set -e; for case in tests/cases/floorplan_*; do \
 	  echo "== $$case"; \
-	  def=$(FLOW_CASE_DEF); config=$(FLOW_CONFIG); sdc=$(FLOW_SDC_FILE); \
+	  def=$(FLOW_CASE_DEF); config=$(FLOW_CONFIG); sdc=$(FLOW_SDC_FILE); order=flow/pin_order.csv; \
 	  case $$case in \
 	    *.def.sed) def=$(FLOW_WORK)/case.def; sed -f $$case $(FLOW_CASE_DEF) > $$def ;; \
 	    *.config.sed) config=$(FLOW_WORK)/case.mk; sed -f $$case $(FLOW_CONFIG) > $$config ;; \
 	    *.sdc) sdc=$$case ;; \
+	    *.csv) order=$$case ;; \
 	  esac; \
-	  if CHECK_STAGE=global CHECK_DEF=$$def CHECK_CONFIG=$$config CHECK_SDC=$$sdc \
+	  if CHECK_STAGE=global CHECK_DEF=$$def CHECK_CONFIG=$$config CHECK_SDC=$$sdc CHECK_PIN_ORDER=$$order \
 	     openroad -no_init -no_splash -exit $(FLOW_CHECK) > $(FLOW_WORK)/case.log 2>&1; then \
 	    echo "$$case: passed the check, but must fail"; exit 1; \
 	  fi; \
@@ -143,7 +178,7 @@ flow-clean:
 # Clock tree: skew, insertion delay and port registers over every sink of clk, in each mode
 # and at each corner, on the final layout with extracted wires. CLOCK_CHECK_SPEF may name the
 # sign-off parasitics, with % for the corner (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C).
-CLOCK_CHECK_DEF ?= $(FLOW_RESULTS)/6_final.def
+CLOCK_CHECK_DEF ?= $(FLOW_FINAL)/6_final.def
 CLOCK_CHECK_SPEF ?=
 CLOCK_CHECK_LOGS = $(FLOW_WORK)/clock_check
 CLOCK_CHECK_RUN = openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl

@@ -1,10 +1,16 @@
 # Repair on the routed layout
 
-# Repair slew, load and timing on extracted wires with laypnr's repair_routed_timing. The read
-# data nets that leave the SRAM channels detour round the crowded channel mouths in detailed
-# routing and came out at up to 1.9 times their global-route load, over the flops' 0.3 pF at
-# sign-off's max RC. The margins cover that corner's 12 % on capacitance and the quick
-# extraction that the rounds use.
+# Read the routed wires as sign-off does at its slow corner: the technology LEF's cut
+# resistances, which the platform's RC settings replace with a tenth of their value, and the
+# kit's extraction rules with every capacitance at 1.12 times nominal (maximum RC). With the
+# nominal rules the repair read the SRAM write-data repeaters 12 % light and left two of them
+# over the 0.3 pF limit that sign-off then found.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# Repair slew, load and timing on extracted wires with laypnr's repair_routed_timing
+# The margins cover the quick extraction that the rounds use between full ones.
 repair_routed_timing -rounds 3 -setup_margin 0.02 -hold_margin 0.15 \
-  -design_args {-cap_margin 25 -slew_margin 10} \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+  -design_args {-cap_margin 15 -slew_margin 10} \
+  -extract_args [list -ext_model_file $::env(RCX_MAX_RULES)]

@@ -6,7 +6,7 @@ SCAN_TRACE := scripts/scan_chains.tcl
 SCAN_CASE := tests/cases/scan_swapped_inputs.sed
 SCAN_SEED ?= 1
 SCAN_FLOW_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/base
-SCAN_FLOW_STAGES := 6_final 5_route 4_cts 3_place 3_3_place_gp
+SCAN_FLOW_STAGES := ../eco/6_final 6_final 5_route 4_cts 3_place 3_3_place_gp
 SCAN_DB ?= $(firstword $(wildcard $(foreach stage,$(SCAN_FLOW_STAGES),$(SCAN_FLOW_RESULTS)/$(stage).odb)))
 
 SCAN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
