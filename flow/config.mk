@@ -26,13 +26,17 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call SRAM_VIEWS,typ_1p20V_25C)
 
 # Floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.5882
-export CORE_MARGIN = 20
+# The outline was fixed at RTL freeze: a core of 2,400.48 by 1,406.16 um (1.707:1), which the
+# frozen netlist fills to 52 %, inside a 20 um margin. It is given directly, so that no later
+# synthesis can move it.
+export DIE_AREA = 0 0 2440.77 1452.135
+export CORE_AREA = 20.16 22.68 2420.64 1428.84
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export BANK_CHANNEL = 60
+export STACK_CORRIDOR = 80
 export MACRO_PLACE_HALO = 5 5
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

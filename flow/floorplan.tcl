@@ -29,17 +29,22 @@ proc place_sram {pattern x y orientation} {
 
 # Place the window bank stacks
 # Pins lie on the south edge of the bank in R0, so R0 and MY face south, MX and R180 north.
+# Each stack stands off its side of the core by a corridor of rows, so that both ends of each
+# channel are open. With the stacks flush to the core, the read data and the write data of two
+# banks had only the spine end of each channel, and the die margin beside the stack, and global
+# routing overflowed there.
 set bank_width 784.48
 set bank_height 118.78
-set channel 60.0
+set channel $::env(BANK_CHANNEL)
 set middle_gap 10.0
+set corridor $::env(STACK_CORRIDOR)
 set stack_height [expr {4 * $bank_height + 2 * $channel + $middle_gap}]
 set bank_y(3) [expr {$core_top - $bank_height}]
 set bank_y(2) [expr {$bank_y(3) - $channel - $bank_height}]
 set bank_y(1) [expr {$bank_y(2) - $middle_gap - $bank_height}]
 set bank_y(0) [expr {$bank_y(1) - $channel - $bank_height}]
-set west_x $core_left
-set east_x [expr {$core_right - $bank_width}]
+set west_x [expr {$core_left + $corridor}]
+set east_x [expr {$core_right - $corridor - $bank_width}]
 set west_orient {0 MX 1 R0 2 MX 3 R0}
 set east_orient {0 R180 1 MY 2 R180 3 MY}
 foreach bank {0 1 2 3} {

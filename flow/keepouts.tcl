@@ -24,10 +24,12 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Block the channel mouths softly
-# The read data of two banks leaves each channel at the spine, so the mouth gets a soft
-# blockage that keeps the spine's cells from crowding it.
+# The read data of two banks leaves each channel at both ends, so each mouth gets a soft
+# blockage that keeps the placer's cells from crowding it: 40 um deep at the spine, and the
+# corridor's width on the outer side.
 set mouth_depth 40.0
 set mouth_margin 15.0
+set core [$block getCoreArea]
 foreach stack {u_ref_fwd u_ref_bwd} {
   set boxes {}
   foreach inst $macros {
@@ -42,12 +44,21 @@ foreach stack {u_ref_fwd u_ref_bwd} {
     lassign [lindex $boxes $upper] - top
     set bottom [expr {$bottom / double($dbu) - $mouth_margin}]
     set top [expr {$top / double($dbu) + $mouth_margin}]
+    set left [expr {$left / double($dbu)}]
+    set right [expr {$right / double($dbu)}]
     if {$stack eq "u_ref_fwd"} {
-      set x1 [expr {$right / double($dbu)}]
+      set spine [list $right [expr {$right + $mouth_depth}]]
+      set outer [list [expr {[$core xMin] / double($dbu)}] $left]
     } else {
-      set x1 [expr {$left / double($dbu) - $mouth_depth}]
+      set spine [list [expr {$left - $mouth_depth}] $left]
+      set outer [list $right [expr {[$core xMax] / double($dbu)}]]
     }
-    create_blockage -region [list $x1 $bottom [expr {$x1 + $mouth_depth}] $top] -soft
-    puts "keepouts: $stack channel mouth at $x1 $bottom"
+    foreach span [list $spine $outer] {
+      lassign $span x1 x2
+      if {$x2 - $x1 >= 1.0} {
+        create_blockage -region [list $x1 $bottom $x2 $top] -soft
+        puts "keepouts: $stack channel mouth from $x1 to $x2 at $bottom"
+      }
+    }
   }
 }
