@@ -119,11 +119,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     utl::error FLW 922 "scan: no port scan_in\[$chain\] or scan_out\[$chain\]"
   }
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_$chain"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $port_net
   }
+
+  # Give scan_in a buffer of its own at the pin
+  # The port buffers were placed before the chains existed, so this port has none yet. The
+  # buffer is kept out of the repairs, which would otherwise put hold delay cells on the port.
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  [$in_buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$in_buffer findITerm X] connect $previous
+  set in_pin [[lindex [$scan_in getBPins] 0] getBBox]
+  $in_buffer setLocation [expr {[$core xMin] + round(5 * $dbu)}] [$in_pin yMin]
+  $in_buffer setPlacementStatus PLACED
+  $in_buffer setDoNotTouch 1
   foreach inst $order {
     set scd [$inst findITerm SCD]
     $scd disconnect
@@ -154,6 +166,31 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   $port_buffer setDoNotTouch 1
   puts "scan: chain $chain of [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+}
+
+# Give test_mode and scan_en a buffer of their own at the pin
+# Both gained their loads in the scan hooks, after the flow's port buffers were placed.
+foreach port_name {test_mode scan_en} {
+  set port [$block findBTerm $port_name]
+  set port_net [$port getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffered [odb::dbNet_create $block ${port_name}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set buffer [odb::dbInst_create $block $buffer_master ${port_name}_buffer]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $buffered
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [expr {[$core xMin] + round(5 * $dbu)}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "scan: $port_name through [$buffer getName] to [llength $loads] loads"
 }
 
 # Join the new gates to the supplies
