@@ -51,10 +51,12 @@ proc setting {name} {
   return [dict get $settings $name]
 }
 verdict [expr {[setting MAX_ROUTING_LAYER] eq "Metal5"}] "MAX_ROUTING_LAYER is Metal5 ([setting MAX_ROUTING_LAYER])"
-verdict [expr {[setting CORE_UTILIZATION] eq "52"}] "CORE_UTILIZATION is 52 ([setting CORE_UTILIZATION])"
-set ratio [setting CORE_ASPECT_RATIO]
-verdict [expr {[string is double -strict $ratio] && abs(1.0 / $ratio - 1.7) <= 0.05}] \
-  "CORE_ASPECT_RATIO gives 1.7:1 ($ratio)"
+# The outline fixed at RTL freeze
+set frozen_die {0 0 2440.77 1452.135}
+set frozen_core {20.16 22.68 2420.64 1428.84}
+verdict [expr {[setting DIE_AREA] eq $frozen_die}] "DIE_AREA is the frozen die ([setting DIE_AREA])"
+verdict [expr {[setting CORE_AREA] eq $frozen_core}] "CORE_AREA is the frozen core ([setting CORE_AREA])"
+verdict [expr {[setting CORE_UTILIZATION] eq ""}] "no CORE_UTILIZATION to size the core ([setting CORE_UTILIZATION])"
 verdict [expr {[setting SCAN_CHAINS] eq "8"}] "SCAN_CHAINS is 8 ([setting SCAN_CHAINS])"
 verdict [expr {[setting CORNERS] eq "slow fast"}] "CORNERS are slow and fast ([setting CORNERS])"
 
@@ -87,6 +89,15 @@ set core_height [um [$core dy]]
 puts "check: core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]], die [um [$die xMax]] x [um [$die yMax]]"
 
 # Outline
+set outline_ok 1
+foreach box [list $die $core] frozen [list $frozen_die $frozen_core] {
+  foreach value [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] expected $frozen {
+    if {abs($value - $expected) > 0.005} {
+      set outline_ok 0
+    }
+  }
+}
+verdict $outline_ok "die and core are the frozen outline"
 set aspect [expr {$core_width / $core_height}]
 verdict [expr {abs($aspect - 1.7) <= 0.05}] [format "core aspect ratio 1.7 +- 0.05 (%.3f)" $aspect]
 set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
@@ -196,29 +207,33 @@ foreach {pattern orientation edge} $plan {
   verdict [expr {$halo ne "NULL" && min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]) > 0}] "$name has a halo"
 }
 
-# Stacks: flush north and to the sides, 60 um channels, 10 um middle gap
-if {[dict size $boxes] == 10} {
+# Stacks: flush north, a corridor from the sides, channels as set, 10 um middle gap
+set corridor [setting STACK_CORRIDOR]
+set channel [setting BANK_CHANNEL]
+verdict [expr {[string is double -strict $corridor] && [string is double -strict $channel]}] \
+  "STACK_CORRIDOR and BANK_CHANNEL are set ($corridor, $channel)"
+if {[dict size $boxes] == 10 && [string is double -strict $corridor] && [string is double -strict $channel]} {
   set core_left [um [$core xMin]]
   set core_right [um [$core xMax]]
   set core_top [um [$core yMax]]
   foreach {stack side} {u_ref_fwd west u_ref_bwd east} {
     lassign [dict get $boxes *${stack}*u_bank_3*] - - - top
     verdict [expr {abs($top - $core_top) < 0.01}] "$stack stack flush with the north edge"
-    set flush 1
+    set offsets {}
     foreach bank {0 1 2 3} {
       lassign [dict get $boxes *${stack}*u_bank_$bank*] left - right
-      if {($side eq "west" && abs($left - $core_left) > 0.01) || ($side eq "east" && abs($right - $core_right) > 0.01)} {
-        set flush 0
-      }
+      lappend offsets [format %.2f [expr {$side eq "west" ? $left - $core_left : $core_right - $right}]]
     }
-    verdict $flush "$stack stack flush with the $side edge"
+    set expected [lrepeat 4 [format %.2f $corridor]]
+    verdict [expr {$offsets eq $expected}] "$stack stack $corridor um from the $side edge ([join $offsets {, }])"
     set gaps {}
     foreach {lower upper} {0 1 1 2 2 3} {
       lassign [dict get $boxes *${stack}*u_bank_$lower*] - - - lower_top
       lassign [dict get $boxes *${stack}*u_bank_$upper*] - upper_bottom
       lappend gaps [format %.2f [expr {$upper_bottom - $lower_top}]]
     }
-    verdict [expr {$gaps eq {60.00 10.00 60.00}}] "$stack channels 60, 10 and 60 um ([join $gaps {, }])"
+    set expected [list [format %.2f $channel] 10.00 [format %.2f $channel]]
+    verdict [expr {$gaps eq $expected}] "$stack channels [join $expected {, }] um ([join $gaps {, }])"
   }
   lassign [dict get $boxes *u_source*u_cur_left*] - left_bottom left_right
   lassign [dict get $boxes *u_source*u_cur_right*] right_left right_bottom
@@ -254,7 +269,7 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
-verdict [expr {$soft >= 4}] "soft blockages at the channel mouths ($soft)"
+verdict [expr {$soft >= 8}] "soft blockages at both mouths of the four channels ($soft)"
 
 # Pins
 # Tell the side of a port and its position along that side
@@ -281,43 +296,66 @@ proc pin_place {port} {
   return {inside 0}
 }
 
-# List a bus's ports LSB first
-proc bus {name} {
-  set bits {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set port [$bterm getName]
-    if {$port eq $name} {
-      lappend bits [list -1 $port]
-    } elseif {[regexp {^(.*)\[([0-9]+)\]$} $port -> base index] && $base eq $name} {
-      lappend bits [list $index $port]
+# Read the pin order file: edge, order, name, layer
+set pin_order_file [expr {[info exists ::env(CHECK_PIN_ORDER)] && $::env(CHECK_PIN_ORDER) ne "" ? $::env(CHECK_PIN_ORDER) : "flow/pin_order.csv"}]
+if {[catch {open $pin_order_file} order_handle]} {
+  give_up "read $pin_order_file"
+}
+set entries {}
+foreach line [split [read $order_handle] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match #* $line] || $line eq "edge,order,name,layer"} {
+    continue
+  }
+  set fields [split $line ,]
+  if {[llength $fields] != 4 || [lindex $fields 0] ni {south west north east} || ![string is integer -strict [lindex $fields 1]]} {
+    give_up "parse '$line' in $pin_order_file"
+  }
+  lappend entries $fields
+}
+close $order_handle
+puts "check: [llength $entries] entries in $pin_order_file"
+
+# Expand each edge's entries into ports in order
+set expected {}
+foreach edge {south west north east} {
+  set ports {}
+  foreach entry [lsort -integer -index 1 [lsearch -all -inline -index 0 $entries $edge]] {
+    lassign $entry - - name layer
+    if {[regexp {^(.*)\[([0-9]+):([0-9]+)\]$} $name -> base first last]} {
+      set step [expr {$last >= $first ? 1 : -1}]
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+        lappend ports [list "$base\[$bit\]" $layer]
+      }
+    } else {
+      lappend ports [list $name $layer]
     }
   }
-  if {![llength $bits]} {
-    verdict 0 "port $name exists"
+  if {[llength $ports]} {
+    dict set expected $edge $ports
   }
-  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
 
-set south {}
-foreach interface {src cand refill_fwd refill_bwd res} {
-  foreach name [list ${interface}_valid ${interface}_ready ${interface}_data] {
-    lappend south {*}[bus $name]
-  }
-}
-set west {}
-foreach name {apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata
-              apb_pready apb_pslverr clk rst_n test_mode scan_en scan_in scan_out} {
-  lappend west {*}[bus $name]
-}
-foreach {side ports direction} [list south $south 1 west $west -1] {
+# Hold every pin to its edge, place in order and layer
+set listed {}
+dict for {side ports} $expected {
+  set direction [expr {$side in {south north} ? 1 : -1}]
   set wrong {}
   set disorder {}
+  set layers {}
   set last ""
-  foreach port $ports {
+  foreach entry $ports {
+    lassign $entry port layer
+    dict incr listed $port
     lassign [pin_place $port] found position
     if {$found ne $side} {
       lappend wrong "$port ($found)"
       continue
+    }
+    set bterm [$block findBTerm $port]
+    set pin_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    if {$pin_layer ne $layer} {
+      lappend layers "$port ($pin_layer)"
     }
     if {$last ne "" && ($position - $last) * $direction <= 0} {
       lappend disorder $port
@@ -325,16 +363,27 @@ foreach {side ports direction} [list south $south 1 west $west -1] {
     set last $position
   }
   verdict [expr {![llength $wrong]}] "[llength $ports] ports on the $side edge[expr {[llength $wrong] ? ", not [lrange $wrong 0 4]" : ""}]"
-  verdict [expr {![llength $disorder]}] "$side edge in order[expr {[llength $disorder] ? ", not at [lrange $disorder 0 4]" : ""}]"
+  verdict [expr {![llength $disorder]}] "$side edge in the order of $pin_order_file[expr {[llength $disorder] ? ", not at [lrange $disorder 0 4]" : ""}]"
+  verdict [expr {![llength $layers]}] "$side edge pins on their layers[expr {[llength $layers] ? ", not [lrange $layers 0 4]" : ""}]"
 }
-set signal_ports [expr {[llength $south] + [llength $west]}]
-set all_ports 0
+set west [lmap entry [expr {[dict exists $expected west] ? [dict get $expected west] : {}}] {lindex $entry 0}]
+set unlisted {}
+set repeated {}
+set signal_ports 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND}} {
-    incr all_ports
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_ports
+  set port [$bterm getName]
+  if {![dict exists $listed $port]} {
+    lappend unlisted $port
+  } elseif {[dict get $listed $port] > 1} {
+    lappend repeated $port
   }
 }
-verdict [expr {$all_ports == $signal_ports}] "every signal port has its side ($signal_ports of $all_ports)"
+verdict [expr {![llength $unlisted] && ![llength $repeated] && [dict size $listed] == $signal_ports}] \
+  "every signal port listed once in $pin_order_file ([dict size $listed] listed, $signal_ports ports[expr {[llength $unlisted] ? ", not [lrange $unlisted 0 4]" : ""}][expr {[llength $repeated] ? ", twice [lrange $repeated 0 4]" : ""}])"
 if {[dict size $boxes] == 10} {
   set stack_bottom [lindex [dict get $boxes *u_ref_fwd*u_bank_0*] 1]
   set highest 0.0
@@ -449,6 +498,58 @@ if {$stage in {global detailed}} {
   set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
   verdict [expr {[llength $lengths] == 8 && $spread <= 1}] "chains of equal length ([join $lengths {, }])"
   verdict [expr {$unchained == 0}] "every scan flop on a chain ([expr {[dict size $scan_flops] - $unchained}] of [dict size $scan_flops])"
+
+  # Port buffers: each input meets one buffer and nothing else, each output is driven by one
+  # Unread inputs and tied outputs do not switch, and are only counted. The clock inputs get
+  # the root buffer of their tree after placement, and the clock check covers them.
+  set clock_ports {clk apb_pclk}
+  set unbuffered {}
+  set quiet 0
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set port [$bterm getName]
+    if {$port in $clock_ports} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads {}
+    set drivers {}
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        } elseif {[$iterm isOutputSignal]} {
+          lappend drivers $iterm
+        }
+      }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {![llength $loads]} {
+        incr quiet
+      } elseif {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        incr buffered
+      } else {
+        lappend unbuffered "$port ([llength $loads] loads)"
+      }
+    } else {
+      set master [expr {[llength $drivers] == 1 ? [[[[lindex $drivers 0] getInst] getMaster] getName] : ""}]
+      if {[string match sg13g2_tie* $master] && ![llength $loads]} {
+        incr quiet
+      } elseif {[string match sg13g2_buf_* $master] && ![llength $loads]} {
+        incr buffered
+      } else {
+        if {$master eq ""} {
+          set master "[llength $drivers] drivers"
+        }
+        lappend unbuffered "$port ($master, [llength $loads] loads)"
+      }
+    }
+  }
+  verdict [expr {![llength $unbuffered]}] \
+    "every switching port on a buffer of its own ($buffered buffered, $quiet unread or tied[expr {[llength $unbuffered] ? ", not [lrange $unbuffered 0 4]" : ""}])"
 
   # Placement and macros
   set unplaced 0
