@@ -499,9 +499,11 @@ if {$stage in {global detailed}} {
   verdict [expr {[llength $lengths] == 8 && $spread <= 1}] "chains of equal length ([join $lengths {, }])"
   verdict [expr {$unchained == 0}] "every scan flop on a chain ([expr {[dict size $scan_flops] - $unchained}] of [dict size $scan_flops])"
 
-  # Port buffers: each input meets one buffer and nothing else, each output is driven by one
-  # Unread inputs and tied outputs do not switch, and are only counted. The clock inputs get
-  # the root buffer of their tree after placement, and the clock check covers them.
+  # Port buffers: each input meets one buffer or inverter and nothing else, each output is
+  # driven by one. The timing repair may turn a port buffer into an inverter pair, which keeps
+  # the port on a single cell. Unread inputs and tied outputs do not switch, and are only
+  # counted. The clock inputs get the root buffer of their tree after placement, and the clock
+  # check covers them.
   set clock_ports {clk apb_pclk}
   set unbuffered {}
   set quiet 0
@@ -529,7 +531,7 @@ if {$stage in {global detailed}} {
     if {[$bterm getIoType] eq "INPUT"} {
       if {![llength $loads]} {
         incr quiet
-      } elseif {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      } elseif {[llength $loads] == 1 && [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         incr buffered
       } else {
         lappend unbuffered "$port ([llength $loads] loads)"
@@ -538,7 +540,7 @@ if {$stage in {global detailed}} {
       set master [expr {[llength $drivers] == 1 ? [[[[lindex $drivers 0] getInst] getMaster] getName] : ""}]
       if {[string match sg13g2_tie* $master] && ![llength $loads]} {
         incr quiet
-      } elseif {[string match sg13g2_buf_* $master] && ![llength $loads]} {
+      } elseif {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master] && ![llength $loads]} {
         incr buffered
       } else {
         if {$master eq ""} {
@@ -549,7 +551,7 @@ if {$stage in {global detailed}} {
     }
   }
   verdict [expr {![llength $unbuffered]}] \
-    "every switching port on a buffer of its own ($buffered buffered, $quiet unread or tied[expr {[llength $unbuffered] ? ", not [lrange $unbuffered 0 4]" : ""}])"
+    "every switching port on a buffer or inverter of its own ($buffered buffered, $quiet unread or tied[expr {[llength $unbuffered] ? ", not [lrange $unbuffered 0 4]" : ""}])"
 
   # Placement and macros
   set unplaced 0
