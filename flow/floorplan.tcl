@@ -32,7 +32,8 @@ proc place_sram {pattern x y orientation} {
 # Each stack stands off its side of the core by a corridor of rows, so that both ends of each
 # channel are open. With the stacks flush to the core, the read data and the write data of two
 # banks had only the spine end of each channel, and the die margin beside the stack, and global
-# routing overflowed there.
+# routing overflowed there. The corridor puts the halo edges between the TopMetal1 straps,
+# because a halo edge across a strap left TopVia1 cut-spacing faults at 50 um.
 set bank_width 784.48
 set bank_height 118.78
 set channel $::env(BANK_CHANNEL)
