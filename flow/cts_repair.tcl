@@ -9,6 +9,9 @@ set_propagated_clock [all_clocks]
 # Repair setup, then hold with the margin that the SRAM inputs need
 estimate_parasitics -placement
 repair_timing_helper
+if {[info exists ::env(PDN_HOTSPOTS)] && $::env(PDN_HOTSPOTS) ne ""} {
+  source [file join [file dirname [info script]] clock_spread.tcl]
+}
 detailed_placement
 check_placement
 

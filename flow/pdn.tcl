@@ -25,6 +25,11 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.4 -pitch 75.6 -offset 17.01
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 150.0 -offset 30.0 -extend_to_boundary
 
+# Add the hot-spot straps
+if {[info exists ::env(PDN_HOTSPOTS)] && $::env(PDN_HOTSPOTS) ne ""} {
+  source [file join [file dirname [info script]] pdn_hotspots.tcl]
+}
+
 # Keep the highest TopMetal2 strap 30 um under the north edge, because a strap just below a
 # north bar of the same net makes pdngen drop the bar.
 set mesh_offset [expr {fmod($core_height - 30.0, 75.0)}]

@@ -9,10 +9,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The layout folder; the build before the hot-spot straps gives its own with -D layout=...
+[vars]
+layout = "build/flow/results/ihp-sg13g2/abakan_fme/eco"
+
 [files]
 synth = "build/synth/abakan_fme.v"
-def = "build/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,49 @@
+# Hot-spot straps
+
+source [file join [file dirname [info script]] pdn_hotspots_read.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set spots [read_hotspots $::env(PDN_HOTSPOTS)]
+
+# Find the halo edges of the SRAMs, which a TopMetal1 strap must not cross
+set halo_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend halo_edges [expr {[$box xMin] / double($dbu) - 5.0}] [expr {[$box xMax] / double($dbu) + 5.0}]
+  }
+}
+
+# Add a TopMetal1 pair in the gap between the grid's straps that holds each hot spot
+# The grid's straps stand 75 um apart, VDD and VSS in turn, 10 um wide from 30 um into the
+# core, which leaves 65 um gaps. A pair of 10 um straps 5 um apart sits in the middle of the
+# gap and gives the rails under the spot via stacks at half the distance.
+set gaps {}
+foreach spot $spots {
+  lassign $spot x0 y0 x1 y1 rail drop fit excess density cause
+  set centre [expr {($x0 + $x1) / 2.0}]
+  set gap [expr {int(floor(($centre - $core_left - 40.0) / 75.0))}]
+  if {$gap < 0 || [lsearch -exact $gaps $gap] >= 0} {
+    continue
+  }
+  set offset [expr {40.0 + 75.0 * $gap + 20.0}]
+  set left [expr {$core_left + $offset}]
+  set crossing 0
+  foreach edge $halo_edges {
+    if {$edge > $left - 1.0 && $edge < $left + 26.0} {
+      set crossing 1
+    }
+  }
+  if {$crossing} {
+    puts "hotspots: no pair at $left um ($cause at $x0 $y0), an SRAM halo edge crosses it"
+    continue
+  }
+  lappend gaps $gap
+  add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 5.0 -pitch 150.0 -offset $offset \
+    -number_of_straps 1
+  puts "hotspots: TopMetal1 pair at $left um for the $cause at $x0 $y0 ($rail, [format %.2f $excess] mV above the fit)"
+}
+puts "hotspots: [llength $gaps] TopMetal1 pairs for [llength $spots] hot tiles"

@@ -1,0 +1,22 @@
+# Hot-spot list reader
+
+# Read the hot spots: tile box in um, rail, drops and cause, one a line after a header
+proc read_hotspots {path} {
+  if {[catch {open $path} handle]} {
+    utl::error FLW 910 "hotspots: cannot read $path"
+  }
+  set spots {}
+  gets $handle header
+  if {![string match x0_um* $header]} {
+    utl::error FLW 911 "hotspots: $path has no header line"
+  }
+  while {[gets $handle line] >= 0} {
+    set fields [split $line "\t"]
+    if {[llength $fields] < 10} {
+      utl::error FLW 912 "hotspots: cannot parse '$line'"
+    }
+    lappend spots $fields
+  }
+  close $handle
+  return $spots
+}
