@@ -26,10 +26,10 @@ FLOW_ORFS_CALL = $(FLOW_PNR_SETTINGS) $(MAKE) --no-print-directory -f $(FLOW_HOM
   RCX_MAX_RULES=$(abspath $(FLOW_MAX_RULES))
 FLOW_ORFS = $(FLOW_ORFS_CALL) -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
-FLOW_PLACE_HOOKS = $(addprefix flow/,floorplan.tcl pins.tcl keepouts.tcl pdn.tcl supply_taps.tcl \
+FLOW_PLACE_HOOKS = $(addprefix flow/,floorplan.tcl pins.tcl keepouts.tcl pdn.tcl pdn_hotspots.tcl pdn_hotspots_read.tcl supply_taps.tcl \
   scan_replace.tcl scan_stitch.tcl reset_tree.tcl make_tracks.tcl fastroute.tcl capture_registers.tcl)
-FLOW_SOURCES = $(FLOW_CONFIG) $(FLOW_PLACE_HOOKS) $(wildcard constraints/*.sdc)
-FLOW_CTS_HOOKS = flow/clock_tree.tcl flow/cts_repair.tcl
+FLOW_SOURCES = $(FLOW_CONFIG) $(FLOW_PLACE_HOOKS) $(wildcard constraints/*.sdc) $(wildcard flow/hotspots.tsv)
+FLOW_CTS_HOOKS = flow/clock_tree.tcl flow/cts_repair.tcl flow/clock_spread.tcl
 FLOW_ROUTE_HOOKS = flow/global_route.tcl flow/antennas.tcl
 
 .PHONY: floorplan place ci-place cts route gds flow-check-cases clock-check clock-check-cases flow-clean
