@@ -20,6 +20,12 @@ foreach inst [$block getInsts] {
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [dict exists $chain [$driver getName]]} {
       break
     }
+
+    # Keep the buffer at the reset pin, which every port must have
+    set input_net [[$driver findITerm A] getNet]
+    if {$input_net ne "NULL" && [llength [$input_net getBTerms]]} {
+      break
+    }
     dict set chain [$driver getName] $driver
     set net [[$driver findITerm A] getNet]
   }
