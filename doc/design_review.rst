@@ -92,3 +92,33 @@ The plan was reviewed against the requirements before the RTL was written, and a
      - minor
      - Reported costs are 14 bits, saturating, which frees four bits for the two clamp flags, the unavailable flag and the row-start flag. Decisions use the full-width costs.
      - ``test=edge`` and ``test=virus``: every field checked against the model
+   * - R17
+     - Floorplan change (stacks off the side edges): with the stacks 80 um in, the east stack's spine-side halo edge at x = 1,551.16 um lies inside a TopMetal1 strap (1,550.16 to 1,560.16 um), the same cut that left four TopVia1 cut-spacing faults in a 50 um trial.
+     - serious
+     - The corridor is 70 um, which puts every halo edge between straps (the nearest 1.0 um clear).
+     - Detailed route and the sign-off DRC of the closing run; a 70 um trial routed with no violation
+   * - R18
+     - Floorplan change: the narrower spine holds fewer TopMetal1 straps (from 11 to 9 between the halos) under the densest logic, and the change named no IR target.
+     - serious
+     - Static IR at virus power stays a target of the change, and the hot-spot work adds TopMetal1 pairs where tiles stand out.
+     - Sign-off IR of the layouts before and after the hot-spot work
+   * - R19
+     - Floorplan change: no trial reached zero global-route overflow, and most of the fall from 1,563 to under 200 came from lowering the layer reserves for the whole block, which also applies in the spine.
+     - minor
+     - Region adjustments were tried and only lower capacity further (a trial with Metal2 and Metal3 regions over the channels gave 5,700). The block-wide reserves stay, because the detailed router routes the whole block clean in under a minute, and the residual overflow stays listed as open.
+     - Global and detailed route of the closing run; the overflow is reported by the overflow map target
+   * - R20
+     - Floorplan change: the trials did not tell 80 um from 50 um apart, as the two overflows differ by less than two builds of the old floorplan.
+     - minor
+     - The corridor width was chosen from the strap clearance (R17) and judged by detailed route.
+     - Detailed route of the 70 um trial and of the closing run
+   * - R21
+     - Floorplan change: the specification's outline figures (a core of 2,396.6 by 1,406.2 um) did not match the frozen outline or multiply out.
+     - minor
+     - The floorplan section derives its figures from the frozen outline and lists the corridors.
+     - Floorplan check: the layout's die and core against the frozen outline
+   * - R22
+     - Floorplan change: the channels hold 512 capture registers, not 640; the other 128 sit at the current-MB SRAMs.
+     - minor
+     - Corrected in the specification.
+     - Floorplan check of the placed layout (capture registers placed at their pins)

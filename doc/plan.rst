@@ -297,7 +297,7 @@ The review table (design review page) names the run that covers each finding. Ga
 Floorplan
 ---------
 
-The ten SRAMs take 0.846 mm2: eight banks of 784.48 by 118.78 um and two current-MB SRAMs of 784.48 by 64.36 um. The first synthesis at W = 8 gave 0.911 mm2 of standard cells, so 52% starting utilization sets a core of (0.846 + 0.911) / 0.52 = 3.38 mm2. At 1.7:1 that is a core of 2,396.6 by 1,406.2 um, and the die adds a 20 um margin on each side (2,437.3 by 1,450.1 um after rounding to the placement grid). The outline is fixed at RTL freeze.
+The ten SRAMs take 0.846 mm2: eight banks of 784.48 by 118.78 um and two current-MB SRAMs of 784.48 by 64.36 um. The first synthesis at W = 8 gave 0.911 mm2 of standard cells, so 52% starting utilization asks for a core of (0.846 + 0.911) / 0.52 = 3.38 mm2, about 2,397 by 1,410 um at 1.7:1. The outline fixed at RTL freeze is the one the flow then built: a core of 2,400.48 by 1,406.16 um (3.375 mm2, 1.707:1) from (20.16, 22.68) to (2,420.64, 1,428.84) um, inside a die of 2,440.77 by 1,452.135 um. The flow settings give both boxes directly.
 
 .. list-table::
    :header-rows: 1
@@ -306,13 +306,16 @@ The ten SRAMs take 0.846 mm2: eight banks of 784.48 by 118.78 um and two current
      - size
      - content
    * - west stack
-     - 784.48 by 605.12 um, against the north and west edges
+     - 784.48 by 605.12 um, against the north edge, 70 um from the west edge (x 90.16 to 874.64 um)
      - forward banks F3 (top) to F0, in two facing pairs around 60 um pin channels, 10 um between the middle banks
    * - east stack
-     - the mirror of the west stack
+     - the mirror of the west stack (x 1,566.16 to 2,350.64 um)
      - backward banks B3 to B0
+   * - corridors
+     - 70 um of rows between each stack and its side of the core
+     - the outer mouths of the channels, and wires between the channels and the bays
    * - spine, north part
-     - 827.6 um wide, between the stacks
+     - 691.5 um wide, between the stacks
      - rotators and interpolators, nearest the supply taps
    * - spine, south part
      - down to the current-MB row
@@ -330,7 +333,9 @@ The ten SRAMs take 0.846 mm2: eight banks of 784.48 by 118.78 um and two current
      - about 250 um deep
      - boundary registers and skid buffers, each under its pins
 
-The stack height is 4 x 118.78 + 2 x 60 + 10 = 605.1 um. Each bank's pins lie on one long edge, so the orientations put the pin edges of each pair face to face across their channel: F3 and F1 in R0 with their pins south, F2 and F0 in MX with their pins north, and the east stack mirrored (MY and R180). The channels hold the capture registers and bank drivers and open into the spine. Each SRAM has a 5 um halo, and soft blockages at the channel mouths keep the placer from filling them. Over the SRAMs only Metal5 is free for signals, so buses that cross a macro take Metal5 tracks between the grid's stripes.
+The stack height is 4 x 118.78 + 2 x 60 + 10 = 605.1 um, so the stacks end at y = 823.7 um. Each bank's pins lie on one long edge, so the orientations put the pin edges of each pair face to face across their channel: F3 and F1 in R0 with their pins south, F2 and F0 in MX with their pins north, and the east stack mirrored (MY and R180). Each channel holds the 128 capture registers of its two banks, one at each A_DOUT pin (512 in the four channels, and 128 more at the current-MB SRAMs). Each SRAM has a 5 um halo, and soft blockages at both mouths of every channel (40 um deep on the spine side, the corridor's width on the outer side) keep the placer from filling them. Over the SRAMs only Metal5 is free for signals, so buses that cross a macro take Metal5 tracks between the grid's stripes.
+
+The corridors open the outer end of every channel. With the stacks flush against the side edges, the read data, write data and register trees of two banks could leave a channel only at its spine end or through the 20 um die margin beside the stack, and global routing overflowed there (4,478 tracks, run R09). A 60 um mouth has 142 tracks on each of Metal3 and Metal5, and each channel must pass at least 128 read-data bits, 64 write-data bits and the bank controls. A corridor gives 70 um of rows plus the die margin, about 190 usable vertical tracks on Metal2 and Metal4 where 50 were beside a flush stack. The width of 70 um also keeps every halo edge off the TopMetal1 straps (straps of 10 um from 50.16 um at a 75 um pitch). At 50 um the east halo edge cut a strap and left TopVia1 cut-spacing faults. Global routing leaves 65% of Metal2 to the detailed router for pin access and gives 90% of Metal3 and all of Metal5 to the buses, because no cell pin is on those layers.
 
 Pins
 ~~~~

@@ -23,7 +23,11 @@ set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.4 -pitch 75.6 -offset 17.01
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 150.0 -offset 30.0 -extend_to_boundary
+# The TopMetal1 offset keeps every SRAM halo edge about 7 um or more from a strap edge, with the
+# stacks 70 um off the side edges. A halo edge across a strap leaves a sliver of strap outside
+# the SRAM grid, and its TopVia1 cuts broke the cut spacing.
+set strap_offset 22.5
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 150.0 -offset $strap_offset -extend_to_boundary
 
 # Add the hot-spot straps
 if {[info exists ::env(PDN_HOTSPOTS)] && $::env(PDN_HOTSPOTS) ne ""} {

@@ -18,22 +18,22 @@ foreach inst [$block getInsts] {
 }
 
 # Add a TopMetal1 pair in the gap between the grid's straps that holds each hot spot
-# The grid's straps stand 75 um apart, VDD and VSS in turn, 10 um wide from 30 um into the
-# core, which leaves 65 um gaps. A pair of 10 um straps 5 um apart sits in the middle of the
-# gap and gives the rails under the spot via stacks at half the distance.
+# The grid's straps stand 75 um apart, VDD and VSS in turn, 10 um wide and centred at
+# $strap_offset into the core, which leaves 65 um gaps. A pair of 10 um straps 5 um apart sits in
+# the middle of the gap and gives the rails under the spot via stacks at half the distance.
 set gaps {}
 foreach spot $spots {
   lassign $spot x0 y0 x1 y1 rail drop fit excess density cause
   set centre [expr {($x0 + $x1) / 2.0}]
-  set gap [expr {int(floor(($centre - $core_left - 40.0) / 75.0))}]
+  set gap [expr {int(floor(($centre - $core_left - $strap_offset - 5.0) / 75.0))}]
   if {$gap < 0 || [lsearch -exact $gaps $gap] >= 0} {
     continue
   }
-  set offset [expr {40.0 + 75.0 * $gap + 20.0}]
-  set left [expr {$core_left + $offset}]
+  set offset [expr {$strap_offset + 30.0 + 75.0 * $gap}]
+  set left [expr {$core_left + $offset - 5.0}]
   set crossing 0
   foreach edge $halo_edges {
-    if {$edge > $left - 1.0 && $edge < $left + 26.0} {
+    if {$edge > $left - 2.0 && $edge < $left + 27.0} {
       set crossing 1
     }
   }
