@@ -95,7 +95,7 @@ The plan was reviewed against the requirements before the RTL was written, and a
    * - R17
      - Floorplan change (stacks off the side edges): with the stacks 80 um in, the east stack's spine-side halo edge at x = 1,551.16 um lies inside a TopMetal1 strap (1,550.16 to 1,560.16 um), the same cut that left four TopVia1 cut-spacing faults in a 50 um trial.
      - serious
-     - The corridor is 70 um, which puts every halo edge between straps (the nearest 1.0 um clear).
+     - The corridors are 70 um, and the TopMetal1 straps are centred 22.5 um into the core, which keeps every halo edge about 7 um or more from a strap edge.
      - Detailed route and the sign-off DRC of the closing run; a 70 um trial routed with no violation
    * - R18
      - Floorplan change: the narrower spine holds fewer TopMetal1 straps (from 11 to 9 between the halos) under the densest logic, and the change named no IR target.
