@@ -335,7 +335,7 @@ The ten SRAMs take 0.846 mm2: eight banks of 784.48 by 118.78 um and two current
 
 The stack height is 4 x 118.78 + 2 x 60 + 10 = 605.1 um, so the stacks end at y = 823.7 um. Each bank's pins lie on one long edge, so the orientations put the pin edges of each pair face to face across their channel: F3 and F1 in R0 with their pins south, F2 and F0 in MX with their pins north, and the east stack mirrored (MY and R180). Each channel holds the 128 capture registers of its two banks, one at each A_DOUT pin (512 in the four channels, and 128 more at the current-MB SRAMs). Each SRAM has a 5 um halo, and soft blockages at both mouths of every channel (40 um deep on the spine side, the corridor's width on the outer side) keep the placer from filling them. Over the SRAMs only Metal5 is free for signals, so buses that cross a macro take Metal5 tracks between the grid's stripes.
 
-The corridors open the outer end of every channel. With the stacks flush against the side edges, the read data, write data and register trees of two banks could leave a channel only at its spine end or through the 20 um die margin beside the stack, and global routing overflowed there (4,478 tracks, run R09). A 60 um mouth has 142 tracks on each of Metal3 and Metal5, and each channel must pass at least 128 read-data bits, 64 write-data bits and the bank controls. A corridor gives 70 um of rows plus the die margin, about 190 usable vertical tracks on Metal2 and Metal4 where 50 were beside a flush stack. The width of 70 um also keeps every halo edge off the TopMetal1 straps (straps of 10 um from 50.16 um at a 75 um pitch). At 50 um the east halo edge cut a strap and left TopVia1 cut-spacing faults. Global routing leaves 65% of Metal2 to the detailed router for pin access and gives 90% of Metal3 and all of Metal5 to the buses, because no cell pin is on those layers.
+The corridors open the outer end of every channel. With the stacks flush against the side edges, the read data, write data and register trees of two banks could leave a channel only at its spine end or through the 20 um die margin beside the stack, and global routing overflowed there (4,478 tracks, run R09). A 60 um mouth has 142 tracks on each of Metal3 and Metal5, and each channel must pass at least 128 read-data bits, 64 write-data bits and the bank controls. A corridor gives 70 um of rows plus the die margin, about 190 usable vertical tracks on Metal2 and Metal4 where 50 were beside a flush stack. The width of 70 um also keeps every halo edge off the TopMetal1 straps (straps of 10 um from 50.16 um at a 75 um pitch). At 50 um the east halo edge cut a strap and left TopVia1 cut-spacing faults. Global routing leaves half of Metal2 to the detailed router for pin access and gives 90% of Metal3 and all of Metal4 and Metal5 to the buses, because no cell pin is on those layers.
 
 Pins
 ~~~~
