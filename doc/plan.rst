@@ -345,9 +345,16 @@ The data pins lie on the south edge at a 5.28 um pitch, west to east: source, de
 Power grid
 ----------
 
-The only supply pins are five TopMetal2 taps of 20 um for each of VDD and VSS on the north edge, evenly spaced and alternating. A 6 um TopMetal2 bar for each rail in the north margin joins its taps. TopMetal1 straps of 10 um at a 150 um pitch per rail run north to south over the whole die, and a TopMetal2 mesh of the same size crosses them. Metal5 straps of 1.4 um at a 75.6 um pitch lie over the logic, mid-row, where the via stacks down to the Metal1 rails still fit; wider straps block the rail via stacks. Over each SRAM a Metal5 grid of 2 um stripes at a 16 um pitch crosses the macro's Metal4 VDD!, VDDARRAY! and VSS! pins.
+The only supply pins are five TopMetal2 taps of 20 um for each of VDD and VSS on the north edge, evenly spaced and alternating. A 6 um TopMetal2 bar for each rail in the north margin joins its taps. TopMetal1 straps of 10 um at a 150 um pitch per rail, centred 22.5 um and then every 75 um into the core, VDD and VSS in turn, run north to south over the whole die, and a TopMetal2 mesh of the same size crosses them. Metal5 straps of 1.4 um at a 75.6 um pitch lie over the logic, mid-row, where the via stacks down to the Metal1 rails still fit; wider straps block the rail via stacks. Over each SRAM a Metal5 grid of 2 um stripes at a 16 um pitch crosses the macro's Metal4 VDD!, VDDARRAY! and VSS! pins.
 
-The limit is 2% per rail at 1.25 times virus power, which is 1.6% at virus power (19.2 mV at 1.2 V), and the grid was sized for 1.2% (14.4 mV). At an assumed 60 mW (50 mA per rail) the current flows from the taps along the north bars and then south on the TopMetal1 straps. A sheet fed along one edge and loaded evenly drops I R L / (2 W) at its far edge, with R the sheet resistance of the straps (0.021 ohm per square over a 10 um in 150 um fill, so 0.315 ohm per square) and L / W about 1,406 / 2,397. That gives about 4.7 mV, plus about 1.5 mV along the bars and 0.3 mV in the rails and vias, about 6.5 mV or 0.55% in all. This is a hand estimate; the sign-off drop on the virus window is the figure that counts.
+The limit is 2% per rail at 1.25 times virus power. Static drop is linear in current, so the drop at virus power is held to 1.6% (19.2 mV at 1.2 V), which is 2% at 1.25 times that power. The grid was sized for 1.2% (14.4 mV). At an assumed 60 mW (50 mA per rail) the current flows from the taps along the north bars and then south on the TopMetal1 straps. A sheet fed along one edge and loaded evenly drops I R L / (2 W) at its far edge, with R the sheet resistance of the straps (0.021 ohm per square over a 10 um in 150 um fill, so 0.315 ohm per square) and L / W about 1,406 / 2,397. That gives about 4.7 mV, plus about 1.5 mV along the bars and 0.3 mV in the rails and vias, about 6.5 mV or 0.55% in all. This is a hand estimate; the sign-off drop on the virus window is the figure that counts.
+
+Hot spots
+~~~~~~~~~
+
+Static drop is judged in tiles of 50 by 50 um. For each rail, the worst pin drop of every tile that holds standard cells is fitted with a quadratic in the tile's distance from the TopMetal2 bar that joins the taps, leaving out tiles more than three standard deviations above the fit. The fit stands for the drop that the grid alone gives at that distance. A tile is a hot spot where its worst drop lies more than 0.75 mV above the fit, or where its standard cells draw more than 3.5 times the mean power of the tiles. On the layout of RTL freeze the tile residuals under the virus spread by 0.33 mV on VDD and 0.26 mV on VSS, so 0.75 mV is over twice that spread (0.5 mV would flag 69 ordinary tiles), and it is an eighth of the margin between the worst drop and the limit. Tile power reaches 2.4 times the mean at the 90th percentile, the normal spread of datapath logic, and 3.5 times marks the densest 1% of tiles.
+
+The cause of a hot spot is a strap gap where its worst pin lies more than 94 um (5/8 of the TopMetal1 pitch) along its row from a via stack, a missing via where the pin lies that far from a Metal5 to TopMetal1 via, clock buffers where clock cells draw 40% or more of the power within 15 um of that pin, and dense logic where the tile draws more than 1.5 times the mean. Each hot spot is cleared locally: a TopMetal1 pair (VDD and VSS, 10 um each, 5 um apart) is added in the middle of the 65 um gap between the grid's straps over the spot, which halves the rail run to a via stack, and the clock buffers in a clock-buffer hot spot are padded by four sites each side before the post-tree legalization, which spreads their current. A pair is not added where an SRAM halo edge would cross it. The list of hot spots is generated from the sign-off IR files of the layout without these fixes and committed with the layout settings.
 
 RTL freeze
 ----------
