@@ -1,0 +1,4 @@
+# Drop every arc of res_valid from a timing model
+/pin("res_valid")/,/^    }$/{
+  /^      timing() {$/,/^      }$/d
+}
