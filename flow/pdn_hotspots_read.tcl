@@ -6,7 +6,8 @@ proc read_hotspots {path} {
     utl::error FLW 910 "hotspots: cannot read $path"
   }
   set spots {}
-  gets $handle header
+  while {[gets $handle header] >= 0 && [string match #* $header]} {
+  }
   if {![string match x0_um* $header]} {
     utl::error FLW 911 "hotspots: $path has no header line"
   }
