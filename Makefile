@@ -26,8 +26,8 @@ power-ratio:
 signoff:
 	scripts/signoff.sh
 
-# Standard-cell power of each unit, from the two power runs
-unit-power: power-ratio
+# Standard-cell power of each unit, from the two power runs of make power-ratio
+unit-power:
 	python3 scripts/unit_power.py --virus $(BUILD)/power/virus/power/instances.tsv \
 	  --sustained $(BUILD)/power/sustained/power/instances.tsv \
 	  --netlist $(BUILD)/power/virus/layout/final.v --rst $(BUILD)/power/unit_power.rst

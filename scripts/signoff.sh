@@ -35,12 +35,22 @@ step verdict signoff run signoff/abakan_fme.toml --out "$BUILD/signoff/abakan_fm
 grep -E '^SIGNOFF' "$LOG/verdict.log"
 
 # Own checks
+step overflow make congestion-map
 step power-ratio make power-ratio
+step unit-power make unit-power
 step clock-check make clock-check
 step scan-shift make scan-shift
 step xcheck make xcheck
 step xcheck-netlist make xcheck-netlist
 step equiv make equiv
+step virus-activity make virus-activity
+
+# Drop maps before and after the hot-spot fixes, on one scale
+step ir-before make ir-before
+step ir-after make ir-maps IR_RUN="$BUILD/signoff/abakan_fme" IR_OUT="$BUILD/ir/after"
+
+# Hand-off views
+step handoff make handoff
 
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
