@@ -168,7 +168,7 @@ handoff: $(HANDOFF_VIEWS)
 	@rm -rf $(HANDOFF_DIR)/ir
 	@if ls $(BUILD)/ir/*.png > /dev/null 2>&1; then \
 	  mkdir -p $(HANDOFF_DIR)/ir; cp $(BUILD)/ir/*.png $(HANDOFF_DIR)/ir/; \
-	  echo "handoff: IR maps copied: $$(cd $(HANDOFF_DIR)/ir && ls)"; \
+	  echo "handoff: IR maps copied: $$(ls $(HANDOFF_DIR)/ir | tr "\n" " ")"; \
 	else \
 	  echo "handoff: no IR maps in $(BUILD)/ir, so none are handed off (make ir-maps draws them after a sign-off run)"; \
 	fi
