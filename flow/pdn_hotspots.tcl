@@ -8,12 +8,19 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set spots [read_hotspots $::env(PDN_HOTSPOTS)]
 
-# Find the halo edges of the SRAMs, which a TopMetal1 strap must not cross
+# Find the halo edges of the SRAMs, which a TopMetal1 strap must not cross, and the spans of
+# the bank stacks, over which a strap would drop its via stacks into the channels
 set halo_edges {}
+set stack_spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend halo_edges [expr {[$box xMin] / double($dbu) - 5.0}] [expr {[$box xMax] / double($dbu) + 5.0}]
+    set left [expr {[$box xMin] / double($dbu) - 5.0}]
+    set right [expr {[$box xMax] / double($dbu) + 5.0}]
+    lappend halo_edges $left $right
+    if {[string match u_ref_* [$inst getName]]} {
+      lappend stack_spans [list $left $right]
+    }
   }
 }
 
@@ -39,6 +46,21 @@ foreach spot $spots {
   }
   if {$crossing} {
     puts "hotspots: no pair at $left um ($cause at $x0 $y0), an SRAM halo edge crosses it"
+    continue
+  }
+
+  # Leave out a pair over a bank stack
+  # Its via stacks would stand in every channel row under it and take the Metal2 to Metal5
+  # tracks that the channel's buses leave by; a trial with seven such pairs overflowed.
+  set over_stack 0
+  foreach span $stack_spans {
+    lassign $span span_left span_right
+    if {$left + 25.0 > $span_left && $left < $span_right} {
+      set over_stack 1
+    }
+  }
+  if {$over_stack} {
+    puts "hotspots: no pair at $left um ($cause at $x0 $y0), it would cross the channels of a bank stack"
     continue
   }
   lappend gaps $gap
