@@ -3,7 +3,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all bench synth place route signoff ci clean power-ratio unit-power ir-maps ir-before hotspot-list virus-activity congestion-map
+.PHONY: all bench synth place route signoff ci clean power-ratio unit-power ir-maps ir-before ir-compare hotspot-list virus-activity congestion-map
 
 all: place
 
@@ -62,6 +62,11 @@ ir-before:
 	signoff run signoff/abakan_fme.toml --only power,ir -D layout=$(BUILD)/before/flow/results/ihp-sg13g2/abakan_fme/eco \
 	  --out $(BUILD)/ir/before_run
 	$(MAKE) ir-maps IR_RUN=$(BUILD)/ir/before_run IR_OUT=$(BUILD)/ir/before
+
+# Each hot tile's drop before and after the fixes
+ir-compare:
+	python3 scripts/ir_compare.py --hotspots flow/hotspots.tsv --before $(BUILD)/ir/before_run \
+	  --after $(BUILD)/signoff/abakan_fme --rst $(BUILD)/ir/compare.rst
 
 # The committed hot-spot list, made from the layout without the fixes
 hotspot-list: ir-before

@@ -48,6 +48,7 @@ step virus-activity make virus-activity
 # Drop maps before and after the hot-spot fixes, on one scale
 step ir-before make ir-before
 step ir-after make ir-maps IR_RUN="$BUILD/signoff/abakan_fme" IR_OUT="$BUILD/ir/after"
+step ir-compare make ir-compare
 
 # Hand-off views
 step handoff make handoff
