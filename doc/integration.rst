@@ -11,13 +11,13 @@ The filter and cost width is set by ``FME_FILTER_WIDTH`` in ``rtl/fme_config.vh`
 Pins
 ----
 
-Every data interface is on the south edge, in the bus order of the neighbour, west to east: source, descriptor, forward refill, backward refill, result. Within each interface the bus bits run LSB first from the west, and the valid and ready pins sit beside their bus. The APB, clock, reset and test pins are on the west edge, south of the west SRAM stack. The south pins are on Metal2 and the west pins on Metal3; nothing of the block's signals is routed above Metal5.
+Every data interface is on the south edge, in the bus order of the neighbour, west to east: source, descriptor, forward refill, backward refill, result. Within each interface the bus bits run LSB first from the west, and the valid and ready pins sit beside their bus. The APB, clock, reset and test pins are on the west edge, south of the west SRAM stack, running north to south. The south pins are on Metal2 at a 5.28 um pitch and the west pins on Metal3 at a 7.14 um pitch. The file ``flow/pin_order.csv`` gives each pin's edge, place in order and layer (a bus as ``NAME[LSB:MSB]``), and the floorplan check holds the layout to it, so match your neighbour's pins to that file.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - order, west to east or south to north
+     - order, west to east or north to south
    * - south
      - ``src_*``, ``cand_*``, ``refill_fwd_*``, ``refill_bwd_*``, ``res_*``
    * - west
@@ -25,10 +25,54 @@ Every data interface is on the south edge, in the bus order of the neighbour, we
    * - north
      - five ``VDD`` and five ``VSS`` taps on TopMetal2, alternating, evenly spaced
 
+Layers
+------
+
+Signals use Metal1 to Metal5; Metal1 carries only the cells' own wiring and the rails. The grid uses Metal5, TopMetal1 and TopMetal2, and TopMetal2 also carries the supply taps and the two bars that join them along the north margin. The abstract obstructs every layer over the whole block, so nothing of the chip may be routed over it. Every input meets one buffer or inverter at its pin and every output is driven by one, and the antenna rules are met inside the block.
+
 Supply
 ------
 
-The only supply pins are the ten TopMetal2 taps on the north edge. Connect every tap: the static drop inside the block is signed off with the chip trunk feeding all ten. The block's share of the drop is 2% per rail at 1.25 times its power-virus power. If the chip grid adds its own drop between the trunk and the taps, that drop comes on top of the block's, so budget the two together.
+The only supply pins are the ten TopMetal2 taps on the north edge, each 20 um wide and 6 um deep. Connect every tap: the static drop inside the block is signed off with the chip trunk feeding all ten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - tap centres, x (um)
+     - y (um)
+     - current at virus power, each tap (mA)
+   * - ``VDD``
+     - 244.08, 732.23, 1,220.39, 1,708.54, 2,196.69
+     - 1,439.84 to 1,445.84
+     - 21.0, 23.5, 21.1, 20.4, 22.0 (108.0 in all)
+   * - ``VSS``
+     - 244.08, 732.23, 1,220.39, 1,708.54, 2,196.69
+     - 1,430.84 to 1,436.84
+     - 21.2, 21.8, 23.5, 23.6, 18.0 (108.0 in all)
+
+The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. The block takes 62% of it on VDD and 57% on VSS (run R12): its worst drop at virus power is 0.997% on VDD (12.0 mV) and 0.915% on VSS (11.0 mV), so 1.246% and 1.144% at 1.25 times that power. That leaves 0.754% on VDD and 0.856% on VSS of the supply (9.0 mV on VDD and 10.3 mV on VSS) at 1.25 times virus power for the chip's own grid between the trunk and the taps.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - total
+     - standard cells
+     - SRAMs
+   * - power virus, half-sample window
+     - 129.6 mW
+     - 92.5 mW
+     - 37.2 mW
+   * - sustained workload
+     - 106.0 mW
+     - 81.4 mW
+     - 24.6 mW
+
+Both come from the sign-off power runs of run R12 at the typical corner, with activity from the bench on the final netlist run without cell delays, so glitches are not counted. The hand-off's virus trace of the same window, read back into the timer with the layout's parasitics, gives about 171 mW, of which 64 mW is combinational against 24 mW in the sign-off figure. If your grid budget rests on the block's power, allow for the higher figure: the drop on VDD scales with it to about 1.32% at virus power and 1.64% at 1.25 times that power.
 
 Clocks and timing budgets
 -------------------------
@@ -68,7 +112,7 @@ Port budgets count from the mean arrival of ``clk`` at the block's registers, so
    * - every port in scan shift
      - 10 ns
 
-Each port is driven from, or drives, a register inside the block, with one buffer between the pin and the register. The budgets assume a driver no stronger than ``sg13g2_buf_4`` and a load of 10 fF on each output.
+Each port is driven from, or drives, a register inside the block, with one buffer or inverter between the pin and the register. In scan shift (``scan_en`` and ``test_mode`` high) only ``clk`` runs, at 40 ns, and every port has the 10 ns budget above; the sign-off timing of both modes is in run R12. The budgets assume a driver no stronger than ``sg13g2_buf_4`` and a load of 10 fF on each output.
 
 Resets and stream start
 -----------------------
@@ -87,4 +131,33 @@ Settings
 Test
 ----
 
-``test_mode`` high clocks the APB-domain registers from ``clk`` and bypasses the reset synchronizers, and ``scan_en`` high shifts eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at up to 25 MHz. Every clock gate is transparent while ``scan_en`` is high. Hold both low in functional mode. The SRAMs' BIST ports are tied off inside the block.
+``test_mode`` high clocks the APB-domain registers from ``clk`` and bypasses the reset synchronizers, and ``scan_en`` high shifts eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at up to 25 MHz. The chains hold 1,150 or 1,151 flops each (9,205 in all), stitched by place, and each starts and ends on a ``clk`` flop. ``scan_out`` is gated by ``test_mode`` and reads 0 in functional mode. Every clock gate is transparent while ``scan_en`` is high. Hold both low in functional mode. The SRAMs' BIST ports are tied off inside the block.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the signed-off layout into ``build/handoff/`` and lists them with their sizes and checksums in ``MANIFEST.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``abakan_fme.odb``, ``abakan_fme.gds``
+     - the routed database and the GDS
+   * - ``abakan_fme.lef``
+     - the abstract, with its pins, supply taps and obstructions
+   * - ``abakan_fme_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models, one corner at a time, each read back once to show that every timed port has its arcs
+   * - ``abakan_fme.v``, ``abakan_fme_physical.v``
+     - the netlist without and with the physical-only cells
+   * - ``abakan_fme_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics at maximum, nominal and minimum RC
+   * - ``abakan_fme_func.sdc``, ``abakan_fme_shift.sdc``
+     - the constraints of each mode, written out so that they stand alone
+   * - ``abakan_fme_virus.vcd``
+     - the activity of the power virus in the sign-off window, from the final netlist
+   * - drop maps
+     - the static drop of both rails before and after the hot-spot fixes, on one scale in mV
+
+The supply taps lie inside the abstract's TopMetal2 obstruction, on the block's own bars; a tool that refuses a pin inside an obstruction needs the bars cut out of it.
