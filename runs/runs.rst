@@ -97,6 +97,56 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0
      - 1.201
      - `r08_frozen_signoff`_
+   * - R09 channel-mouth trials (21 global routes)
+     - fcffd8e (flow at 8d11382 to d8cf44c)
+     - global route; two routed
+     - +0.3 to +0.7 (global route)
+     - -
+     - -
+     - 4,478 down to 124
+     - 0 (4 power-via faults at a 50 um corridor)
+     - -
+     - `r09_channel_mouths`_
+   * - R10 corridor floorplan, full sign-off
+     - fcffd8e (flow at bbc1564)
+     - GDS, full sign-off
+     - +0.595
+     - 0
+     - +0.023
+     - 103
+     - 0
+     - 1.204
+     - `r10_corridor_signoff`_
+   * - R11 before the hot-spot fixes
+     - fcffd8e (flow at f22eb60)
+     - GDS, power, IR, slack, clocks
+     - +0.570
+     - 0
+     - +0.027
+     - 0
+     - 0 (router)
+     - -
+     - `r11_before_hotspots`_
+   * - R12 closing run, with the hot-spot fixes
+     - fcffd8e (flow at a860532)
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.632
+     - 0
+     - +0.036
+     - 8
+     - 0
+     - 1.190
+     - `r12_closing`_
+   * - R13 unit power and virus activity
+     - fcffd8e
+     - power on the R12 layout, bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r13_virus_units`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -104,3 +154,8 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r06_first_signoff: r06_first_signoff.rst
 .. _r07_power_windows: r07_power_windows.rst
 .. _r08_frozen_signoff: r08_frozen_signoff.rst
+.. _r09_channel_mouths: r09_channel_mouths.rst
+.. _r10_corridor_signoff: r10_corridor_signoff.rst
+.. _r11_before_hotspots: r11_before_hotspots.rst
+.. _r12_closing: r12_closing.rst
+.. _r13_virus_units: r13_virus_units.rst
