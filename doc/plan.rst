@@ -280,7 +280,7 @@ The testbench sees only the ports and checks every result field against the refe
    * - ``test=workload``
      - one whole row of 120 MBs with full-rate refill and source; gives the throughput figures and the sustained activity for power
    * - ``test=virus``
-     - random texture in both windows, every candidate scored, half-sample winners steered away from the centre; gives the phase windows for power
+     - random texture in both windows, every candidate scored, half-sample winners steered away from the centre; gives the phase windows for power. In the half-sample window the interpolators and the averager take new data in every cycle and the cost arrays in 32 of every 38 (128 of 148), because each candidate slot opens with three filter rows that give them no row
    * - ``test=random``
      - random texture and vectors with random gaps on every input and random back-pressure on the result; APB writes between and in the middle of MBs
    * - ``test=rowstart``
