@@ -50,7 +50,7 @@ virus-activity:
 	scripts/virus_activity.sh $(BUILD)/virus_activity
 
 # Global-route overflow map of the layout
-congestion-map: $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/base/3_place.def
+congestion-map: $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.def
 	@mkdir -p $(BUILD)/congestion
 	python3 scripts/congestion_map.py --report $(BUILD)/flow/reports/ihp-sg13g2/abakan_fme/base/congestion.rpt \
 	  --def $< --max-overflow 0 --output $(BUILD)/congestion/overflow.png
