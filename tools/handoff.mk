@@ -163,11 +163,13 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/abakan_fme,.odb .gds .lef .v _physica
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/abakan_fme_$(mode).sdc)
 
 # Views, IR maps and the manifest
-# The drop maps are drawn by make ir-maps from a sign-off run, which make handoff does not start.
+# The drop maps are drawn by make ir-maps from a sign-off run (before and after the hot-spot
+# fixes, each in a folder of its own), which make handoff does not start.
 handoff: $(HANDOFF_VIEWS)
 	@rm -rf $(HANDOFF_DIR)/ir
-	@if ls $(BUILD)/ir/*.png > /dev/null 2>&1; then \
-	  mkdir -p $(HANDOFF_DIR)/ir; cp $(BUILD)/ir/*.png $(HANDOFF_DIR)/ir/; \
+	@if ls $(BUILD)/ir/*/drop_map.png > /dev/null 2>&1; then \
+	  mkdir -p $(HANDOFF_DIR)/ir; \
+	  for map in $(BUILD)/ir/*/drop_map.png; do cp $$map $(HANDOFF_DIR)/ir/$$(basename $$(dirname $$map))_drop_map.png; done; \
 	  echo "handoff: IR maps copied: $$(ls $(HANDOFF_DIR)/ir | tr "\n" " ")"; \
 	else \
 	  echo "handoff: no IR maps in $(BUILD)/ir, so none are handed off (make ir-maps draws them after a sign-off run)"; \
