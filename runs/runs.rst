@@ -147,6 +147,16 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - -
      - -
      - `r13_virus_units`_
+   * - R14 release 1.0, clean clone
+     - fcffd8e (flow at d0af52c)
+     - make signoff, release run, SIGNOFF PASS
+     - +0.632
+     - 0
+     - +0.036
+     - 8
+     - 0
+     - 1.190
+     - `r14_release`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -159,3 +169,4 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r11_before_hotspots: r11_before_hotspots.rst
 .. _r12_closing: r12_closing.rst
 .. _r13_virus_units: r13_virus_units.rst
+.. _r14_release: r14_release.rst

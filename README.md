@@ -8,11 +8,11 @@ The picture shows the routed block: the forward and backward window banks in two
 
 ## Release 1.0
 
-Release 1.0 is made from the closing layout of R12. The release run, `make signoff` and then `signoff run signoff/abakan_fme.toml --release` from a clean checkout, is recorded as R14 once it has run; until then the figures below are those of R12.
+This is release 1.0. From a clean clone of commit `d0af52c`, `make signoff` rebuilt the layout of the closing run R12 exactly, and `signoff run signoff/abakan_fme.toml --release` ended in SIGNOFF PASS with 29 checks passed (run R14). Two of the project's own checks fail in that `make signoff`, as listed below. The hand-off views are built by `make handoff` and described in the [integration notes](doc/integration.rst).
 
 ## Targets and results
 
-The RTL is frozen at commit `fcffd8e`. The layout figures come from run R12, the closing run, built from commit `a860532` to GDS and read by the whole sign-off run. Each run is recorded in [runs/runs.rst](runs/runs.rst).
+The RTL is frozen at commit `fcffd8e`. The layout figures come from run R12, the closing run, built from commit `a860532` to GDS and read by the whole sign-off run, and the release run R14 (commit `d0af52c`) reproduced every one of them. Each run is recorded in [runs/runs.rst](runs/runs.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,7 +40,7 @@ The RTL is frozen at commit `fcffd8e`. The layout figures come from run R12, the
 
 ## What is closed and what is open
 
-Sign-off passes: the closing run R12 ends in SIGNOFF PASS with 29 checks passed and none failed, in both modes at every corner (the kit's extra DRC rules are left out, as sign-off allows above 10,000 cells). Two of the project's own checks still fail, and each stands in `signoff/pending`:
+Sign-off passes: the closing run R12 and the release run R14 end in SIGNOFF PASS with 29 checks passed and none failed, in both modes at every corner (the kit's extra DRC rules are left out, as sign-off allows above 10,000 cells). Two of the project's own checks still fail, and each stands in `signoff/pending`:
 
 - Global-route overflow: 8 tracks at the east stack's lower channel mouth. The same floorplan without the hot-spot straps routes with none (R11), and the detailed route is clean in both; 24 trials moved the spot without removing it for good (R09, R12).
 - Virus activity: the cost arrays take new data in 128 of the 148 cycles of the virus window, because each candidate slot opens with three filter rows that give them nothing (R13). The interpolators and the averager switch in every cycle.
