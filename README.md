@@ -8,7 +8,7 @@ The picture shows the routed block: the forward and backward window banks in two
 
 ## Release 1.0
 
-This is release 1.0. From a clean clone of commit `d0af52c`, `make signoff` rebuilt the layout of the closing run R12 exactly, and `signoff run signoff/abakan_fme.toml --release` ended in SIGNOFF PASS with 29 checks passed (run R14). Two of the project's own checks fail in that `make signoff`, as listed below. The hand-off views are built by `make handoff` and described in the [integration notes](doc/integration.rst).
+This is release 1.0. From a clean clone of commit `d0af52c`, `make signoff` rebuilt the layout of the closing run R12 exactly, and `signoff run signoff/abakan_fme.toml --release` ended in SIGNOFF PASS with 29 checks passed (run R14). Two of the project's own checks fail in that `make signoff`, as listed below, so the release is made with those two items open. The hand-off views are built by `make handoff` and described in the [integration notes](doc/integration.rst).
 
 ## Targets and results
 
@@ -40,7 +40,7 @@ The RTL is frozen at commit `fcffd8e`. The layout figures come from run R12, the
 
 ## What is closed and what is open
 
-Sign-off passes: the closing run R12 and the release run R14 end in SIGNOFF PASS with 29 checks passed and none failed, in both modes at every corner (the kit's extra DRC rules are left out, as sign-off allows above 10,000 cells). Two of the project's own checks still fail, and each stands in `signoff/pending`:
+Sign-off passes: the closing run R12 and the release run R14 end in SIGNOFF PASS with 29 checks passed and none failed, in both modes at every corner (the kit's extra DRC rules are left out, as sign-off allows above 10,000 cells). Two of the project's own checks still fail, so the block is not signed off as a whole; each stands in `signoff/pending`:
 
 - Global-route overflow: 8 tracks at the east stack's lower channel mouth. The same floorplan without the hot-spot straps routes with none (R11), and the detailed route is clean in both; 24 trials moved the spot without removing it for good (R09, R12).
 - Virus activity: the cost arrays take new data in 128 of the 148 cycles of the virus window, because each candidate slot opens with three filter rows that give them nothing (R13). The interpolators and the averager switch in every cycle.
