@@ -44,10 +44,12 @@ def read_power(path):
     return power
 
 
-# Read the via nodes and the TopMetal1 strap pitch of one rail from its segment currents
-def read_vias(path, pairs):
+# Read the via nodes, the TopMetal1 strap pitch and the supply bar of one rail from its segment currents
+# The bar is the TopMetal2 run on the taps' level, taken at its drawn length.
+def read_vias(path, pairs, level):
     nodes = {pair: [] for pair in pairs}
     straps = {"x": {}, "y": {}}
+    bar = [numpy.inf, -numpy.inf]
     count = 0
     try:
         with open(path, newline="") as handle:
@@ -60,13 +62,16 @@ def read_vias(path, pairs):
                 if len(row) < 7:
                     fail(f"{path} line {line} is not a segment: {row}")
                 pair = (row[0], row[3])
-                if pair not in nodes and pair != ("TopMetal1", "TopMetal1"):
+                if pair not in nodes and pair not in (("TopMetal1", "TopMetal1"), ("TopMetal2", "TopMetal2")):
                     continue
                 try:
                     x0, y0, x1, y1 = float(row[1]), float(row[2]), float(row[4]), float(row[5])
                 except ValueError:
                     fail(f"{path} line {line} is not a segment: {row}")
-                if pair in nodes:
+                if pair == ("TopMetal2", "TopMetal2"):
+                    if abs(y0 - level) < 5.0 and abs(y1 - level) < 5.0:
+                        bar = [min(bar[0], x0, x1), max(bar[1], x0, x1)]
+                elif pair in nodes:
                     nodes[pair].append((x0, y0))
                 elif abs(x0 - x1) < 0.01:
                     straps["x"][round(x0)] = straps["x"].get(round(x0), 0.0) + abs(y1 - y0)
@@ -89,10 +94,13 @@ def read_vias(path, pairs):
     if not len(spacing):
         fail(f"{path} has no TopMetal1 straps")
     pitch = float(numpy.median(spacing))
+    if not bar[1] > bar[0]:
+        fail(f"{path} has no TopMetal2 bar at the taps' level, y = {level:.1f} um")
     print(f"ir_hotspots: {path}: {count} segments, "
           + ", ".join(f"{len(set(nodes[pair]))} {pair[0]}-{pair[1]} vias" for pair in pairs)
-          + f", TopMetal1 straps at a {pitch:.1f} um pitch")
-    return {pair: numpy.unique(numpy.array(nodes[pair]), axis=0) for pair in pairs}, pitch
+          + f", TopMetal1 straps at a {pitch:.1f} um pitch,"
+          f" supply bar from x = {bar[0]:.1f} to {bar[1]:.1f} um at y = {level:.1f} um")
+    return {pair: numpy.unique(numpy.array(nodes[pair]), axis=0) for pair in pairs}, pitch, (bar[0], bar[1], level)
 
 
 # Distance from each point to the nearest target, searched within a strap pitch of its tile
@@ -120,13 +128,11 @@ def nearest_distance(points, tiles, targets, tile, search, rail_height=None):
     return distance
 
 
-# Distance from the supply bar that joins the taps
-def bar_distance(x, y, taps):
-    taps = numpy.array(taps)
-    left, right = taps[:, 0].min(), taps[:, 0].max()
-    level = taps[:, 1].mean()
-    dx = numpy.where(x < left, left - x, numpy.where(x > right, x - right, 0.0))
-    return numpy.hypot(dx, y - level)
+# Depth below the supply bar
+# The bar runs past the outer taps nearly to the core's sides, and the TopMetal2 mesh under it
+# spreads the current sideways, so the drop follows the depth alone and not the distance to a tap.
+def bar_depth(y, bar):
+    return numpy.abs(bar[2] - y)
 
 
 # Fit drop against distance, leaving out outliers so that hot spots do not bend the fit
@@ -178,7 +184,7 @@ def main():
 
     # Tile each rail and fit the drop that the grid alone gives
     print(f"ir_hotspots: criterion: a {args.tile:g} um tile is a hot spot where its worst drop lies more than"
-          f" {args.excess:g} mV above the fit of tile drop against distance from the supply bar,"
+          f" {args.excess:g} mV above the fit of tile drop against depth below the supply bar,"
           f" or where its standard cells draw more than {args.density:g} times the mean power density")
     rails = {}
     for rail, voltage_file, current_file in (("VDD", args.vdd, args.vdd_current), ("VSS", args.vss, args.vss_current)):
@@ -201,14 +207,27 @@ def main():
         numpy.maximum.at(worst, inverse, points[:, 2])
         centre_x = (tiles // 100000 + 0.5) * args.tile
         centre_y = (tiles % 100000 + 0.5) * args.tile
-        distance = bar_distance(centre_x, centre_y, taps)
+        vias, pitch, bar = read_vias(current_file, [("Metal1", "Metal2"), ("Metal5", "TopMetal1")],
+                                     numpy.array(taps)[:, 1].mean())
+        distance = bar_depth(centre_y, bar)
         coefficients, residual, spread = fit_drop(distance, worst)
         print(f"ir_hotspots: {rail}: {len(tiles)} tiles, fit {coefficients[0]:.3e} d^2 + {coefficients[1]:.3e} d"
-              f" + {coefficients[2]:.3f} mV (d in um from the supply bar),"
+              f" + {coefficients[2]:.3f} mV (d in um south of the supply bar),"
               f" residual spread {spread:.3f} mV, largest {residual.max():.3f} mV")
 
+        # Show the taps' pattern in the tiles next to the bar
+        # The fit leaves the taps out, so the residual there is given at the taps and midway between them.
+        tap_x = numpy.abs(centre_x[:, None] - numpy.array(taps)[None, :, 0]).min(1)
+        half = numpy.median(numpy.diff(sorted(tap[0] for tap in taps))) / 2 if len(taps) > 1 else numpy.inf
+        near_bar = distance < 2 * args.tile
+        near_tap = near_bar & (tap_x < half / 3)
+        midway = near_bar & (tap_x > 2 * half / 3)
+        if near_tap.any() and midway.any():
+            print(f"ir_hotspots: {rail}: tiles within {2 * args.tile:g} um of the bar stand"
+                  f" {numpy.median(residual[near_tap]):.2f} mV from the fit within {half / 3:.0f} um of a tap"
+                  f" and {numpy.median(residual[midway]):.2f} mV midway between taps ({numpy.max(residual[midway]):.2f} mV at most)")
+
         # Measure how far each pin lies from its rail's via stacks
-        vias, pitch = read_vias(current_file, [("Metal1", "Metal2"), ("Metal5", "TopMetal1")])
         print(f"ir_hotspots: {rail}: measuring pin distances to the via stacks")
         stack = nearest_distance(points[:, :2], keys, vias[("Metal1", "Metal2")], args.tile, pitch, args.row / 2)
         upper = nearest_distance(points[:, :2], keys, vias[("Metal5", "TopMetal1")], args.tile, pitch)
