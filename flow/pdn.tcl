@@ -16,18 +16,54 @@ set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
 
 # Build the core grid
 # TopMetal1 carries the current south from the north edge, and TopMetal2 spreads it sideways.
-# The Metal5 straps lie mid-row and are at most 1.4 um wide, because wider ones leave no room for
-# the rail via stacks beside them (PDN-0179). The offset gives the strap's centre line, 4.5 rows
-# up. At 16.31 um a VSS strap came within 0.18 um of the Metal5 pad of a VSS rail stack under
-# each TopMetal1 strap, which the router's check counts as a Metal5 spacing fault.
+# The core grid has no Metal5 straps. Straps lying along the rows cross no rail, so they could
+# only parallel TopMetal2, at about 3% of its conductance, and they took Metal5 tracks.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 1.4 -pitch 75.6 -offset 17.01
 # The TopMetal1 offset keeps every SRAM halo edge about 7 um or more from a strap edge, with the
 # stacks 70 um off the side edges. A halo edge across a strap leaves a sliver of strap outside
 # the SRAM grid, and its TopVia1 cuts broke the cut spacing.
 set strap_offset 22.5
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 150.0 -offset $strap_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 150.0 -offset $strap_offset -starts_with GROUND \
+  -extend_to_boundary
+
+# Give each stack corridor the strap of its missing rail
+# The grid puts one strap in each corridor beside the bank stacks, and the other rail's strap
+# falls over the banks, so the corridor rows would get one rail only and be left cut off. The
+# added strap lies 10 um beside the corridor's own strap, on the side that keeps it inside the
+# core and clear of the halo.
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+foreach stack {u_ref_fwd u_ref_bwd} {
+  set left Inf
+  set right -Inf
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $stack.* [$inst getName]]} {
+      set box [$inst getBBox]
+      set left [expr {min($left, [$box xMin] / double($dbu) - 5.0)}]
+      set right [expr {max($right, [$box xMax] / double($dbu) + 5.0)}]
+    }
+  }
+  if {$left - $core_left < $core_right - $right} {
+    set corridor [list $core_left $left]
+  } else {
+    set corridor [list $right $core_right]
+  }
+  lassign $corridor corridor_left corridor_right
+  set own [expr {int(ceil(($corridor_left - $core_left - $strap_offset) / 75.0))}]
+  set own_centre [expr {$core_left + $strap_offset + 75.0 * $own}]
+  if {$own_centre + 5.0 > $corridor_right} {
+    utl::error FLW 940 "pdn: no grid strap in the $stack corridor from $corridor_left to $corridor_right"
+  }
+  set nets [expr {$own % 2 ? {VSS} : {VDD}}]
+  set centre [expr {$own_centre + 20.0}]
+  if {$centre + 5.0 > $corridor_right - 7.0} {
+    set centre [expr {$own_centre - 20.0}]
+  }
+  add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 150.0 -offset [expr {$centre - $core_left}] \
+    -number_of_straps 1 -nets $nets -extend_to_boundary
+  puts "pdn: $nets strap at $centre um in the $stack corridor, beside the grid's strap at $own_centre um"
+}
 
 # Add the hot-spot straps
 if {[info exists ::env(PDN_HOTSPOTS)] && $::env(PDN_HOTSPOTS) ne ""} {
@@ -50,8 +86,11 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $bar_width -spacing 3.0 -pitch
   -allow_out_of_core
 
 # Join the layers
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+# A rail crossing gets 10 cuts on each of Via1 to Via4, not the 24 that fill a strap's width.
+# That holds the stack to 1.5 mV at the densest crossing under the virus and frees more than
+# half of each strap's width for vertical Metal2 and Metal4 routing.
+set rail_cuts 10
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_cuts
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Build the SRAM grids

@@ -65,7 +65,7 @@ foreach spot $spots {
   }
   lappend gaps $gap
   add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 5.0 -pitch 150.0 -offset $offset \
-    -number_of_straps 1
+    -number_of_straps 1 -extend_to_boundary
   puts "hotspots: TopMetal1 pair at $left um for the $cause at $x0 $y0 ($rail, [format %.2f $excess] mV above the fit)"
 }
 puts "hotspots: [llength $gaps] TopMetal1 pairs for [llength $spots] hot tiles"
