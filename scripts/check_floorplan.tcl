@@ -413,6 +413,84 @@ foreach net_name {VDD VSS} {
   verdict [expr {$taps == 5 && $others == 0}] "five $net_name taps on TopMetal2 at the north edge, no other pins ($taps, $others)"
 }
 
+# Supply grid: no shape cut off from its net, and a via at every crossing of a rail and a strap
+# The placed stages check the connection with the cells further down.
+if {$stage eq "floorplan"} {
+  foreach net_name {VDD VSS} {
+    set whole [expr {![catch {check_power_grid -net $net_name -floorplanning} message]}]
+    verdict $whole "every $net_name grid shape is connected to the taps"
+  }
+}
+# Count the crossings that hold no via, where one shape spans the other's full width
+proc missing_vias {lower upper vias layer} {
+  set missing {}
+  foreach horizontal $lower {
+    lassign $horizontal hx1 hy1 hx2 hy2
+    foreach vertical $upper {
+      lassign $vertical vx1 vy1 vx2 vy2
+      if {$hx1 > $vx1 || $hx2 < $vx2 || $vy1 > $hy1 || $vy2 < $hy2} {
+        continue
+      }
+      set found 0
+      for {set bucket [expr {$hy1 / 2000}]} {$bucket <= $hy2 / 2000 && !$found} {incr bucket} {
+        if {![dict exists $vias $layer,$bucket]} {
+          continue
+        }
+        foreach via [dict get $vias $layer,$bucket] {
+          lassign $via x y
+          if {$x >= $vx1 && $x <= $vx2 && $y >= $hy1 && $y <= $hy2} {
+            set found 1
+            break
+          }
+        }
+      }
+      if {!$found} {
+        lappend missing [list [um $vx1] [um $hy1]]
+      }
+    }
+  }
+  return $missing
+}
+
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    give_up "find the $net_name net"
+  }
+  set rails {}
+  set straps {}
+  set bars {}
+  set vias [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set bottom [[[$box getTechVia] getBottomLayer] getName]
+        } else {
+          set bottom [[$via getBottomLayer] getName]
+        }
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend vias $bottom,[expr {$y / 2000}] [list [expr {([$box xMin] + [$box xMax]) / 2}] $y]
+        continue
+      }
+      set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      switch [[$box getTechLayer] getName] {
+        Metal1 { if {[$box getWireShapeType] eq "FOLLOWPIN"} { lappend rails $shape } }
+        TopMetal1 { if {[$box getDY] > [$box getDX]} { lappend straps $shape } }
+        TopMetal2 { if {[$box getDX] > [$box getDY]} { lappend bars $shape } }
+      }
+    }
+  }
+
+  set missing [missing_vias $rails $straps $vias Metal1]
+  verdict [expr {[llength $rails] > 0 && [llength $missing] == 0}] \
+    "a via stack at every $net_name rail under a $net_name strap ([llength $rails] rails, [llength $missing] without, first [lrange $missing 0 2])"
+  set missing [missing_vias $bars $straps $vias TopMetal1]
+  verdict [expr {[llength $bars] > 0 && [llength $missing] == 0}] \
+    "a via at every $net_name TopMetal2 crossing of a $net_name strap ([llength $bars] TopMetal2 straps, [llength $missing] without, first [lrange $missing 0 2])"
+}
+
 if {$stage in {global detailed}} {
   # Scan chains
   set scan_flops {}
