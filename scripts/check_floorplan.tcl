@@ -422,7 +422,7 @@ if {$stage eq "floorplan"} {
   }
 }
 # Count the crossings that hold no via, where one shape spans the other's full width
-proc missing_vias {lower upper vias layer} {
+proc missing_vias {lower upper vias layer {min_cuts 1}} {
   set missing {}
   foreach horizontal $lower {
     lassign $horizontal hx1 hy1 hx2 hy2
@@ -437,8 +437,8 @@ proc missing_vias {lower upper vias layer} {
           continue
         }
         foreach via [dict get $vias $layer,$bucket] {
-          lassign $via x y
-          if {$x >= $vx1 && $x <= $vx2 && $y >= $hy1 && $y <= $hy2} {
+          lassign $via x y cuts
+          if {$x >= $vx1 && $x <= $vx2 && $y >= $hy1 && $y <= $hy2 && $cuts >= $min_cuts} {
             set found 1
             break
           }
@@ -465,13 +465,18 @@ foreach net_name {VDD VSS} {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
         set via [$box getBlockVia]
+        set cuts 1
         if {$via eq "NULL"} {
           set bottom [[[$box getTechVia] getBottomLayer] getName]
         } else {
           set bottom [[$via getBottomLayer] getName]
+          if {[$via hasParams]} {
+            set params [$via getViaParams]
+            set cuts [expr {[$params getNumCutRows] * [$params getNumCutCols]}]
+          }
         }
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        dict lappend vias $bottom,[expr {$y / 2000}] [list [expr {([$box xMin] + [$box xMax]) / 2}] $y]
+        dict lappend vias $bottom,[expr {$y / 2000}] [list [expr {([$box xMin] + [$box xMax]) / 2}] $y $cuts]
         continue
       }
       set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -483,9 +488,14 @@ foreach net_name {VDD VSS} {
     }
   }
 
-  set missing [missing_vias $rails $straps $vias Metal1]
+  # Every level of each rail stack holds the specification's ten cuts
+  set missing {}
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    lappend missing {*}[missing_vias $rails $straps $vias $layer 10]
+  }
+  set missing [lsort -unique $missing]
   verdict [expr {[llength $rails] > 0 && [llength $missing] == 0}] \
-    "a via stack at every $net_name rail under a $net_name strap ([llength $rails] rails, [llength $missing] without, first [lrange $missing 0 2])"
+    "a via stack of 10 cuts a level at every $net_name rail under a $net_name strap ([llength $rails] rails, [llength $missing] without, first [lrange $missing 0 2])"
   set missing [missing_vias $bars $straps $vias TopMetal1]
   verdict [expr {[llength $bars] > 0 && [llength $missing] == 0}] \
     "a via at every $net_name TopMetal2 crossing of a $net_name strap ([llength $bars] TopMetal2 straps, [llength $missing] without, first [lrange $missing 0 2])"
