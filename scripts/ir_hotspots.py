@@ -88,12 +88,15 @@ def read_vias(path, pairs, level):
     lengths = max(straps.values(), key=lambda found: sum(found.values()))
     if not lengths:
         fail(f"{path} has no TopMetal1 straps")
-    places = [place for place, length in lengths.items() if length >= 0.5 * max(lengths.values())]
+    # Take the grid's pitch as the most common spacing of the full-length straps, since the hot-spot
+    # pairs and the short pairs under the stacks add straps off the grid's pitch
+    places = [place for place, length in lengths.items() if length >= 0.9 * max(lengths.values())]
     spacing = numpy.diff(sorted(places))
     spacing = spacing[spacing > 10]
     if not len(spacing):
         fail(f"{path} has no TopMetal1 straps")
-    pitch = float(numpy.median(spacing))
+    values, counts = numpy.unique(numpy.round(spacing / 5.0) * 5.0, return_counts=True)
+    pitch = float(values[numpy.argmax(counts)])
     if not bar[1] > bar[0]:
         fail(f"{path} has no TopMetal2 bar at the taps' level, y = {level:.1f} um")
     print(f"ir_hotspots: {path}: {count} segments, "
