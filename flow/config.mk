@@ -41,7 +41,7 @@ export MACRO_PLACE_HALO = 5 5
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Hot spots of the layout without the fixes (make hotspot-list), cleared by added straps
-export PDN_HOTSPOTS ?= $(FLOW_DIR)/hotspots.tsv
+export PDN_HOTSPOTS ?= $(FLOW_DIR)/hotspots.tsv $(FLOW_DIR)/hotspots_round2.tsv
 export POST_PDN_TCL = $(FLOW_DIR)/supply_taps.tcl
 
 # Scan
@@ -80,8 +80,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 
 # Detailed routing and fill
-# Decap cells break the kit's rule M1.b, so the rows are filled with plain filler cells.
+# Fill the rows with decap cells first, then filler cells. The decap cells pass the kit's DRC
+# here, rule M1.b included (run R19).
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 export NUM_CORES ?= 8

@@ -87,7 +87,7 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $bar_width -spacing 3.0 -pitch
 
 # Join the layers
 # A rail crossing gets 10 cuts on each of Via1 to Via4, not the 24 that fill a strap's width.
-# That holds the stack to 1.5 mV at the densest crossing under the virus and frees more than
+# That holds the stack under 1.6 mV at the densest crossing under the virus and frees more than
 # half of each strap's width for vertical Metal2 and Metal4 routing.
 set rail_cuts 10
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_cuts

@@ -7,6 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set spots [read_hotspots $::env(PDN_HOTSPOTS)]
+set ::hotspot_obstructions {}
 
 # Find the halo edges of the SRAMs, which a TopMetal1 strap must not cross, and the spans of
 # the bank stacks, over which a strap would drop its via stacks into the channels
@@ -19,7 +20,7 @@ foreach inst [$block getInsts] {
     set right [expr {[$box xMax] / double($dbu) + 5.0}]
     lappend halo_edges $left $right
     if {[string match u_ref_* [$inst getName]]} {
-      lappend stack_spans [list $left $right]
+      lappend stack_spans [list $left $right [expr {[$box yMin] / double($dbu) - 5.0}]]
     }
   }
 }
@@ -53,19 +54,36 @@ foreach spot $spots {
   # Its via stacks would stand in every channel row under it and take the Metal2 to Metal5
   # tracks that the channel's buses leave by; a trial with seven such pairs overflowed.
   set over_stack 0
+  set stack_bottom Inf
   foreach span $stack_spans {
-    lassign $span span_left span_right
+    lassign $span span_left span_right span_bottom
     if {$left + 25.0 > $span_left && $left < $span_right} {
       set over_stack 1
+      set stack_bottom [expr {min($stack_bottom, $span_bottom)}]
     }
   }
-  if {$over_stack} {
+
+  # Stop a pair under a bank stack short of the stack
+  # A hot spot south of a stack gets a pair that runs from the south edge of the core to 10 um
+  # below the stack's halo. A TopMetal1 obstruction over the rest of the pair's width makes
+  # pdngen end the pair there, and is taken away again once the grid is built.
+  if {$over_stack && $y1 > $stack_bottom - 20.0} {
     puts "hotspots: no pair at $left um ($cause at $x0 $y0), it would cross the channels of a bank stack"
     continue
   }
   lappend gaps $gap
+  if {$over_stack} {
+    set die_top [expr {[[$block getDieArea] yMax]}]
+    lappend ::hotspot_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
+      [expr {round(($left - 2.0) * $dbu)}] [expr {round(($stack_bottom - 10.0) * $dbu)}] \
+      [expr {round(($left + 27.0) * $dbu)}] $die_top]
+  }
   add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 5.0 -pitch 150.0 -offset $offset \
     -number_of_straps 1 -extend_to_boundary
-  puts "hotspots: TopMetal1 pair at $left um for the $cause at $x0 $y0 ($rail, [format %.2f $excess] mV above the fit)"
+  if {$over_stack} {
+    puts "hotspots: TopMetal1 pair at $left um up to [format %.1f [expr {$stack_bottom - 10.0}]] um for the $cause at $x0 $y0 ($rail, [format %.2f $excess] mV above the fit)"
+  } else {
+    puts "hotspots: TopMetal1 pair at $left um for the $cause at $x0 $y0 ($rail, [format %.2f $excess] mV above the fit)"
+  }
 }
 puts "hotspots: [llength $gaps] TopMetal1 pairs for [llength $spots] hot tiles"

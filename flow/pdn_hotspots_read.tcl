@@ -1,7 +1,15 @@
 # Hot-spot list reader
 
-# Read the hot spots: tile box in um, rail, drops and cause, one a line after a header
-proc read_hotspots {path} {
+# Read the hot spots of each list: tile box in um, rail, drops and cause, one a line after a header
+proc read_hotspots {paths} {
+  set spots {}
+  foreach path $paths {
+    lappend spots {*}[read_hotspot_list $path]
+  }
+  return $spots
+}
+
+proc read_hotspot_list {path} {
   if {[catch {open $path} handle]} {
     utl::error FLW 910 "hotspots: cannot read $path"
   }

@@ -1,5 +1,13 @@
 # Supply taps
 
+# Take away the obstructions that ended the hot-spot pairs south of the bank stacks
+if {[info exists ::hotspot_obstructions]} {
+  foreach obstruction $::hotspot_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::hotspot_obstructions {}
+}
+
 # Put five taps a rail, evenly spaced, on the north bars. They are the block's only supply pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
