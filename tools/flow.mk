@@ -28,7 +28,7 @@ FLOW_ORFS = $(FLOW_ORFS_CALL) -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abs
 
 FLOW_PLACE_HOOKS = $(addprefix flow/,floorplan.tcl pins.tcl keepouts.tcl pdn.tcl pdn_hotspots.tcl pdn_hotspots_read.tcl supply_taps.tcl \
   scan_replace.tcl scan_stitch.tcl reset_tree.tcl make_tracks.tcl fastroute.tcl capture_registers.tcl)
-FLOW_SOURCES = $(FLOW_CONFIG) $(FLOW_PLACE_HOOKS) $(wildcard constraints/*.sdc) $(wildcard flow/hotspots.tsv)
+FLOW_SOURCES = $(FLOW_CONFIG) $(FLOW_PLACE_HOOKS) $(wildcard constraints/*.sdc) $(wildcard flow/hotspots*.tsv)
 FLOW_CTS_HOOKS = flow/clock_tree.tcl flow/cts_repair.tcl flow/clock_spread.tcl
 FLOW_ROUTE_HOOKS = flow/global_route.tcl flow/antennas.tcl
 
@@ -95,7 +95,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb tools/routed_repair.tcl
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/abakan_fme/eco
 FLOW_ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/abakan_fme/eco
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-FLOW_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+FLOW_FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl $(FLOW_MAX_RULES) $(FLOW_SRAM_VIEWS)
 	@mkdir -p $(FLOW_ECO_RESULTS) $(FLOW_ECO_LOGS) $(FLOW_WORK)/reports/ihp-sg13g2/abakan_fme/eco
 	rm -f $(FLOW_ECO_RESULTS)/*
