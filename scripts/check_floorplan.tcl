@@ -452,6 +452,7 @@ proc missing_vias {lower upper vias layer {min_cuts 1}} {
   return $missing
 }
 
+set all_straps {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
@@ -499,7 +500,38 @@ foreach net_name {VDD VSS} {
   set missing [missing_vias $bars $straps $vias TopMetal1]
   verdict [expr {[llength $bars] > 0 && [llength $missing] == 0}] \
     "a via at every $net_name TopMetal2 crossing of a $net_name strap ([llength $bars] TopMetal2 straps, [llength $missing] without, first [lrange $missing 0 2])"
+  lappend all_straps {*}$straps
 }
+
+# Keep every SRAM halo edge 5 um or more off a TopMetal1 strap
+# A halo edge across a strap leaves a sliver of strap outside the SRAM grid, whose TopVia1 cuts
+# break the cut spacing.
+set closest Inf
+set closest_at {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    continue
+  }
+  foreach edge [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box xMax] + [$halo xMax]}]] {
+    foreach strap $all_straps {
+      lassign $strap sx1 sy1 sx2 sy2
+      if {$sy2 < [$box yMin] || $sy1 > [$box yMax]} {
+        continue
+      }
+      set distance [expr {$edge < $sx1 ? $sx1 - $edge : ($edge > $sx2 ? $edge - $sx2 : 0)}]
+      if {$distance < $closest} {
+        set closest $distance
+        set closest_at [list [$inst getName] [um $edge]]
+      }
+    }
+  }
+}
+verdict [expr {$closest >= 5000}] "every SRAM halo edge 5 um or more off a TopMetal1 strap ([um $closest] um at $closest_at)"
 
 if {$stage in {global detailed}} {
   # Scan chains
