@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before the RTL was written, and a second set of cases was worked through the plan afterwards. Each finding below is a fault that a concrete case showed. The table gives the case, its severity, what the specification now says, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=edge`` is the run started with ``+test=edge``).
+The plan was reviewed against the requirements before the RTL was written, and a second set of cases was worked through the plan afterwards. Each finding below is a fault that a concrete case showed. The table gives the case, its severity, what the specification now says, and the bench run or flow run that covers it. Findings R23 to R28 come from a review of the grid change of release 1.1, made from the specification and the change alone. Bench runs are named by their plusargs (``test=edge`` is the run started with ``+test=edge``).
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,33 @@ The plan was reviewed against the requirements before the RTL was written, and a
      - minor
      - Corrected in the specification.
      - Floorplan check of the placed layout (capture registers placed at their pins)
+   * - R23
+     - Grid change: ten-cut stacks raise the drop at the densest crossings by up to 0.84 mV, more than the 0.75 mV hot-spot threshold, and the committed hot-spot list was made on the old grid.
+     - moderate
+     - A second hot-spot list is made from the layout with the new grid and the first round's fixes, and cleared where a local fix applies. The channel tiles that stay are listed with their cause.
+     - Runs R16 and R18: sign-off IR on the virus window, the hot-spot lists and the comparison of each listed tile (``make hotspot-list-2``, ``make ir-compare-2``)
+   * - R24
+     - Grid change: 84 x 0.179 / 1.5 gives 10.02 cuts, so ten cuts exceed a 1.5 mV allowance, and the crossing currents were taken from the old grid, whose straps had the other net.
+     - minor
+     - The allowance is 1.6 mV and the count is derived from the densest crossing of either grid (0.182 mA on the new one), which gives 1.53 mV.
+     - ``make rail-current`` on the sign-off IR run of run R16 and of the closing run
+   * - R25
+     - Grid change: the routing adjustments hold back 15% of Metal3 and 10% of Metal4 and Metal5, which takes a channel mouth from about 270 to 249 tracks, against a specification that gave those layers to the buses.
+     - moderate
+     - The adjustments stay, because without them a global route without overflow leaves the detailed router no margin; the specification now gives their reasons and the mouths' demand. On one placement they raise the overflow from 74 to 246 tracks; neither setting reaches zero, and the overflow stays open.
+     - Run R16: global routing of one placement with both settings; run R17: the floorplan trials
+   * - R26
+     - Grid change: the specification said that more cuts in the channels would take horizontal tracks, but the Metal3 and Metal5 pads only grow along the tracks they already block.
+     - minor
+     - Corrected: more cuts widen the Metal2 and Metal4 pads across the vertical tracks that reach the banks' pins.
+     - Run R16: the global router's resources per layer on both grids, where Metal3 changes by 0.5%
+   * - R27
+     - Grid change: the floorplan section put the first strap at 50.16 um, where a strap would cross the west stack's halo edge; nothing checked the clearance.
+     - minor
+     - The section gives 37.66 um and a clearance of about 7 um, and the floorplan check holds every halo edge 5 um or more off a strap.
+     - Floorplan check at every stage (6.98 um on the built floorplan), and its bad case with a bank moved 5 um
+   * - R28
+     - Grid change: the new check took a lone Via1 at a crossing for a whole stack, so one-cut stacks (15 mV at the densest crossing) would pass.
+     - minor
+     - The check requires a via of ten cuts or more on each of Via1 to Via4 and TopVia1 at every crossing.
+     - Floorplan check at every stage, and its bad case with two-cut Via2 arrays, which fails on every stack

@@ -294,6 +294,8 @@ The testbench sees only the ports and checks every result field against the refe
 
 The review table (design review page) names the run that covers each finding. Gate-level runs of every bench run, from random start states, are part of sign-off.
 
+The slot schedule bounds how often the cost arrays can take new data, even under the power virus. The vertical pass of the bicubic filter has four taps, so it gives its first output row only with the fourth footprint row, and the first three of the 19 rows of a slot reach neither cost array. At W = 8 each row is held for two cycles, so every 38-cycle slot opens with 6 cycles in which the arrays take nothing, and they take new data in at most 32 of every 38 cycles (84.2%). The virus's half-sample window lasts 148 cycles, 3.9 slots, so it holds three or four slot openings and the arrays take new data in 124 to 130 of its cycles. The bench measures 128 of 148 (86.5%), three whole openings and two cycles of a fourth.
+
 Floorplan
 ---------
 
@@ -335,7 +337,7 @@ The ten SRAMs take 0.846 mm2: eight banks of 784.48 by 118.78 um and two current
 
 The stack height is 4 x 118.78 + 2 x 60 + 10 = 605.1 um, so the stacks end at y = 823.7 um. Each bank's pins lie on one long edge, so the orientations put the pin edges of each pair face to face across their channel: F3 and F1 in R0 with their pins south, F2 and F0 in MX with their pins north, and the east stack mirrored (MY and R180). Each channel holds the 128 capture registers of its two banks, one at each A_DOUT pin (512 in the four channels, and 128 more at the current-MB SRAMs). Each SRAM has a 5 um halo, and soft blockages at both mouths of every channel (40 um deep on the spine side, the corridor's width on the outer side) keep the placer from filling them. Over the SRAMs only Metal5 is free for signals, so buses that cross a macro take Metal5 tracks between the grid's stripes.
 
-The corridors open the outer end of every channel. With the stacks flush against the side edges, the read data, write data and register trees of two banks could leave a channel only at its spine end or through the 20 um die margin beside the stack, and global routing overflowed there (4,478 tracks, run R09). A 60 um mouth has 142 tracks on each of Metal3 and Metal5, and each channel must pass at least 128 read-data bits, 64 write-data bits and the bank controls. A corridor gives 70 um of rows plus the die margin, about 190 usable vertical tracks on Metal2 and Metal4 where 50 were beside a flush stack. The width of 70 um also keeps every halo edge off the TopMetal1 straps (straps of 10 um from 50.16 um at a 75 um pitch). At 50 um the east halo edge cut a strap and left TopVia1 cut-spacing faults. Global routing leaves half of Metal2 to the detailed router for pin access and gives 90% of Metal3 and all of Metal4 and Metal5 to the buses, because no cell pin is on those layers.
+The corridors open the outer end of every channel. With the stacks flush against the side edges, the read data, write data and register trees of two banks could leave a channel only at its spine end or through the 20 um die margin beside the stack, and global routing overflowed there (4,478 tracks, run R09). A 60 um mouth has 142 tracks on each of Metal3 and Metal5, and each channel must pass at least 128 read-data bits, 64 write-data bits and the bank controls. A corridor gives 70 um of rows plus the die margin, about 190 usable vertical tracks on Metal2 and Metal4 where 50 were beside a flush stack. The width of 70 um also keeps every halo edge about 7 um off the TopMetal1 straps (straps of 10 um centred 22.5 um into the core, the first from 37.66 to 47.66 um, at a 75 um pitch). At 50 um the east halo edge cut a strap and left TopVia1 cut-spacing faults. Global routing leaves half of Metal2 to the detailed router for pin access, because every cell pin on Metal1 is reached through a Metal2 via and a short Metal2 jog. It holds back 15% of Metal3 for the access stubs from Metal2 to the upper layers, and 10% of Metal4 and Metal5, so that a global route without overflow still leaves the detailed router room; the grid's straps, via stacks and the SRAM obstructions are taken out of each layer by the router itself. Each channel mouth then offers about 250 tracks on Metal3 and Metal5 together, and in the layouts built so far the east channels pass 220 to 265 nets at their spine mouths (run R16), so these mouths are where global routing overflows.
 
 Pins
 ~~~~
@@ -345,14 +347,23 @@ The data pins lie on the south edge at a 5.28 um pitch, west to east: source, de
 Power grid
 ----------
 
-The only supply pins are five TopMetal2 taps of 20 um for each of VDD and VSS on the north edge, evenly spaced and alternating. A 6 um TopMetal2 bar for each rail in the north margin joins its taps. TopMetal1 straps of 10 um at a 150 um pitch per rail, centred 22.5 um and then every 75 um into the core, VDD and VSS in turn, run north to south over the whole die, and a TopMetal2 mesh of the same size crosses them. Metal5 straps of 1.4 um at a 75.6 um pitch lie over the logic, mid-row, where the via stacks down to the Metal1 rails still fit; wider straps block the rail via stacks. Over each SRAM a Metal5 grid of 2 um stripes at a 16 um pitch crosses the macro's Metal4 VDD!, VDDARRAY! and VSS! pins.
+The only supply pins are five TopMetal2 taps of 20 um for each of VDD and VSS on the north edge, evenly spaced and alternating. A 6 um TopMetal2 bar for each rail in the north margin joins its taps. TopMetal1 straps of 10 um at a 150 um pitch per rail, centred 22.5 um and then every 75 um into the core, VDD and VSS in turn, run north to south over the whole die, and a TopMetal2 mesh of the same size crosses them. The first TopMetal1 strap, at 22.5 um, is VSS. Each stack corridor gets, 20 um beside the grid's strap in it, a strap of the other rail, whose grid strap would fall over the banks; without it the corridor rows held one rail only, and the floorplan stage left 50 pieces of rail and via cut off from their nets. The core grid has no Metal5 straps: straps along the rows cross no Metal1 rail, so they fed nothing and only paralleled TopMetal2 at about 3% of its conductance, while taking Metal5 tracks. Over each SRAM a Metal5 grid of 2 um stripes at a 16 um pitch crosses the macro's Metal4 VDD!, VDDARRAY! and VSS! pins.
 
 The limit is 2% per rail at 1.25 times virus power. Static drop is linear in current, so the drop at virus power is held to 1.6% (19.2 mV at 1.2 V), which is 2% at 1.25 times that power. The grid was sized for 1.2% (14.4 mV). At an assumed 60 mW (50 mA per rail) the current flows from the taps along the north bars and then south on the TopMetal1 straps. A sheet fed along one edge and loaded evenly drops I R L / (2 W) at its far edge, with R the sheet resistance of the straps (0.021 ohm per square over a 10 um in 150 um fill, so 0.315 ohm per square) and L / W about 1,406 / 2,397. That gives about 4.7 mV, plus about 1.5 mV along the bars and 0.3 mV in the rails and vias, about 6.5 mV or 0.55% in all. This is a hand estimate; the sign-off drop on the virus window is the figure that counts.
+
+Rail via stacks
+~~~~~~~~~~~~~~~
+
+Each Metal1 rail reaches a TopMetal1 strap of its net through a via stack on Via1 to Via4 and TopVia1 where it crosses under the strap, every 150 um along the rail. A crossing carries the current of the two rows it serves for about 75 um each way. At virus power the largest crossing current on the release 1.0 layout is 0.164 mA on VDD and 0.179 mA on VSS; the 99th percentile is 0.105 mA and the median 0.021 mA (run R15, from the sign-off IR run's segment currents by the rail stack current report, ``make rail-current``). The kit gives 20 ohm a cut on Via1 to Via4 and 4 ohm a cut on TopVia1, so a stack with n cuts on every level has 4 x 20 / n + 4 / n = 84 / n ohm.
+
+The stacks are allowed 1.6 mV at the densest crossing, under a quarter of the 7.2 mV between release 1.0's worst drop at virus power (12.0 mV) and the 19.2 mV allowed, which leaves the rest to the grid's sheet and bars. With the densest crossing of either grid (0.182 mA, on VDD of the new one, run R16) that needs 84 x 0.182 / 1.6 = 9.6, so 10 cuts, which drop 1.53 mV there and 0.2 mV at the median crossing. A cut then carries at most 0.023 mA at 1.25 times virus power, far under the kit's 0.4 mA a cut on Via1 to Via4 and 1.4 mA on TopVia1. pdngen sets the count (``-max_columns 10`` on the Metal1 to TopMetal1 connection), which holds for each level of the stack, TopVia1 included (11 fit before). Ten cuts in one row take about 4 um of the 10 um strap width, so each Metal2 and Metal4 pad leaves about 6 um (12 tracks at 0.48 um) of the strap's width to vertical routing, where the 24 cuts that fill the width walled it off. TopVia2, between the TopMetal1 straps and the TopMetal2 mesh, carries a strap's whole current into the mesh crossing and keeps its full array of 25 cuts.
+
+The dense rows in the bank channels draw the largest crossing currents, and there the ten-cut stacks raise the tile drop by up to 1.0 mV over release 1.0 (run R15), while the drop over the whole block falls (0.90% on VDD and 0.89% on VSS, against 1.00% and 0.92%). More cuts there would widen each stack's Metal2 and Metal4 pads across the vertical tracks by which the capture registers and the write-data repeaters in the channel rows reach the banks' pins on Metal2.
 
 Hot spots
 ~~~~~~~~~
 
-Static drop is judged in tiles of 50 by 50 um. For each rail, the worst pin drop of every tile that holds standard cells is fitted with a quadratic in the tile's distance from the TopMetal2 bar that joins the taps, leaving out tiles more than three standard deviations above the fit. The fit stands for the drop that the grid alone gives at that distance. A tile is a hot spot where its worst drop lies more than 0.75 mV above the fit, or where its standard cells draw more than 3.5 times the mean power of the tiles. On the layout of RTL freeze the tile residuals under the virus spread by 0.33 mV on VDD and 0.26 mV on VSS, so 0.75 mV is over twice that spread (0.5 mV would flag 69 ordinary tiles), and it is an eighth of the margin between the worst drop and the limit. Tile power reaches 2.4 times the mean at the 90th percentile, the normal spread of datapath logic, and 3.5 times marks the densest 1% of tiles.
+Static drop is judged in tiles of 50 by 50 um. For each rail, the worst pin drop of every tile that holds standard cells is fitted with a quadratic in the tile's depth below the TopMetal2 bar that joins the taps, leaving out tiles more than three standard deviations above the fit. The bar's TopMetal2 runs nearly across the core (it is read from the IR run's segment currents), so the current reaches every TopMetal1 strap from the north edge, and depth below the bar, not distance from the outer taps, sets the drop that the grid alone gives. A tile is a hot spot where its worst drop lies more than 0.75 mV above the fit, or where its standard cells draw more than 3.5 times the mean power of the tiles. On the layout without the hot-spot fixes (run R11) the tile residuals under the virus spread by 0.36 mV on VDD and 0.22 mV on VSS, so 0.75 mV is over twice that spread, and it is an eighth of the margin between the worst drop and the limit. On the layout of RTL freeze tile power reaches 2.4 times the mean at the 90th percentile, the normal spread of datapath logic, and 3.5 times marks the densest 1% of tiles. The taps leave a pattern along the bar: tiles within 100 um of the bar stand 0.3 to 0.45 mV below the fit near a tap and within 0.3 mV of it midway between taps, so the pattern alone never makes a hot spot.
 
 The cause of a hot spot is a strap gap where its worst pin lies more than 94 um (5/8 of the TopMetal1 pitch) along its row from a via stack, a missing via where the pin lies that far from a Metal5 to TopMetal1 via, clock buffers where clock cells draw 40% or more of the power within 15 um of that pin, and dense logic where the tile draws more than 1.5 times the mean. Each hot spot is cleared locally: a TopMetal1 pair (VDD and VSS, 10 um each, 5 um apart) is added in the middle of the 65 um gap between the grid's straps over the spot, which halves the rail run to a via stack, and the clock buffers in a clock-buffer hot spot are padded by four sites each side before the post-tree legalization, which spreads their current. A pair is not added where an SRAM halo edge would cross it. The list of hot spots is generated from the sign-off IR files of the layout without these fixes and committed with the layout settings.
 
