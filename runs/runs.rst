@@ -157,6 +157,56 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0
      - 1.190
      - `r14_release`_
+   * - R15 release 1.0 and the layout without hot-spot fixes, rebuilt; hot-spot fit corrected
+     - fcffd8e (flow at d0af52c)
+     - GDS, sign-off power and IR
+     - -
+     - -
+     - -
+     - 8
+     - -
+     - 1.190
+     - `r15_rebuild_and_finder`_
+   * - R16 rail via stacks of 10 cuts, no core Metal5 straps, corridor straps
+     - fcffd8e (flow at 12ad178)
+     - GDS, sign-off power, IR, slack, electrical (port buffer failed)
+     - +0.596
+     - 0
+     - +0.063
+     - 266
+     - -
+     - -
+     - `r16_sized_rail_stacks`_
+   * - R17 channel trials: wider channels, blocked channel middles
+     - fcffd8e
+     - GDS for each trial
+     - -
+     - -
+     - -
+     - 83 to 679
+     - -
+     - -
+     - `r17_channel_trials`_
+   * - R18 second hot-spot round
+     - fcffd8e (flow at c6af1ed)
+     - GDS, sign-off power, IR, slack, electrical (port buffer failed)
+     - +0.470
+     - 0
+     - +0.080
+     - 224
+     - -
+     - -
+     - `r18_second_hotspot_round`_
+   * - R19 decap cells in the fill
+     - fcffd8e
+     - GDS, sign-off DRC and LVS
+     - -
+     - -
+     - -
+     - 141
+     - 0
+     - -
+     - `r19_decap_trial`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -170,3 +220,8 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r12_closing: r12_closing.rst
 .. _r13_virus_units: r13_virus_units.rst
 .. _r14_release: r14_release.rst
+.. _r15_rebuild_and_finder: r15_rebuild_and_finder.rst
+.. _r16_sized_rail_stacks: r16_sized_rail_stacks.rst
+.. _r17_channel_trials: r17_channel_trials.rst
+.. _r18_second_hotspot_round: r18_second_hotspot_round.rst
+.. _r19_decap_trial: r19_decap_trial.rst
