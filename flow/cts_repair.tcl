@@ -7,9 +7,9 @@ read_sdc $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Repair setup, then hold with the margin that the SRAM inputs need
-source [file join [file dirname [info script]] hold_port_buffers.tcl]
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname [info script]] port_buffers.tcl]
 if {[info exists ::env(PDN_HOTSPOTS)] && $::env(PDN_HOTSPOTS) ne ""} {
   source [file join [file dirname [info script]] clock_spread.tcl]
 }
