@@ -29,7 +29,7 @@ FLOW_ORFS = $(FLOW_ORFS_CALL) -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abs
 FLOW_PLACE_HOOKS = $(addprefix flow/,floorplan.tcl pins.tcl keepouts.tcl pdn.tcl pdn_hotspots.tcl pdn_hotspots_read.tcl supply_taps.tcl \
   scan_replace.tcl scan_stitch.tcl reset_tree.tcl make_tracks.tcl fastroute.tcl capture_registers.tcl)
 FLOW_SOURCES = $(FLOW_CONFIG) $(FLOW_PLACE_HOOKS) $(wildcard constraints/*.sdc) $(wildcard flow/hotspots*.tsv)
-FLOW_CTS_HOOKS = flow/clock_tree.tcl flow/cts_repair.tcl flow/clock_spread.tcl flow/hold_port_buffers.tcl
+FLOW_CTS_HOOKS = flow/clock_tree.tcl flow/cts_repair.tcl flow/clock_spread.tcl flow/port_buffers.tcl
 FLOW_ROUTE_HOOKS = flow/global_route.tcl flow/antennas.tcl
 
 .PHONY: floorplan place ci-place cts route gds flow-check-cases clock-check clock-check-cases flow-clean

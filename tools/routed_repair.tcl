@@ -10,8 +10,23 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 }
 
 # Hold the buffer on each port
-# laypnr's repair rebuilds logic behind a buffer and can take the buffer away.
-source [file join [file dirname [info script]] .. flow hold_port_buffers.tcl]
+# laypnr's repair rebuilds logic behind a buffer and can take the buffer away, which once left
+# refill_bwd_valid on three gates with no buffer between the port and the logic.
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "routed_repair: $held port buffers held"
 
 # Repair slew, load and timing on extracted wires with laypnr's repair_routed_timing
 # The margins cover the quick extraction that the rounds use between full ones.
