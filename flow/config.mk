@@ -41,7 +41,7 @@ export MACRO_PLACE_HALO = 5 5
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Hot spots of the layout without the fixes (make hotspot-list), cleared by added straps
-export PDN_HOTSPOTS ?= $(FLOW_DIR)/hotspots.tsv $(FLOW_DIR)/hotspots_round2.tsv
+export PDN_HOTSPOTS ?= $(FLOW_DIR)/hotspots.tsv $(FLOW_DIR)/hotspots_round2.tsv $(FLOW_DIR)/hotspots_round3.tsv
 export POST_PDN_TCL = $(FLOW_DIR)/supply_taps.tcl
 
 # Scan

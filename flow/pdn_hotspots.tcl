@@ -64,10 +64,10 @@ foreach spot $spots {
   }
 
   # Stop a pair under a bank stack short of the stack
-  # A hot spot south of a stack gets a pair that runs from the south edge of the core to 10 um
-  # below the stack's halo. A TopMetal1 obstruction over the rest of the pair's width makes
-  # pdngen end the pair there, and is taken away again once the grid is built.
-  if {$over_stack && $y1 > $stack_bottom - 20.0} {
+  # A hot spot whose tile reaches below a stack gets a pair that runs from the south edge of the
+  # core to 10 um below the stack's halo. A TopMetal1 obstruction over the rest of the pair's width
+  # makes pdngen end the pair there, and is taken away again once the grid is built.
+  if {$over_stack && $y0 > $stack_bottom - 15.0} {
     puts "hotspots: no pair at $left um ($cause at $x0 $y0), it would cross the channels of a bank stack"
     continue
   }

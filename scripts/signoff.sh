@@ -45,12 +45,14 @@ step xcheck-netlist make xcheck-netlist
 step equiv make equiv
 step virus-activity make virus-activity
 
-# Drop maps before the hot-spot fixes, after the first round and on the final layout, on one scale
+# Drop maps before the hot-spot fixes, after each round and on the final layout, on one scale
 step ir-before make ir-before
 step ir-after make ir-maps IR_RUN="$BUILD/signoff/abakan_fme" IR_OUT="$BUILD/ir/after"
 step ir-compare make ir-compare
 step ir-round1 make ir-round1
 step ir-compare-2 make ir-compare-2
+step ir-round2 make ir-round2
+step ir-compare-3 make ir-compare-3
 
 # Hand-off views
 step handoff make handoff
