@@ -51,7 +51,9 @@ The only supply pins are the ten TopMetal2 taps on the north edge, each 20 um wi
      - 1,430.84 to 1,436.84
      - 21.2, 21.8, 23.5, 23.6, 18.0 (108.0 in all)
 
-The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. The block takes 62% of it on VDD and 57% on VSS (run R12): its worst drop at virus power is 0.997% on VDD (12.0 mV) and 0.915% on VSS (11.0 mV), so 1.246% and 1.144% at 1.25 times that power. That leaves 0.754% on VDD and 0.856% on VSS of the supply (9.0 mV on VDD and 10.3 mV on VSS) at 1.25 times virus power for the chip's own grid between the trunk and the taps.
+The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. The block takes 50% of it on VDD and 47% on VSS (run R21): its worst drop at virus power is 0.805% on VDD (9.7 mV) and 0.745% on VSS (8.9 mV), so 1.006% and 0.931% at 1.25 times that power. That leaves 0.994% on VDD and 1.069% on VSS of the supply (11.9 mV on VDD and 12.8 mV on VSS) at 1.25 times virus power for the chip's own grid between the trunk and the taps.
+
+The block holds about 0.29 nF of decap cells, spread over its rows (10,396 ``sg13g2_decap_4`` and 2,791 ``sg13g2_decap_8``, run R21), and no other decoupling capacitor. Its dynamic supply noise is not analysed, so plan the chip's decoupling at the north taps for the block's switching current.
 
 Power
 -----
@@ -72,7 +74,7 @@ Power
      - 81.4 mW
      - 24.6 mW
 
-Both come from the sign-off power runs of run R12 at the typical corner, with activity from the bench on the final netlist run without cell delays, so glitches are not counted. The hand-off's virus trace of the same window, read back into the timer with the layout's parasitics, gives about 171 mW, of which 64 mW is combinational against 24 mW in the sign-off figure. If your grid budget rests on the block's power, allow for the higher figure: the drop on VDD scales with it to about 1.32% at virus power and 1.64% at 1.25 times that power.
+Both come from the sign-off power runs of run R12 at the typical corner, with activity from the bench on the final netlist run without cell delays, so glitches are not counted. The hand-off's virus trace of the same window, read back into the timer with the layout's parasitics, gives about 171 mW, of which 64 mW is combinational against 24 mW in the sign-off figure. If your grid budget rests on the block's power, allow for the higher figure: the drop on VDD of run R21 scales with it to about 1.06% at virus power and 1.32% at 1.25 times that power.
 
 Clocks and timing budgets
 -------------------------

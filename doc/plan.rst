@@ -360,6 +360,11 @@ The stacks are allowed 1.6 mV at the densest crossing, under a quarter of the 7.
 
 The dense rows in the bank channels draw the largest crossing currents, and there the ten-cut stacks raise the tile drop by up to 1.0 mV over release 1.0 (run R15), while the drop over the whole block falls (0.90% on VDD and 0.89% on VSS, against 1.00% and 0.92%). More cuts there would widen each stack's Metal2 and Metal4 pads across the vertical tracks by which the capture registers and the write-data repeaters in the channel rows reach the banks' pins on Metal2.
 
+Decoupling
+~~~~~~~~~~
+
+The rows are filled with the kit's decap cells first and with plain filler cells only where no decap cell fits. The closing layout holds 10,396 ``sg13g2_decap_4`` and 2,791 ``sg13g2_decap_8`` (run R21), about 0.29 nF between the rails at 17.9 fF and 35.5 fF a cell (ngspice at 1.2 V with typical models, ``make decap-capacitance``). The logic's and the SRAMs' own capacitance between the rails comes on top and is not counted. The requirements limit static drop only, so the block's dynamic supply noise is not analysed.
+
 Hot spots
 ~~~~~~~~~
 

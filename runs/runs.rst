@@ -207,6 +207,26 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0
      - -
      - `r19_decap_trial`_
+   * - R20 second round with decap cells; port buffers restored
+     - fcffd8e (flow at 3ecba59)
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.391
+     - 0
+     - +0.043
+     - 259
+     - 0
+     - 1.200
+     - `r20_decap_and_port_buffers`_
+   * - R21 third hot-spot round, closing run of release 1.1
+     - fcffd8e
+     - GDS, whole sign-off run with --record, SIGNOFF PASS
+     - +0.424
+     - 0
+     - +0.065
+     - 181
+     - 0
+     - 1.213
+     - `r21_closing`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -225,3 +245,5 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r17_channel_trials: r17_channel_trials.rst
 .. _r18_second_hotspot_round: r18_second_hotspot_round.rst
 .. _r19_decap_trial: r19_decap_trial.rst
+.. _r20_decap_and_port_buffers: r20_decap_and_port_buffers.rst
+.. _r21_closing: r21_closing.rst
