@@ -370,7 +370,7 @@ Hot spots
 
 Static drop is judged in tiles of 50 by 50 um. For each rail, the worst pin drop of every tile that holds standard cells is fitted with a quadratic in the tile's depth below the TopMetal2 bar that joins the taps, leaving out tiles more than three standard deviations above the fit. The bar's TopMetal2 runs nearly across the core (it is read from the IR run's segment currents), so the current reaches every TopMetal1 strap from the north edge, and depth below the bar, not distance from the outer taps, sets the drop that the grid alone gives. A tile is a hot spot where its worst drop lies more than 0.75 mV above the fit, or where its standard cells draw more than 3.5 times the mean power of the tiles. On the layout without the hot-spot fixes (run R11) the tile residuals under the virus spread by 0.36 mV on VDD and 0.22 mV on VSS, so 0.75 mV is over twice that spread, and it is an eighth of the margin between the worst drop and the limit. On the layout of RTL freeze tile power reaches 2.4 times the mean at the 90th percentile, the normal spread of datapath logic, and 3.5 times marks the densest 1% of tiles. The taps leave a pattern along the bar: tiles within 100 um of the bar stand 0.3 to 0.45 mV below the fit near a tap and within 0.3 mV of it midway between taps, so the pattern alone never makes a hot spot.
 
-The cause of a hot spot is a strap gap where its worst pin lies more than 94 um (5/8 of the TopMetal1 pitch) along its row from a via stack, a missing via where the pin lies that far from a Metal5 to TopMetal1 via, clock buffers where clock cells draw 40% or more of the power within 15 um of that pin, and dense logic where the tile draws more than 1.5 times the mean. Each hot spot is cleared locally: a TopMetal1 pair (VDD and VSS, 10 um each, 5 um apart) is added in the middle of the 65 um gap between the grid's straps over the spot, which halves the rail run to a via stack, and the clock buffers in a clock-buffer hot spot are padded by four sites each side before the post-tree legalization, which spreads their current. A pair is not added where an SRAM halo edge would cross it. The list of hot spots is generated from the sign-off IR files of the layout without these fixes and committed with the layout settings.
+The cause of a hot spot is a strap gap where its worst pin lies more than 94 um (5/8 of the TopMetal1 pitch) along its row from a via stack, a missing via where the pin lies that far from a Metal5 to TopMetal1 via, clock buffers where clock cells draw 40% or more of the power within 15 um of that pin, and dense logic where the tile draws more than 1.5 times the mean. Each hot spot is cleared locally: a TopMetal1 pair (VDD and VSS, 10 um each, 5 um apart) is added in the middle of the 65 um gap between the grid's straps over the spot, which halves the rail run to a via stack, and the clock buffers in a clock-buffer hot spot are padded by four sites each side before the post-tree legalization, which spreads their current. A pair is not added where an SRAM halo edge would cross it, nor across a bank stack, where its via stacks would stand in every channel row. A spot whose tile reaches below a stack gets a pair that stops 10 um below the stack's halo. The fixes are made in rounds. The first list is generated from the sign-off IR files of the layout without fixes, each later list from the layout with the fixes of the rounds before, and every list is committed with the layout settings. Spots in the channels get no pair and no added cuts, because wider pads there would take the vertical tracks that reach the banks' pins; their clock buffers are spread.
 
 RTL freeze
 ----------
