@@ -227,6 +227,16 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0
      - 1.213
      - `r21_closing`_
+   * - R22 release 1.1, clean clone
+     - fcffd8e (flow at 7d2758f)
+     - make signoff, release run, SIGNOFF PASS
+     - +0.424
+     - 0
+     - +0.065
+     - 181
+     - 0
+     - 1.213
+     - `r22_release`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -247,3 +257,4 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r19_decap_trial: r19_decap_trial.rst
 .. _r20_decap_and_port_buffers: r20_decap_and_port_buffers.rst
 .. _r21_closing: r21_closing.rst
+.. _r22_release: r22_release.rst
