@@ -10,7 +10,7 @@ The picture shows the routed block: the forward and backward window banks in two
 
 This is release 1.1. From a clean clone of commit `7d2758f`, `make signoff` rebuilt the layout of the closing run R21, and `signoff run signoff/abakan_fme.toml --release` ended in SIGNOFF PASS with 29 checks passed (run R22). Two of the project's own checks fail in that `make signoff`, as listed below, so the release is made with those two items open. The hand-off views are built by `make handoff` and described in the [integration notes](doc/integration.rst). Release 1.0 (commit `d0af52c`) stays buildable from its own commit.
 
-Release 1.1 changes the power grid and nothing else of the design: each rail via stack has 10 cuts a level in place of 24, sized to the current of the densest rail crossing at virus power; the core grid has no Metal5 straps; each stack corridor has straps of both rails, so no supply metal is cut off from its net; the rows are filled with decap cells; and three rounds of hot-spot fixes are built in. The RTL stays frozen.
+Release 1.1 changes the power grid, the fill and the hot-spot fixes, and gives each input port its buffer back after the repair behind the clock tree; the RTL stays frozen. Each rail via stack has 10 cuts a level in place of 24, sized to the current of the densest rail crossing at virus power; the core grid has no Metal5 straps; each stack corridor has straps of both rails, so no supply metal is cut off from its net; the rows are filled with decap cells; and three rounds of hot-spot fixes are built in.
 
 ## Targets and results
 
