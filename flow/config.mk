@@ -35,13 +35,15 @@ export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+# Each channel holds one bank's pin edge; its rows stay open for CHANNEL_OPEN um next to the pins
 export BANK_CHANNEL = 60
+export CHANNEL_OPEN = 20
 export STACK_CORRIDOR = 70
 export MACRO_PLACE_HALO = 5 5
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-# Hot spots of the layout without the fixes (make hotspot-list), cleared by added straps
-export PDN_HOTSPOTS ?= $(FLOW_DIR)/hotspots.tsv $(FLOW_DIR)/hotspots_round2.tsv $(FLOW_DIR)/hotspots_round3.tsv
+# Hot spots of each round (make hotspot-list-N), cleared by added straps: every committed list
+export PDN_HOTSPOTS ?= $(sort $(wildcard $(FLOW_DIR)/hotspots_round*.tsv))
 export POST_PDN_TCL = $(FLOW_DIR)/supply_taps.tcl
 
 # Scan

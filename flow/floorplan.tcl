@@ -28,29 +28,28 @@ proc place_sram {pattern x y orientation} {
 }
 
 # Place the window bank stacks
-# Pins lie on the south edge of the bank in R0, so R0 and MY face south, MX and R180 north.
+# Pins lie on the south edge of the bank in R0, so R0 and MY face south. The four banks of a stack
+# face the same way, so that each of the three channels holds the pin edge of one bank, and the
+# lowest bank's pins face the rows below the stack. A channel then passes one bank's read data,
+# the window's write bus and one address and control set at each mouth, against two banks' read
+# data when two pin edges faced each other across it.
 # Each stack stands off its side of the core by a corridor of rows, so that both ends of each
-# channel are open. With the stacks flush to the core, the read data and the write data of two
-# banks had only the spine end of each channel, and the die margin beside the stack, and global
-# routing overflowed there. The corridor puts the halo edges between the TopMetal1 straps,
-# because a halo edge across a strap left TopVia1 cut-spacing faults at 50 um.
+# channel are open. The corridor puts the halo edges between the TopMetal1 straps, because a halo
+# edge across a strap left TopVia1 cut-spacing faults at 50 um.
 set bank_width 784.48
 set bank_height 118.78
 set channel $::env(BANK_CHANNEL)
-set middle_gap 10.0
 set corridor $::env(STACK_CORRIDOR)
-set stack_height [expr {4 * $bank_height + 2 * $channel + $middle_gap}]
+set stack_height [expr {4 * $bank_height + 3 * $channel}]
 set bank_y(3) [expr {$core_top - $bank_height}]
-set bank_y(2) [expr {$bank_y(3) - $channel - $bank_height}]
-set bank_y(1) [expr {$bank_y(2) - $middle_gap - $bank_height}]
-set bank_y(0) [expr {$bank_y(1) - $channel - $bank_height}]
+foreach bank {2 1 0} {
+  set bank_y($bank) [expr {$bank_y([expr {$bank + 1}]) - $channel - $bank_height}]
+}
 set west_x [expr {$core_left + $corridor}]
 set east_x [expr {$core_right - $corridor - $bank_width}]
-set west_orient {0 MX 1 R0 2 MX 3 R0}
-set east_orient {0 R180 1 MY 2 R180 3 MY}
 foreach bank {0 1 2 3} {
-  place_sram "*u_ref_fwd*u_bank_$bank*" $west_x $bank_y($bank) [dict get $west_orient $bank]
-  place_sram "*u_ref_bwd*u_bank_$bank*" $east_x $bank_y($bank) [dict get $east_orient $bank]
+  place_sram "*u_ref_fwd*u_bank_$bank*" $west_x $bank_y($bank) R0
+  place_sram "*u_ref_bwd*u_bank_$bank*" $east_x $bank_y($bank) MY
 }
 puts "floorplan: stacks $stack_height um tall, spine [expr {$east_x - $west_x - $bank_width}] um wide"
 

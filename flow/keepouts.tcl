@@ -11,7 +11,6 @@ foreach blockage [$block getBlockages] {
 }
 
 # Set halos and cut the rows
-# The halo also fills the 10 um slit between the back-to-back middle banks.
 set halo 5.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -24,9 +23,10 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Block the channel mouths softly
-# The read data of two banks leaves each channel at both ends, so each mouth gets a soft
+# A bank's read data and the write bus leave each channel at both ends, so each mouth gets a soft
 # blockage that keeps the placer's cells from crowding it: 40 um deep at the spine, and the
-# corridor's width on the outer side.
+# corridor's width on the outer side. The three channels of a stack lie between banks 0 and 1,
+# 1 and 2, and 2 and 3.
 set mouth_depth 40.0
 set mouth_margin 15.0
 set core [$block getCoreArea]
@@ -39,7 +39,7 @@ foreach stack {u_ref_fwd u_ref_bwd} {
     }
   }
   set boxes [lsort -integer -index 1 $boxes]
-  foreach {lower upper} {0 1 2 3} {
+  foreach {lower upper} {0 1 1 2 2 3} {
     lassign [lindex $boxes $lower] left - right bottom
     lassign [lindex $boxes $upper] - top
     set bottom [expr {$bottom / double($dbu) - $mouth_margin}]
@@ -62,3 +62,34 @@ foreach stack {u_ref_fwd u_ref_bwd} {
     }
   }
 }
+
+# Keep the channels for the banks' own cells
+# Only the rows next to a channel's pin edge stay open, for the capture registers behind the read
+# data and the repeaters of the write bus and the address. The rest of the channel is blocked, so
+# that the rotators' logic is not drawn in and every other net stays out of the mouths.
+if {[info exists ::env(CHANNEL_OPEN)] && $::env(CHANNEL_OPEN) ne ""} {
+  set open_depth $::env(CHANNEL_OPEN)
+  foreach stack {u_ref_fwd u_ref_bwd} {
+    set boxes {}
+    foreach inst $macros {
+      if {[string match *$stack* [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set boxes [lsort -integer -index 1 $boxes]
+    foreach {lower upper} {0 1 1 2 2 3} {
+      lassign [lindex $boxes $lower] left - right bottom
+      lassign [lindex $boxes $upper] - top
+      set bottom [expr {$bottom / double($dbu) + $halo}]
+      set top [expr {$top / double($dbu) - $halo - $open_depth}]
+      set left [expr {$left / double($dbu) - $halo}]
+      set right [expr {$right / double($dbu) + $halo}]
+      if {$top - $bottom >= 1.0} {
+        create_blockage -region [list $left $bottom $right $top]
+        puts "keepouts: $stack channel blocked from $bottom to $top"
+      }
+    }
+  }
+}
+

@@ -180,13 +180,13 @@ verdict [expr {$macro_count == 10}] "ten SRAMs ($macro_count)"
 
 set plan {
   *u_ref_fwd*u_bank_3* R0 south
-  *u_ref_fwd*u_bank_2* MX north
+  *u_ref_fwd*u_bank_2* R0 south
   *u_ref_fwd*u_bank_1* R0 south
-  *u_ref_fwd*u_bank_0* MX north
+  *u_ref_fwd*u_bank_0* R0 south
   *u_ref_bwd*u_bank_3* MY south
-  *u_ref_bwd*u_bank_2* R180 north
+  *u_ref_bwd*u_bank_2* MY south
   *u_ref_bwd*u_bank_1* MY south
-  *u_ref_bwd*u_bank_0* R180 north
+  *u_ref_bwd*u_bank_0* MY south
   *u_source*u_cur_left* MX north
   *u_source*u_cur_right* MX north
 }
@@ -207,7 +207,7 @@ foreach {pattern orientation edge} $plan {
   verdict [expr {$halo ne "NULL" && min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]) > 0}] "$name has a halo"
 }
 
-# Stacks: flush north, a corridor from the sides, channels as set, 10 um middle gap
+# Stacks: flush north, a corridor from the sides, three channels as set
 set corridor [setting STACK_CORRIDOR]
 set channel [setting BANK_CHANNEL]
 verdict [expr {[string is double -strict $corridor] && [string is double -strict $channel]}] \
@@ -232,7 +232,7 @@ if {[dict size $boxes] == 10 && [string is double -strict $corridor] && [string 
       lassign [dict get $boxes *${stack}*u_bank_$upper*] - upper_bottom
       lappend gaps [format %.2f [expr {$upper_bottom - $lower_top}]]
     }
-    set expected [list [format %.2f $channel] 10.00 [format %.2f $channel]]
+    set expected [lrepeat 3 [format %.2f $channel]]
     verdict [expr {$gaps eq $expected}] "$stack channels [join $expected {, }] um ([join $gaps {, }])"
   }
   lassign [dict get $boxes *u_source*u_cur_left*] - left_bottom left_right
@@ -243,7 +243,7 @@ if {[dict size $boxes] == 10 && [string is double -strict $corridor] && [string 
     [format "current-MB SRAMs in one row, %.1f um apart at the centre" $gap]
 }
 
-# Keep-outs: no row inside a macro's halo, and soft blockages at the four channel mouths
+# Keep-outs: no row inside a macro's halo, and soft blockages at both mouths of the six channels
 set intrusions 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [$inst getHalo] eq "NULL"} {
@@ -269,7 +269,14 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
-verdict [expr {$soft >= 8}] "soft blockages at both mouths of the four channels ($soft)"
+verdict [expr {$soft >= 12}] "soft blockages at both mouths of the six channels ($soft)"
+set hard 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+    incr hard
+  }
+}
+verdict [expr {$hard >= 6}] "placement blockages over the six channels beyond their open rows ($hard)"
 
 # Pins
 # Tell the side of a port and its position along that side

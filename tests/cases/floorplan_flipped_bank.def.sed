@@ -1,2 +1,2 @@
-# Forward bank 2 turned to R0, so its pins face the middle gap instead of channel A
-/^ *- u_ref_fwd\.u_bank_2\.u_macro /s/ FS / N /
+# Forward bank 2 turned to MX, so its pins face north into the bank above instead of its own channel
+/^ *- u_ref_fwd\.u_bank_2\.u_macro /s/ N / FS /
