@@ -45,14 +45,20 @@ step xcheck-netlist make xcheck-netlist
 step equiv make equiv
 step virus-activity make virus-activity
 
-# Drop maps before the hot-spot fixes, after each round and on the final layout, on one scale
-step ir-before make ir-before
+# Hot-spot rounds: each round's layout rebuilt from the committed lists before it, its drop maps
+# and list, every committed list found again, the final layout's maps and list, and each listed
+# tile's drop before its round and on the final layout
+rounds=$(ls flow/hotspots_round*.tsv 2>/dev/null | wc -l)
+for ((round = 0; round < rounds; round++)); do
+  step ir-round$round make ir-round$round
+done
+step hotspot-lists-check make hotspot-lists-check
+step hotspot-lists-check-cases make hotspot-lists-check-cases
 step ir-after make ir-maps IR_RUN="$BUILD/signoff/abakan_fme" IR_OUT="$BUILD/ir/after"
-step ir-compare make ir-compare
-step ir-round1 make ir-round1
-step ir-compare-2 make ir-compare-2
-step ir-round2 make ir-round2
-step ir-compare-3 make ir-compare-3
+for ((round = 1; round <= rounds; round++)); do
+  step ir-compare-$round make ir-compare-$round
+done
+step channel-mouths make channel-mouths
 
 # Hand-off views
 step handoff make handoff
