@@ -3,7 +3,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all bench synth place route signoff ci clean power-ratio unit-power ir-maps hotspot-lists-check hotspot-lists-check-cases decap-capacitance virus-activity congestion-map rail-current channel-mouths
+.PHONY: all bench synth place route signoff ci clean power-ratio unit-power ir-maps hotspot-lists-check hotspot-lists-check-cases round-summary decap-capacitance virus-activity congestion-map rail-current channel-mouths
 
 all: place
 
@@ -71,7 +71,7 @@ congestion-map: $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.def
 # list of round N + 1 is generated from its sign-off power and IR run. The final layout carries
 # every committed list. All rounds use the same netlist and the flow's pinned thread count, so
 # each one rebuilds exactly and make hotspot-lists-check finds every committed list again.
-HOTSPOT_LISTS ?= $(sort $(wildcard flow/hotspots_round*.tsv))
+HOTSPOT_LISTS ?= $(shell ls flow/hotspots_round*.tsv 2>/dev/null | sort -V)
 HOTSPOT_ROUNDS = $(words $(HOTSPOT_LISTS))
 round_layout = $(BUILD)/round$(1)/flow/results/ihp-sg13g2/abakan_fme/eco
 
@@ -79,7 +79,7 @@ round_layout = $(BUILD)/round$(1)/flow/results/ihp-sg13g2/abakan_fme/eco
 ir-round%: synth
 	$(MAKE) BUILD=$(BUILD)/round$* FLOW_NETLIST=$(abspath $(BUILD)/synth/abakan_fme.v) \
 	  PDN_HOTSPOTS="$(abspath $(wordlist 1,$*,$(HOTSPOT_LISTS)))" \
-	  FLOW_PICTURE=$(BUILD)/round$*/placed.png FLOW_ROUTED_PICTURE=$(BUILD)/round$*/routed.png place gds
+	  FLOW_PICTURE=$(BUILD)/round$*/placed.png FLOW_ROUTED_PICTURE=$(BUILD)/round$*/routed.png place gds clock-check
 	signoff run signoff/abakan_fme.toml --only power,ir -D layout=$(call round_layout,$*) --out $(BUILD)/ir/round$*_run
 	$(MAKE) ir-maps IR_RUN=$(BUILD)/ir/round$*_run IR_OUT=$(BUILD)/ir/round$*
 
@@ -121,6 +121,11 @@ ir-compare-%:
 	@test "$*" -ge 1
 	python3 scripts/ir_compare.py --hotspots flow/hotspots_round$*.tsv --before $(BUILD)/ir/round$$(($* - 1))_run \
 	  --after $(BUILD)/signoff/abakan_fme --rst $(BUILD)/ir/compare_round$*.rst
+
+# Overflow, slack, clock tree, drop and hot tiles of each round and of the final layout
+round-summary:
+	@mkdir -p $(BUILD)/ir
+	python3 scripts/round_summary.py --build $(BUILD) --rounds $(HOTSPOT_ROUNDS) --rst $(BUILD)/ir/rounds.rst
 
 # Nets, tracks and overflow at each channel mouth, from the layout's global route
 channel-mouths: $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/base/3_place.def

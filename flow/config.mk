@@ -43,7 +43,7 @@ export MACRO_PLACE_HALO = 5 5
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Hot spots of each round (make hotspot-list-N), cleared by added straps: every committed list
-export PDN_HOTSPOTS ?= $(sort $(wildcard $(FLOW_DIR)/hotspots_round*.tsv))
+export PDN_HOTSPOTS ?= $(shell ls $(FLOW_DIR)/hotspots_round*.tsv 2>/dev/null | sort -V)
 export POST_PDN_TCL = $(FLOW_DIR)/supply_taps.tcl
 
 # Scan

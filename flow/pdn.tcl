@@ -86,10 +86,10 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $bar_width -spacing 3.0 -pitch
   -allow_out_of_core
 
 # Join the layers
-# A rail crossing gets 10 cuts on each of Via1 to Via4, not the 24 that fill a strap's width.
-# That holds the stack under 1.6 mV at the densest crossing under the virus and frees more than
-# half of each strap's width for vertical Metal2 and Metal4 routing.
-set rail_cuts 10
+# A rail crossing gets 16 cuts on each of Via1 to Via4 and the 11 TopVia1 cuts that fit, not the
+# 24 that fill a strap's width. That clears the densest crossings, which lie in the bank channels,
+# and leaves about 3 um of each strap's width to vertical Metal2 and Metal4 routing.
+set rail_cuts 16
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_cuts
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -269,14 +269,37 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
-verdict [expr {$soft >= 12}] "soft blockages at both mouths of the six channels ($soft)"
-set hard 0
+verdict [expr {$soft == 12}] "soft blockages at both mouths of the six channels ($soft)"
+
+# Channel blockages: one over each channel, from the lower bank's halo to the open rows below the
+# upper bank's pin edge, across both halos
+set open [setting CHANNEL_OPEN]
+set blocked {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
-    incr hard
+    set box [$blockage getBBox]
+    lappend blocked [format "%.2f %.2f %.2f %.2f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
 }
-verdict [expr {$hard >= 6}] "placement blockages over the six channels beyond their open rows ($hard)"
+verdict [string is double -strict $open] "CHANNEL_OPEN is set ($open)"
+if {[dict size $boxes] == 10 && [string is double -strict $open]} {
+  set matched 0
+  foreach stack {u_ref_fwd u_ref_bwd} {
+    foreach {lower upper} {0 1 1 2 2 3} {
+      lassign [dict get $boxes *${stack}*u_bank_$lower*] left - right lower_top
+      lassign [dict get $boxes *${stack}*u_bank_$upper*] - upper_bottom
+      set expected [format "%.2f %.2f %.2f %.2f" [expr {$left - 5.0}] [expr {$lower_top + 5.0}] [expr {$right + 5.0}] \
+        [expr {$upper_bottom - 5.0 - $open}]]
+      if {[lsearch -exact $blocked $expected] >= 0} {
+        incr matched
+      } else {
+        verdict 0 "$stack channel between banks $lower and $upper blocked at $expected"
+      }
+    }
+  }
+  verdict [expr {$matched == 6 && [llength $blocked] == 6}] \
+    "six channel blockages, each from the lower halo to $open um below the upper halo ($matched matched, [llength $blocked] in all)"
+}
 
 # Pins
 # Tell the side of a port and its position along that side
@@ -496,14 +519,14 @@ foreach net_name {VDD VSS} {
     }
   }
 
-  # Every level of each rail stack holds the specification's ten cuts
+  # Every level of each rail stack holds the specification's cuts: 16 on Via1 to Via4, 11 on TopVia1
   set missing {}
-  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    lappend missing {*}[missing_vias $rails $straps $vias $layer 10]
+  foreach {layer cuts} {Metal1 16 Metal2 16 Metal3 16 Metal4 16 Metal5 11} {
+    lappend missing {*}[missing_vias $rails $straps $vias $layer $cuts]
   }
   set missing [lsort -unique $missing]
   verdict [expr {[llength $rails] > 0 && [llength $missing] == 0}] \
-    "a via stack of 10 cuts a level at every $net_name rail under a $net_name strap ([llength $rails] rails, [llength $missing] without, first [lrange $missing 0 2])"
+    "a via stack of 16 cuts a level (11 on TopVia1) at every $net_name rail under a $net_name strap ([llength $rails] rails, [llength $missing] without, first [lrange $missing 0 2])"
   set missing [missing_vias $bars $straps $vias TopMetal1]
   verdict [expr {[llength $bars] > 0 && [llength $missing] == 0}] \
     "a via at every $net_name TopMetal2 crossing of a $net_name strap ([llength $bars] TopMetal2 straps, [llength $missing] without, first [lrange $missing 0 2])"

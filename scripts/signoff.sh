@@ -59,6 +59,7 @@ for ((round = 1; round <= rounds; round++)); do
   step ir-compare-$round make ir-compare-$round
 done
 step channel-mouths make channel-mouths
+step round-summary make round-summary
 
 # Hand-off views
 step handoff make handoff
