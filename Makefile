@@ -3,7 +3,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all bench synth place route signoff ci clean power-ratio unit-power ir-maps hotspot-lists-check hotspot-lists-check-cases round-summary decap-capacitance virus-activity congestion-map rail-current channel-mouths
+.PHONY: all bench synth place route signoff ci clean power-ratio unit-power ir-maps hotspot-lists-check hotspot-lists-check-cases hotspot-reasons round-summary decap-capacitance virus-activity congestion-map rail-current channel-mouths
 
 all: place
 
@@ -121,6 +121,13 @@ ir-compare-%:
 	@test "$*" -ge 1
 	python3 scripts/ir_compare.py --hotspots flow/hotspots_round$*.tsv --before $(BUILD)/ir/round$$(($* - 1))_run \
 	  --after $(BUILD)/signoff/abakan_fme --rst $(BUILD)/ir/compare_round$*.rst
+
+# The local fix that the flow's rules give each tile of the final layout's list, with the pairs
+# and padded clock buffers of the committed lists replayed
+hotspot-reasons:
+	@mkdir -p $(BUILD)/ir
+	python3 scripts/hotspot_reasons.py --list $(BUILD)/ir/after/hotspots.tsv --committed $(HOTSPOT_LISTS) \
+	  --def $(IR_RUN)/layout/final.def --rst $(BUILD)/ir/reasons.rst | tee $(BUILD)/ir/reasons.txt
 
 # Overflow, slack, clock tree, drop and hot tiles of each round and of the final layout
 round-summary:

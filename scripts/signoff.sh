@@ -58,6 +58,7 @@ step ir-after make ir-maps IR_RUN="$BUILD/signoff/abakan_fme" IR_OUT="$BUILD/ir/
 for ((round = 1; round <= rounds; round++)); do
   step ir-compare-$round make ir-compare-$round
 done
+step hotspot-reasons make hotspot-reasons
 step channel-mouths make channel-mouths
 step round-summary make round-summary
 
