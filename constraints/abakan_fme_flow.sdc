@@ -32,3 +32,13 @@ source constraints/abakan_fme_crossings.sdc
 set_false_path -from $apb_inputs -to [get_clocks clk]
 # Cut the paths from clk to the APB outputs, which exist only in test mode for the same reason.
 set_false_path -from [get_clocks clk] -to $apb_outputs
+
+# Bound rst_n past its synchronizer as the shift mode does. Beyond u_core_reset_sync, rst_n
+# reaches the core's reset pins only through the synchronizer's bypass, which test_mode selects
+# in the test modes alone, where the shift constraints give it the 40 ns shift clock less the
+# tester's 10 ns input budget. Timed at the core clock, that path through the reset tree to the
+# farthest capture registers took every repair stage's worst slack (0.54 ns short after routing),
+# and the routed repair then stopped on it. rst_n into the synchronizer keeps one clk period.
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins {u_core_reset_sync.stage_1$_DFF_PN0_/RESET_B u_core_reset_sync.stage_2$_DFF_PN0_/RESET_B}]
