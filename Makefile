@@ -50,7 +50,7 @@ ir-maps:
 rail-current:
 	@mkdir -p $(IR_OUT)
 	python3 scripts/rail_stack_current.py --vdd $(IR_RUN)/ir/VDD.current.csv --vss $(IR_RUN)/ir/VSS.current.csv \
-	  --cuts 10,24 | tee $(IR_OUT)/rail_current.txt
+	  --cuts 10,16 | tee $(IR_OUT)/rail_current.txt
 
 # Capacitance of the kit's decap cells, which fill the rows
 decap-capacitance:

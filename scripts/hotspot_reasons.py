@@ -3,8 +3,10 @@
 
 The rules are those of flow/pdn_hotspots.tcl and flow/clock_spread.tcl: a hot tile takes a
 TopMetal1 pair in the middle of the 65 um gap between the grid's straps that holds its centre,
-unless an SRAM halo edge would cross the pair, or the tile lies in a bank stack (at or above
-15 um below the stack's halo), where the pair's via stacks would stand in every channel row;
+unless an SRAM halo edge would cross the pair, the pair would lie within 20 um of a bank
+stack's side, the tile lies in the rows of the current-MB row, or the tile lies in a bank stack
+(at or above 15 um below the stack's halo), where the pair's via stacks would stand in every
+channel row;
 a gap takes one pair only; and the clock buffers of a clock-buffer tile are padded. The
 committed lists are replayed in order to find the pairs and padded tiles that the layout
 already has, and each tile of the list under study is then given its reason.
@@ -67,15 +69,22 @@ def main():
     srams = read_srams(args.def_file)
     halo_edges = [edge for _, x0, _, x1, _ in srams for edge in (x0 - 5.0, x1 + 5.0)]
     stacks = [(x0 - 5.0, x1 + 5.0, y0 - 5.0) for name, x0, y0, x1, _ in srams if name.startswith("u_ref_")]
+    stack_edges = [edge for left, right, _ in stacks for edge in (left, right)]
+    row = [(y0 - 5.0, y1 + 5.0) for name, _, y0, _, y1 in srams if not name.startswith("u_ref_")]
+    row_bottom, row_top = min(low for low, _ in row), max(high for _, high in row)
 
     def place(row):
-        x0, y0, x1 = float(row["x0_um"]), float(row["y0_um"]), float(row["x1_um"])
+        x0, y0, x1, y1 = (float(row[key]) for key in ("x0_um", "y0_um", "x1_um", "y1_um"))
         gap = int((((x0 + x1) / 2.0) - CORE_LEFT - STRAP_OFFSET - 5.0) // 75.0)
         left = CORE_LEFT + STRAP_OFFSET + 30.0 + 75.0 * gap - 5.0
         if gap < 0:
             return gap, "no gap west of the first strap"
         if any(left - 2.0 < edge < left + 27.0 for edge in halo_edges):
             return gap, "an SRAM halo edge would cross its pair"
+        if any(left - 20.0 < edge < left + 45.0 for edge in stack_edges):
+            return gap, "its pair would lie within 20 um of a bank stack's side"
+        if y1 > row_bottom and y0 < row_top:
+            return gap, "in the current-MB row, which the buses cross"
         bottoms = [bottom for span_left, span_right, bottom in stacks if left + 25.0 > span_left and left < span_right]
         if bottoms and y0 > min(bottoms) - 15.0:
             return gap, "in a bank stack, where a pair would cross the channels"

@@ -73,9 +73,12 @@ The test command is `make ci`, which `.ci/run` calls. It runs sign-off's lock, d
 | `make clock-check` | clock skew, insertion delay and port-register arrival over every sink of `clk` |
 | `make power-ratio`, `make unit-power` | the virus and sustained power runs, their ratio and the power of each unit |
 | `make congestion-map` | the global-route overflow map, failing on any overflow |
-| `make ir-maps`, `make ir-before`, `make hotspot-list` | drop maps and hot spots of a sign-off run; the layout without the hot-spot fixes with its maps; the committed hot-spot list |
-| `make ir-round1`, `make ir-round2`, `make hotspot-list-2`, `make hotspot-list-3`, `make ir-compare`, `make ir-compare-2`, `make ir-compare-3` | the layouts with the first round's and the first two rounds' fixes, with their maps; the second and third committed hot-spot lists; each listed tile's drop before and after its round |
-| `make rail-current` | the current of each rail via stack at virus power and the drop across a stack of 10 or 24 cuts |
+| `make ir-maps` | drop maps of both rails on one scale, with the taps marked, and the hot spots of a sign-off run |
+| `make ir-roundN`, `make hotspot-list-N` | the layout of hot-spot round N (the first N committed lists built in) with its sign-off power and IR run, maps and list; the committed list N, generated from round N - 1 |
+| `make hotspot-lists-check`, `make hotspot-lists-check-cases` | every committed list against the list that its round's rebuilt layout gives, and the bad case that must fail |
+| `make hotspot-reasons`, `make ir-compare-N`, `make round-summary` | the local fix that the rules give each tile left on the final layout; each tile of list N before its round and on the final layout; overflow, slack, clock tree, drop and hot tiles per round |
+| `make channel-mouths` | nets, tracks and overflow at each bank channel's mouths, from the global route |
+| `make rail-current` | the current of each rail via stack at virus power and the drop across a stack of 10 or 16 cuts |
 | `make decap-capacitance` | the capacitance of the kit's decap cells, measured in ngspice |
 | `make virus-activity` | counts the cycles in which each interpolator, the averager and each cost array take new data in the virus window |
 
