@@ -308,8 +308,8 @@ The ten SRAMs take 0.846 mm2: eight banks of 784.48 by 118.78 um and two current
      - size
      - content
    * - west stack
-     - 784.48 by 605.12 um, against the north edge, 70 um from the west edge (x 90.16 to 874.64 um)
-     - forward banks F3 (top) to F0, in two facing pairs around 60 um pin channels, 10 um between the middle banks
+     - 784.48 by 655.12 um, against the north edge, 70 um from the west edge (x 90.16 to 874.64 um)
+     - forward banks F3 (top) to F0, all with their pins south, three 60 um channels between them
    * - east stack
      - the mirror of the west stack (x 1,566.16 to 2,350.64 um)
      - backward banks B3 to B0
@@ -335,9 +335,43 @@ The ten SRAMs take 0.846 mm2: eight banks of 784.48 by 118.78 um and two current
      - about 250 um deep
      - boundary registers and skid buffers, each under its pins
 
-The stack height is 4 x 118.78 + 2 x 60 + 10 = 605.1 um, so the stacks end at y = 823.7 um. Each bank's pins lie on one long edge, so the orientations put the pin edges of each pair face to face across their channel: F3 and F1 in R0 with their pins south, F2 and F0 in MX with their pins north, and the east stack mirrored (MY and R180). Each channel holds the 128 capture registers of its two banks, one at each A_DOUT pin (512 in the four channels, and 128 more at the current-MB SRAMs). Each SRAM has a 5 um halo, and soft blockages at both mouths of every channel (40 um deep on the spine side, the corridor's width on the outer side) keep the placer from filling them. Over the SRAMs only Metal5 is free for signals, so buses that cross a macro take Metal5 tracks between the grid's stripes.
+The stack height is 4 x 118.78 + 3 x 60 = 655.1 um, so the stacks end at y = 773.7 um. Each bank's pins lie on one long edge, and the four banks of a stack face the same way: F3 to F0 in R0 with their pins south, the east stack mirrored (MY). Each of the three channels of a stack holds the pin edge of the bank above it, and F0 and B0 face the rows of the bays below the stacks. Each SRAM has a 5 um halo. In a channel only the 20 um of rows next to the pin edge are open to the placer: they hold the bank's 64 capture registers, one at each A_DOUT pin, and the repeaters of its write data, address and controls (run R23: 43% to 57% of the cell area of the 25 um below each pin edge). The rest of the channel is a placement blockage, and soft blockages at both mouths (40 um deep on the spine side, the corridor's width on the outer side) keep the placer's cells from crowding them. Over the SRAMs only Metal5 is free for signals, so buses that cross a macro take Metal5 tracks between the grid's stripes.
 
-The corridors open the outer end of every channel. With the stacks flush against the side edges, the read data, write data and register trees of two banks could leave a channel only at its spine end or through the 20 um die margin beside the stack, and global routing overflowed there (4,478 tracks, run R09). A 60 um mouth has 142 tracks on each of Metal3 and Metal5, and each channel must pass at least 128 read-data bits, 64 write-data bits and the bank controls. A corridor gives 70 um of rows plus the die margin, about 190 usable vertical tracks on Metal2 and Metal4 where 50 were beside a flush stack. The width of 70 um also keeps every halo edge about 7 um off the TopMetal1 straps (straps of 10 um centred 22.5 um into the core, the first from 37.66 to 47.66 um, at a 75 um pitch). At 50 um the east halo edge cut a strap and left TopVia1 cut-spacing faults. Global routing leaves half of Metal2 to the detailed router for pin access, because every cell pin on Metal1 is reached through a Metal2 via and a short Metal2 jog. It holds back 15% of Metal3 for the access stubs from Metal2 to the upper layers, and 10% of Metal4 and Metal5, so that a global route without overflow still leaves the detailed router room; the grid's straps, via stacks and the SRAM obstructions are taken out of each layer by the router itself. Each channel mouth then offers about 250 tracks on Metal3 and Metal5 together, and in the layouts built so far the east channels pass 220 to 265 nets at their spine mouths (run R16), so these mouths are where global routing overflows.
+The corridors open the outer end of every channel. With the stacks flush against the side edges, the buses of a channel could leave only at its spine end or through the 20 um die margin beside the stack, and global routing overflowed there (4,478 tracks, run R09). A corridor gives 70 um of rows plus the die margin, about 190 usable vertical tracks on Metal2 and Metal4 where 50 were beside a flush stack. The width of 70 um also keeps every halo edge about 7 um off the TopMetal1 straps (straps of 10 um centred 22.5 um into the core, the first from 37.66 to 47.66 um, at a 75 um pitch). At 50 um the east halo edge cut a strap and left TopVia1 cut-spacing faults. The stacks' x positions, and so every halo edge's distance from a strap, are the same as with the earlier paired channels.
+
+Global routing leaves half of Metal2 to the detailed router for pin access, because every cell pin on Metal1 is reached through a Metal2 via and a short Metal2 jog. It holds back 15% of Metal3 for the access stubs from Metal2 to the upper layers, and 10% of Metal4 and Metal5, so that a global route without overflow still leaves the detailed router room; the grid's straps, via stacks and the SRAM obstructions are taken out of each layer by the router itself.
+
+The channel width follows from the nets that leave a channel by its mouths, on the horizontal layers Metal3 and Metal5 (0.42 um pitch):
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets at a channel's mouths
+     - count
+   * - read data, from the 64 capture registers at the pin edge
+     - 64
+   * - write data (the window's 64-bit bus, which reaches each of its four banks)
+     - 64
+   * - address (8), memory, write and read enables (3)
+     - 11
+   * - clock (the bank's clock pin and the capture registers' leaf nets, fed from outside)
+     - 2
+   * - scan in, scan out and scan enable of the capture registers; their reset
+     - 4
+   * - in all
+     - 145
+
+The table counts a channel's own nets. A mouth of width w has w / 0.42 tracks on each layer, of which the router uses 85% on Metal3 and 90% on Metal5, so 60 um give about 248 tracks (less the rail via stacks' Metal3 and Metal5 pads in the channel rows, which the router takes out itself). The own nets would take 58% of one mouth if they all left by it. The router also takes nets through a channel between the corridor and the spine, and on the chosen floorplan it passes 82 to 177 nets through a mouth (33% to 71% of its tracks) with no overflow at any mouth (run R23); on the final layout the mouths pass 62 to 166 nets (25% to 67%), and one overflowed edge lies at the east stack's halo beside a mouth (run R27). At 50 um the busiest mouth of the same trial width would have held 177 nets in 208 tracks (85%), and the 50 um trial's own busiest mouth passed 170 (82%), so 60 um is kept. The earlier arrangement put two pin edges face to face in each channel, and its mouths passed two banks' read data, the write bus and two address and control sets, with the logic that the placer drew into the channel: 220 to 265 nets against about 250 tracks, where global routing overflowed (181 tracks on the closing layout of release 1.1, run R21; ten width and blockage trials, run R17).
+
+Global routing of the final layout leaves 6 gcell edges one track over the adjusted capacity (Metal2 4, Metal4 2; run R27), and the router finds a free track at each of them. Four lie at the ends of the current-MB SRAMs (x 338 to 367 um and 1,145 to 1,152 um, y 266 to 338 um), where vertical nets between the south band and the bays and spine pass the SRAM's corner; at the west end they squeeze between the TopMetal1 strap at 337.66 to 347.66 um, whose via stacks take most of its width on Metal2 and Metal4, and the SRAM's halo at 355.9 um. One lies beside the strap at 937.66 um at the west stack's foot on the spine side, and one at the east stack's spine-side halo beside the mouth of channel 1-2. Every layout of the floorplan, with or without fixes, overflowed at the ends of the current-MB row (runs R23, R25 to R27). Three approaches were taken against the overflow, and none reaches zero:
+
+- Width and blockages of the paired channels (run R17): wider channels drew more logic in, and blocking their middles moved the crowding to the next mouth; the demand per mouth stayed at two banks' buses, 220 to 265 nets against about 250 tracks. Limit: the pairing of the banks.
+- One pin edge a channel with the rows beyond the capture registers blocked (run R23): the mouths pass 82 to 177 nets against 248 tracks and never overflow, and the trials end at 0 to 4 edges elsewhere, with no trend in channel width, open depth or cuts. Limit: the vertical flow round the outer ends of the current-MB row, which the channels do not carry.
+- The current-MB row, the grid and the hot-spot pairs near the row (runs R23, R26, R27): soft blockages at the SRAMs' outer ends left the overflow as it was; a centre gap of 90 um in place of 150 um, which takes the west end 30 um off the strap, raised it from 4 to 11 edges at the centre gap; 24 cuts a crossing in place of 16 gave 1 edge in place of 4 on one placement; and keeping the pairs out of the row's rows and off the stacks' sides took the final layout from 43 to 6 edges. Limit: the centre gap carries the refill and result buses, the outline and the strap pitch fix where the row's ends can lie, and the cut count is set by the rail current, so the vertical flow round the row's corners keeps a few edges one track over.
+
+The global-routing adjustments stay as derived above; they are not lowered to reach zero, since their purpose is the detailed router's margin, and the detailed router finishes the final layout with no violation.
+
+The lowest banks, F0 and B0, face the top rows of the bays, which hold their capture registers and repeaters like a channel's open rows but without a blockage, since the bay's own logic lies there. The blocked channel rows keep their rails and via stacks, so the fill's decap cells there are joined to the grid. The clock tree, the scan chains and the read and write paths of every bank, the farthest included, are timed by the sign-off run like every other path.
 
 Pins
 ~~~~
@@ -354,11 +388,9 @@ The limit is 2% per rail at 1.25 times virus power. Static drop is linear in cur
 Rail via stacks
 ~~~~~~~~~~~~~~~
 
-Each Metal1 rail reaches a TopMetal1 strap of its net through a via stack on Via1 to Via4 and TopVia1 where it crosses under the strap, every 150 um along the rail. A crossing carries the current of the two rows it serves for about 75 um each way. At virus power the largest crossing current on the release 1.0 layout is 0.164 mA on VDD and 0.179 mA on VSS; the 99th percentile is 0.105 mA and the median 0.021 mA (run R15, from the sign-off IR run's segment currents by the rail stack current report, ``make rail-current``). The kit gives 20 ohm a cut on Via1 to Via4 and 4 ohm a cut on TopVia1, so a stack with n cuts on every level has 4 x 20 / n + 4 / n = 84 / n ohm.
+Each Metal1 rail reaches a TopMetal1 strap of its net through a via stack on Via1 to Via4 and TopVia1 where it crosses under the strap, every 150 um along the rail. A crossing carries the current of the two rows it serves for about 75 um each way. The crossing currents come from the sign-off IR run's segment currents (``make rail-current``). The kit gives 20 ohm a cut on Via1 to Via4 and 4 ohm a cut on TopVia1, so a stack with n cuts on every level has 4 x 20 / n + 4 / n = 84 / n ohm.
 
-The stacks are allowed 1.6 mV at the densest crossing, under a quarter of the 7.2 mV between release 1.0's worst drop at virus power (12.0 mV) and the 19.2 mV allowed, which leaves the rest to the grid's sheet and bars. With the densest crossing of either grid (0.182 mA, on VDD of the new one, run R16) that needs 84 x 0.182 / 1.6 = 9.6, so 10 cuts, which drop 1.53 mV there and 0.2 mV at the median crossing. A cut then carries at most 0.023 mA at 1.25 times virus power, far under the kit's 0.4 mA a cut on Via1 to Via4 and 1.4 mA on TopVia1. pdngen sets the count (``-max_columns 10`` on the Metal1 to TopMetal1 connection), which holds for each level of the stack, TopVia1 included (11 fit before). Ten cuts in one row take about 4 um of the 10 um strap width, so each Metal2 and Metal4 pad leaves about 6 um (12 tracks at 0.48 um) of the strap's width to vertical routing, where the 24 cuts that fill the width walled it off. TopVia2, between the TopMetal1 straps and the TopMetal2 mesh, carries a strap's whole current into the mesh crossing and keeps its full array of 25 cuts.
-
-The dense rows in the bank channels draw the largest crossing currents, and there the ten-cut stacks raise the tile drop by up to 1.0 mV over release 1.0 (run R15), while the drop over the whole block falls (0.90% on VDD and 0.89% on VSS, against 1.00% and 0.92%). More cuts there would widen each stack's Metal2 and Metal4 pads across the vertical tracks by which the capture registers and the write-data repeaters in the channel rows reach the banks' pins on Metal2.
+The stacks were first sized to 10 cuts a level, from an allowance of 1.6 mV at the densest crossing (84 x 0.182 / 1.6 = 9.6, run R16), which left about 6 um of each 10 um strap to vertical Metal2 and Metal4 routing for the capture registers and write-data repeaters that then crowded the paired channels. On the floorplan with one pin edge a channel and 10 cuts, the densest crossings lie in the channels' open rows, where the capture registers sit: 0.168 mA on VDD and 0.175 mA on VSS, against at most 0.150 and 0.144 mA elsewhere (run R24, layout without hot-spot fixes). They drop 1.41 and 1.47 mV in their stacks, and the channel tiles stand up to 1.21 mV above the hot-spot fit (35 of the 111 hot tiles of that layout lie in the stacks). To clear a channel tile whose excess comes from its crossing, the stack at the densest crossing must lose 1.21 - 0.75 = 0.46 mV. With n cuts on Via1 to Via4 and the 11 TopVia1 cuts that fit, the stack has 80 / n + 4 / 11 ohm, and 0.175 x (80 / n + 0.36) <= 1.47 - 0.46 gives n >= 15, so each crossing gets 16 cuts a level on Via1 to Via4: 5.4 ohm, 0.94 mV at the densest crossing. pdngen can limit a connection's cuts only per grid and layer pair (``-max_columns 16`` on the Metal1 to TopMetal1 connection), not per region, so the count holds in and out of the channels. Sixteen cuts take 6.6 um of the 10 um strap, which leaves about 3 um (6 tracks) of each strap's width to vertical Metal2 and Metal4 routing. With one pin edge a channel and the channel rows blocked, global routing reaches the same result with 10, 16 or 24 cuts (3, 4 and 1 overflowed edges, run R23), so the vertical tracks no longer bind. A cut carries at most 0.014 mA at 1.25 times virus power, far under the kit's 0.4 mA a cut on Via1 to Via4 and 1.4 mA on TopVia1. TopVia2, between the TopMetal1 straps and the TopMetal2 mesh, carries a strap's whole current into the mesh crossing and keeps its full array of 25 cuts. The floorplan check holds every rail crossing to 16 cuts on each of Via1 to Via4 and 11 on TopVia1.
 
 Decoupling
 ~~~~~~~~~~
@@ -370,7 +402,46 @@ Hot spots
 
 Static drop is judged in tiles of 50 by 50 um. For each rail, the worst pin drop of every tile that holds standard cells is fitted with a quadratic in the tile's depth below the TopMetal2 bar that joins the taps, leaving out tiles more than three standard deviations above the fit. The bar's TopMetal2 runs nearly across the core (it is read from the IR run's segment currents), so the current reaches every TopMetal1 strap from the north edge, and depth below the bar, not distance from the outer taps, sets the drop that the grid alone gives. A tile is a hot spot where its worst drop lies more than 0.75 mV above the fit, or where its standard cells draw more than 3.5 times the mean power of the tiles. On the layout without the hot-spot fixes (run R11) the tile residuals under the virus spread by 0.36 mV on VDD and 0.22 mV on VSS, so 0.75 mV is over twice that spread, and it is an eighth of the margin between the worst drop and the limit. On the layout of RTL freeze tile power reaches 2.4 times the mean at the 90th percentile, the normal spread of datapath logic, and 3.5 times marks the densest 1% of tiles. The taps leave a pattern along the bar: tiles within 100 um of the bar stand 0.3 to 0.45 mV below the fit near a tap and within 0.3 mV of it midway between taps, so the pattern alone never makes a hot spot.
 
-The cause of a hot spot is a strap gap where its worst pin lies more than 94 um (5/8 of the TopMetal1 pitch) along its row from a via stack, a missing via where the pin lies that far from a Metal5 to TopMetal1 via, clock buffers where clock cells draw 40% or more of the power within 15 um of that pin, and dense logic where the tile draws more than 1.5 times the mean. Each hot spot is cleared locally: a TopMetal1 pair (VDD and VSS, 10 um each, 5 um apart) is added in the middle of the 65 um gap between the grid's straps over the spot, which halves the rail run to a via stack, and the clock buffers in a clock-buffer hot spot are padded by four sites each side before the post-tree legalization, which spreads their current. A pair is not added where an SRAM halo edge would cross it, nor across a bank stack, where its via stacks would stand in every channel row. A spot whose tile reaches below a stack gets a pair that stops 10 um below the stack's halo. The fixes are made in rounds. The first list is generated from the sign-off IR files of the layout without fixes, each later list from the layout with the fixes of the rounds before, and every list is committed with the layout settings. Spots in the channels get no pair and no added cuts, because wider pads there would take the vertical tracks that reach the banks' pins; their clock buffers are spread.
+The cause of a hot spot is a strap gap where its worst pin lies more than 94 um (5/8 of the TopMetal1 pitch) along its row from a via stack, a missing via where the pin lies that far from a Metal5 to TopMetal1 via, clock buffers where clock cells draw 40% or more of the power within 15 um of that pin, dense logic where the tile draws more than 1.5 times the mean, and regional where none of these holds and the neighbouring tiles stand above the fit as well. Each hot spot is cleared locally: a TopMetal1 pair (VDD and VSS, 10 um each, 5 um apart) is added in the middle of the 65 um gap between the grid's straps over the spot, which halves the rail run to a via stack, and the clock buffers in a clock-buffer hot spot are padded by four sites each side before the post-tree legalization, which spreads their current. A gap takes one pair. Where a pair's via stacks would stand in the tracks that buses need, it is left out or shortened:
+
+- not where an SRAM halo edge would cross it;
+- not across a bank stack, where its via stacks would stand in every channel row; a spot whose tile reaches below a stack gets a pair that stops 10 um below the stack's halo;
+- not within 20 um of a stack's side, along which the channels' buses turn as they leave the mouths;
+- not in the current-MB row's rows, which the buses between the south band and the spine and bays cross in the centre gap and round the row's ends: a pair for a spot above the row starts 10 um above the row's halo, one for a spot below it stops 10 um below, and a spot in the row gets none.
+
+With pairs in the last two places the rounds' global-route overflow rose from 3 to 11 and 43 edges, all of the rise beside those pairs (run R26). Spots in the channels get no pair; their crossings have the 16 cuts of every crossing, and their clock buffers are padded.
+
+The fixes are made in rounds. The layout of round N carries the first N committed lists, all rounds are built from the same netlist at the flow's pinned thread count, and the list of round N + 1 is generated by ``make hotspot-list-N+1`` from the sign-off IR run of round N. ``make signoff`` rebuilds every round and ``make hotspot-lists-check`` finds each committed list again. On the floorplan of release 1.2 the rounds gave (run R27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - lists built in
+     - TopMetal1 pairs
+     - worst drop, VDD / VSS (mV)
+     - hot tiles
+     - global-route overflow (edges)
+   * - round 0, no fix
+     - none
+     - 0
+     - 13.03 / 12.84
+     - 27
+     - 3
+   * - round 1
+     - 1
+     - 5
+     - 12.14 / 11.77
+     - 25
+     - 2
+   * - final
+     - 1 and 2
+     - 11
+     - 11.97 / 11.55
+     - 4
+     - 6
+
+``make hotspot-reasons`` replays the committed lists and gives each tile of the final layout's list the fix that the rules leave it. Of the four tiles, two have the pair of an earlier round in their gap, one lies where a pair would stand within 20 um of the west stack's side, and one where an SRAM halo edge would cross a pair, so no tile would take a new pair. The fourth of them, a clock-buffer tile below the west stack at (400, 700) um, would have its clock buffers padded in a third round, which was not made. The rounds with pairs allowed everywhere outside the stacks reached a lower worst drop (9.80 / 9.68 mV after two rounds, run R26) at 43 overflowed edges; the drop of every layout lies far under the limit of 19.2 mV.
 
 RTL freeze
 ----------
