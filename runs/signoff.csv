@@ -6,16 +6,16 @@ abakan_fme,bench_virus_half_end_ns,25542
 abakan_fme,bench_virus_half_start_ns,24462
 abakan_fme,bench_virus_quarter_end_ns,26802
 abakan_fme,bench_virus_quarter_start_ns,26022
-abakan_fme,cell_area_um2,1.21336e+06
+abakan_fme,cell_area_um2,1.19507e+06
 abakan_fme,core_area_um2,3.37546e+06
 abakan_fme,die_area_um2,3.54433e+06
-abakan_fme,excepted_endpoints,262
+abakan_fme,excepted_endpoints,266
 abakan_fme,exceptions,13
-abakan_fme,hold_slack_ns,0.0651
+abakan_fme,hold_slack_ns,0.10368
 abakan_fme,max_delays_ns,27.29
 abakan_fme,period_ns,7.29
-abakan_fme,power_mw,130.307
-abakan_fme,setup_slack_ns,0.424276
-abakan_fme,synth_cells,57976
+abakan_fme,power_mw,132.192
+abakan_fme,setup_slack_ns,0.658209
+abakan_fme,synth_cells,57860
 abakan_fme,timed_endpoints,57028
-abakan_fme,wire_length_um,4.03097e+06
+abakan_fme,wire_length_um,4.09371e+06
