@@ -11,7 +11,7 @@ The filter and cost width is set by ``FME_FILTER_WIDTH`` in ``rtl/fme_config.vh`
 Pins
 ----
 
-Every data interface is on the south edge, in the bus order of the neighbour, west to east: source, descriptor, forward refill, backward refill, result. Within each interface the bus bits run LSB first from the west, and the valid and ready pins sit beside their bus. The APB, clock, reset and test pins are on the west edge, south of the west SRAM stack, running north to south. The south pins are on Metal2 at a 5.28 um pitch and the west pins on Metal3 at a 7.14 um pitch. The file ``flow/pin_order.csv`` gives each pin's edge, place in order and layer (a bus as ``NAME[LSB:MSB]``), and the floorplan check holds the layout to it, so match your neighbour's pins to that file.
+Every data interface is on the south edge, in the bus order of the neighbour, west to east: source, descriptor, forward refill, backward refill, result. Within each interface the bus bits run LSB first from the west, and the valid and ready pins sit beside their bus. The APB, clock, reset and test pins are on the west edge, south of the west SRAM stack, running north to south. The south pins are on Metal2 at a 5.28 um pitch and the west pins on Metal3 at a 6.72 um pitch. The file ``flow/pin_order.csv`` gives each pin's edge, place in order and layer (a bus as ``NAME[LSB:MSB]``), and the floorplan check holds the layout to it, so match your neighbour's pins to that file.
 
 .. list-table::
    :header-rows: 1
@@ -45,15 +45,17 @@ The only supply pins are the ten TopMetal2 taps on the north edge, each 20 um wi
    * - ``VDD``
      - 244.08, 732.23, 1,220.39, 1,708.54, 2,196.69
      - 1,439.84 to 1,445.84
-     - 21.0, 23.5, 21.1, 20.4, 22.0 (108.0 in all)
+     - 23.5, 22.2, 21.7, 20.7, 22.1 (110.2 in all)
    * - ``VSS``
      - 244.08, 732.23, 1,220.39, 1,708.54, 2,196.69
      - 1,430.84 to 1,436.84
-     - 21.2, 21.8, 23.5, 23.6, 18.0 (108.0 in all)
+     - 21.1, 21.1, 23.3, 24.0, 20.6 (110.2 in all)
 
-The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. The block takes 50% of it on VDD and 47% on VSS (run R21): its worst drop at virus power is 0.805% on VDD (9.7 mV) and 0.745% on VSS (8.9 mV), so 1.006% and 0.931% at 1.25 times that power. That leaves 0.994% on VDD and 1.069% on VSS of the supply (11.9 mV on VDD and 12.8 mV on VSS) at 1.25 times virus power for the chip's own grid between the trunk and the taps.
+The tap currents come from the sign-off IR run of run R28 (``scripts/tap_currents.py``).
 
-The block holds about 0.29 nF of decap cells, spread over its rows (10,396 ``sg13g2_decap_4`` and 2,791 ``sg13g2_decap_8``, run R21), and no other decoupling capacitor. Its dynamic supply noise is not analysed, so plan the chip's decoupling at the north taps for the block's switching current.
+The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. The block takes 62% of it on VDD and 60% on VSS (run R28, release 1.2): its worst drop at virus power is 0.997% on VDD (12.0 mV) and 0.963% on VSS (11.6 mV), so 1.246% and 1.204% at 1.25 times that power. That leaves 0.754% on VDD and 0.796% on VSS of the supply (9.0 mV on VDD and 9.6 mV on VSS) at 1.25 times virus power for the chip's own grid between the trunk and the taps.
+
+The block holds about 0.27 nF of decap cells, spread over its rows (9,797 ``sg13g2_decap_4`` and 2,678 ``sg13g2_decap_8``, run R28), and no other decoupling capacitor. Its dynamic supply noise is not analysed, so plan the chip's decoupling at the north taps for the block's switching current.
 
 Power
 -----
@@ -74,7 +76,7 @@ Power
      - 81.4 mW
      - 24.6 mW
 
-Both come from the sign-off power runs of run R12 at the typical corner, with activity from the bench on the final netlist run without cell delays, so glitches are not counted. The hand-off's virus trace of the same window, read back into the timer with the layout's parasitics, gives about 171 mW, of which 64 mW is combinational against 24 mW in the sign-off figure. If your grid budget rests on the block's power, allow for the higher figure: the drop on VDD of run R21 scales with it to about 1.06% at virus power and 1.32% at 1.25 times that power.
+Both come from the sign-off power runs of run R12 at the typical corner, with activity from the bench on the final netlist run without cell delays, so glitches are not counted. The hand-off's virus trace of the same window, read back into the timer with the layout's parasitics, gave about 171 mW on the layout of release 1.1 (not repeated on release 1.2), of which 64 mW is combinational against 24 mW in the sign-off figure. If your grid budget rests on the block's power, allow for the higher figure: the drop on VDD of run R28 (132.2 mW at sign-off) scales with it to about 1.29% at virus power and 1.61% at 1.25 times that power.
 
 Clocks and timing budgets
 -------------------------

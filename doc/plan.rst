@@ -376,7 +376,7 @@ The lowest banks, F0 and B0, face the top rows of the bays, which hold their cap
 Pins
 ~~~~
 
-The data pins lie on the south edge at a 5.28 um pitch, west to east: source, descriptor, forward refill, backward refill, result, each bus LSB first with its valid and ready beside it. The APB, clock, reset and test pins lie on the west edge south of the west stack, at a 7.14 um pitch.
+The data pins lie on the south edge at a 5.28 um pitch, west to east: source, descriptor, forward refill, backward refill, result, each bus LSB first with its valid and ready beside it. The APB, clock, reset and test pins lie on the west edge south of the west stack, at a 6.72 um pitch.
 
 Power grid
 ----------
@@ -395,7 +395,7 @@ The stacks were first sized to 10 cuts a level, from an allowance of 1.6 mV at t
 Decoupling
 ~~~~~~~~~~
 
-The rows are filled with the kit's decap cells first and with plain filler cells only where no decap cell fits. The closing layout holds 10,396 ``sg13g2_decap_4`` and 2,791 ``sg13g2_decap_8`` (run R21), about 0.29 nF between the rails at 17.9 fF and 35.5 fF a cell (ngspice at 1.2 V with typical models, ``make decap-capacitance``). The logic's and the SRAMs' own capacitance between the rails comes on top and is not counted. The requirements limit static drop only, so the block's dynamic supply noise is not analysed.
+The rows are filled with the kit's decap cells first and with plain filler cells only where no decap cell fits. The closing layout holds 9,797 ``sg13g2_decap_4`` and 2,678 ``sg13g2_decap_8`` (run R28), about 0.27 nF between the rails at 17.9 fF and 35.5 fF a cell (ngspice at 1.2 V with typical models, ``make decap-capacitance``). The logic's and the SRAMs' own capacitance between the rails comes on top and is not counted. The requirements limit static drop only, so the block's dynamic supply noise is not analysed.
 
 Hot spots
 ~~~~~~~~~

@@ -237,6 +237,66 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0
      - 1.213
      - `r22_release`_
+   * - R23 floorplan trials, one bank pin edge a channel
+     - fcffd8e (flow at d1099ae)
+     - global route, eight threads
+     - -
+     - -
+     - -
+     - 0 to 504; chosen trial 3
+     - -
+     - -
+     - `r23_floorplan_trials`_
+   * - R24 chosen floorplan with ten-cut stacks, no fix
+     - fcffd8e (flow at 85c9122, 10 cuts)
+     - GDS, sign-off power and IR
+     - +0.046 (ECO stage)
+     - -
+     - +0.155 (ECO stage)
+     - 3
+     - -
+     - -
+     - `r24_ten_cut_layout`_
+   * - R25 hot-spot rounds 0 to 3, rst_n bounded at the core clock
+     - fcffd8e (flow at 4243338 to 73f81fc)
+     - GDS of each round; sign-off slack on round 2, FAIL
+     - -0.022 (round 2)
+     - -0.022
+     - +0.034 (round 2)
+     - 4, 8, 6, 17
+     - -
+     - -
+     - `r25_rounds_core_clock_reset`_
+   * - R26 hot-spot rounds 0 to 2 with the reset bound
+     - fcffd8e (flow at 308db8d)
+     - GDS of each round; sign-off slack on round 2
+     - +0.191 (round 2)
+     - 0
+     - +0.103 (round 2)
+     - 3, 11, 43
+     - -
+     - -
+     - `r26_rounds_reset_bound`_
+   * - R27 hot-spot rounds of release 1.2
+     - fcffd8e (flow at 834cb69)
+     - GDS of each round, sign-off power and IR
+     - +0.597 (final, ECO stage)
+     - -
+     - +0.151 (final, ECO stage)
+     - 3, 2, 6
+     - -
+     - -
+     - `r27_final_rounds`_
+   * - R28 closing run of release 1.2
+     - fcffd8e (flow at 834cb69)
+     - GDS, whole sign-off run with --record, SIGNOFF PASS
+     - +0.658
+     - 0
+     - +0.104
+     - 6
+     - 0
+     - 1.195
+     - `r28_closing`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -258,3 +318,9 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r20_decap_and_port_buffers: r20_decap_and_port_buffers.rst
 .. _r21_closing: r21_closing.rst
 .. _r22_release: r22_release.rst
+.. _r23_floorplan_trials: r23_floorplan_trials.rst
+.. _r24_ten_cut_layout: r24_ten_cut_layout.rst
+.. _r25_rounds_core_clock_reset: r25_rounds_core_clock_reset.rst
+.. _r26_rounds_reset_bound: r26_rounds_reset_bound.rst
+.. _r27_final_rounds: r27_final_rounds.rst
+.. _r28_closing: r28_closing.rst
