@@ -441,7 +441,7 @@ The fixes are made in rounds. The layout of round N carries the first N committe
      - 4
      - 6
 
-``make hotspot-reasons`` replays the committed lists and gives each tile of the final layout's list the fix that the rules leave it. Of the four tiles, two have the pair of an earlier round in their gap, one lies where a pair would stand within 20 um of the west stack's side, and one where an SRAM halo edge would cross a pair, so no tile would take a new pair. The fourth of them, a clock-buffer tile below the west stack at (400, 700) um, would have its clock buffers padded in a third round, which was not made. The rounds with pairs allowed everywhere outside the stacks reached a lower worst drop (9.80 / 9.68 mV after two rounds, run R26) at 43 overflowed edges; the drop of every layout lies far under the limit of 19.2 mV.
+``make hotspot-reasons`` replays the committed lists and gives each tile of the final layout's list the fix that the rules leave it. Of the four tiles, two have the pair of an earlier round in their gap, one lies where a pair would stand within 20 um of the west stack's side, and one where an SRAM halo edge would cross a pair, so no tile would take a new pair. The fourth of them, a clock-buffer tile below the west stack at (400, 700) um, would have its clock buffers padded in a third round; a third round built as a trial padded them and left the tile 0.82 mV above the fit, with the worst drop 0.04 mV lower and one more overflowed edge, so padding does not clear it and the rounds stop at two lists (run R27). The rounds with pairs allowed everywhere outside the stacks reached a lower worst drop (9.80 / 9.68 mV after two rounds, run R26) at 43 overflowed edges; the drop of every layout lies far under the limit of 19.2 mV.
 
 RTL freeze
 ----------

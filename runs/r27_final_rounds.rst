@@ -54,6 +54,6 @@ The final layout's list (``make hotspot-reasons``):
    1250.00 300.00 VDD 0.83 mV strap gap     no local pair: an SRAM halo edge would cross its pair
    400.00  700.00 VSS 0.82 mV clock buffers its gap holds the pair of round 2; clock buffers would be padded
 
-No tile left would take a new pair. The clock-buffer tile at (400, 700) um, below the west stack, would have its clock buffers padded in a third round, which was not made.
+No tile left would take a new pair. The clock-buffer tile at (400, 700) um, below the west stack, would have its clock buffers padded in a third round. That round was built as a trial (the final layout's list as list 3, ``make ir-round3`` in a separate build folder): it padded them and left the tile at 0.82 mV above the fit, lowered the worst drop by 0.04 mV (11.93 / 11.54 mV), marked 6 tiles, one of which would take a new pair, and ended global routing at 7 edges (Metal2 3, Metal4 4) with the ECO stage's setup at +0.514 ns. Padding does not clear that tile, so the third list is not built in.
 
 Global routing of the final layout (``make channel-mouths``): the mouths pass 62 to 166 nets against 248 tracks (25% to 67%). The six overflowed edges, one track each, lie at the ends of the current-MB SRAMs (x 338 to 367 um and 1,145 to 1,152 um, y 266 to 338 um; 4), beside the grid's strap at 937.66 um at the west stack's foot on the spine side (1), and at the east stack's spine-side halo beside the mouth of channel 1-2 (x 1,555 um, y 1,123 um; 1). Round 0, with no pair, overflowed at the same ends of the current-MB row. The congestion map of the final layout is ``doc/images/abakan_fme_overflow_release12.png``, that of round 0 ``doc/images/abakan_fme_overflow_round0.png``.

@@ -297,6 +297,16 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0
      - 1.195
      - `r28_closing`_
+   * - R29 release 1.2, clean clone
+     - fcffd8e (flow at e1f2e00)
+     - make signoff, release run, SIGNOFF PASS
+     - +0.658
+     - 0
+     - +0.104
+     - 6
+     - 0
+     - 1.195
+     - `r29_release`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -324,3 +334,4 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r26_rounds_reset_bound: r26_rounds_reset_bound.rst
 .. _r27_final_rounds: r27_final_rounds.rst
 .. _r28_closing: r28_closing.rst
+.. _r29_release: r29_release.rst
