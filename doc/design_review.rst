@@ -171,7 +171,7 @@ The plan was reviewed against the requirements before the RTL was written, and a
      - Floorplan change: F0 and B0 face the bays, whose rows are not blocked, so the bays' own logic may crowd the lowest banks' pin edges, and the hot-spot pairs that stop below a stack could stand in front of those pin edges.
      - minor
      - The specification states that the lowest banks' capture registers and repeaters share the bays' top rows with the bays' logic, and a pair still stops 10 um below the stack's halo.
-     - Global route of every round with no overflow at the bays' top rows; the floorplan check of every stage (pairs clear of every halo)
+     - Global route of every round of run R27 with no overflow in the bays' top rows; the floorplan check of every stage (pairs clear of every halo)
    * - R33
      - Floorplan change: the blocked channel rows keep their rails and via stacks, and the cut count was derived from a layout on the old floorplan.
      - moderate
@@ -181,7 +181,7 @@ The plan was reviewed against the requirements before the RTL was written, and a
      - Floorplan change: one 64-bit write bus a window now fans to four banks along the stack, and nothing shows that its load and the corridor's routing stay within limits.
      - moderate
      - The write data's timing and loads are judged by the sign-off run like every other path, and the corridor's routing by the global route.
-     - Release run R29: slack and electrical checks at every corner; global route of every round (no overflow in a corridor)
+     - Release run R29: slack and electrical checks at every corner; global route of every round of run R27 (no overflow in a corridor; a round of run R25 had one edge in the west corridor at the stack's foot)
    * - R35
      - Floorplan change: the read data of the four banks of a stack leave through three channels and the bay, so the transport to the rotators is longer for the outer banks.
      - minor
