@@ -139,3 +139,22 @@ channel-mouths: $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/base/3_place.def
 	@mkdir -p $(BUILD)/congestion
 	python3 scripts/channel_mouths.py --def $< --guide $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/base/route.guide \
 	  --report $(BUILD)/flow/reports/ihp-sg13g2/abakan_fme/base/congestion.rpt --rst $(BUILD)/congestion/mouths.rst
+
+# Metal-only change of release 1.4
+# The frozen RTL and bench stay as committed; the change is a set of patches in eco/, applied
+# to a copy in $(BUILD)/eco/src, which eco/design.json names.
+ECO_SRC = $(BUILD)/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied.txt
+
+$(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(wildcard rtl/*.v rtl/*.vh tb/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch --quiet --no-backup-if-mismatch -d $(ECO_SRC) -p1 < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	printf '%s\n' $(ECO_PATCHES) > $@

@@ -240,7 +240,7 @@ The block sends one result per MB, in MB order.
      - ``row_start``
      - the MB was the first of its row by the block's count
 
-When ``mode`` is 3 the vector fields hold the direct pair; otherwise they hold the refined forward and backward vectors. The four costs are the full-width costs of the specification, saturated to 14 bits (16,383). An unavailable direct pair always reports 16,383 and is never chosen.
+When ``mode`` is 3 the vector fields hold the direct pair; otherwise they hold the refined forward and backward vectors. The four costs are the full-width costs of the specification, saturated to 14 bits (16,383). An unavailable direct pair always reports 16,383 and is never chosen. An MB that starts with ``DIRECT_OFF`` set never reports mode 3 (release 1.4 and later).
 
 Registers
 ---------
@@ -259,7 +259,7 @@ The registers sit in the ``clk`` domain and are reached through APB. Every regis
      - ``FRACTION``
      - read/write
      - 128
-     - 8:0 direct-mode scale factor in 1/256 (``ScaleFactor`` of SMPTE 421M)
+     - 8:0 direct-mode scale factor in 1/256 (``ScaleFactor`` of SMPTE 421M); 16 ``DIRECT_OFF``, reset 0 (release 1.4 and later)
    * - 0x004
      - ``LAMBDA``
      - read/write
@@ -310,7 +310,9 @@ A phase of ``STATUS`` starts in the cycle of its first bank read, and each turna
 
 An access to any other address goes through the handshake like any other, completes with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register is ignored without an error. A write to a counter that clears clears it whatever the data.
 
-``FRACTION``, ``LAMBDA``, ``ROUNDING`` and ``MB_PER_ROW`` are sampled once, in the cycle in which an MB starts. A write therefore never changes an MB in progress. An MB that starts after ``apb_pready`` of the write uses the new value. An MB that starts while the write is in its access phase may use either value (the order is free), so you must complete a write before you send the descriptor of the first MB that needs it.
+``FRACTION`` bit 16, ``DIRECT_OFF``, takes the direct mode out of the decision. An MB that starts with it set chooses the least of the forward, backward and interpolated costs, with ties to the lower mode code, so ``mode`` is never 3 and the vector fields hold the refined vectors. The direct pair is still formed and scored, so ``direct_cost``, ``direct_unavailable`` and ``DIRECT_ERRORS`` report exactly as with the bit clear. With the bit clear every result is the same as in release 1.2, bit for bit. The bit was added in release 1.4 by a change in metal only; in releases 1.0 to 1.3 it is not written and reads as 0.
+
+``FRACTION`` (both fields), ``LAMBDA``, ``ROUNDING`` and ``MB_PER_ROW`` are sampled once, in the cycle in which an MB starts. A write therefore never changes an MB in progress. An MB that starts after ``apb_pready`` of the write uses the new value. An MB that starts while the write is in its access phase may use either value (the order is free), so you must complete a write before you send the descriptor of the first MB that needs it.
 
 APB access
 ----------

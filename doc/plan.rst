@@ -78,7 +78,7 @@ Each direction is refined on its own, from its clamped integer vector ``(4 ix, 4
 3. The forward cost and backward cost are the costs of the two best vectors.
 4. The interpolated cost is the SATD of the average of the two best predictions plus both vector costs.
 5. The direct cost is the SATD of the average of the direct pair's predictions, with no vector cost, or 524,287 when the pair is unavailable.
-6. The mode is the one with the least of the four costs; on a tie the lower mode code wins (forward 0, backward 1, interpolated 2, direct 3).
+6. The mode is the one with the least of the four costs; on a tie the lower mode code wins (forward 0, backward 1, interpolated 2, direct 3). When ``DIRECT_OFF`` (``FRACTION`` bit 16) was set at the MB start, the direct cost takes no part in the decision and the mode is the one with the least of the other three, with the same rule for ties. The direct cost is still computed and reported.
 
 At W = 8 the half-sample step has five candidates and the quarter-sample step four, so a static MB with zero predictors still scores its integer position first and keeps it when nothing is cheaper.
 

@@ -1,13 +1,7 @@
 # Abakan-FME sign-off settings shared by the virus and sustained runs
 
-include = "signoff/abakan_fme.limits.toml"
+include = "signoff/abakan_fme.block.toml"
 design = "design.json"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # The layout folder; the build before the hot-spot straps gives its own with -D layout=...
 [vars]
@@ -17,22 +11,6 @@ layout = "build/flow/results/ihp-sg13g2/abakan_fme/eco"
 synth = "build/synth/abakan_fme.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/abakan_fme_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/abakan_fme_shift.sdc"]
-
-# Scan is stitched after placement
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; functional mode holds scan_en and test_mode low"
 
 # Unused APB bits
 [[allow]]
@@ -45,24 +23,7 @@ what = "constant_output"
 names = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
 reason = "no register field reaches above bit 15, and unused bits read as 0"
 
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.request_reg", "u_registers.acknowledge_reg", "u_registers.running"]
-reason = "four-phase request and acknowledge of the APB handshake, and the core's out-of-reset state, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "core reset pin, released through its reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["apb_presetn"]
-modes = ["func"]
-reason = "APB reset pin, released through its reset synchronizer"
-
+# Held APB access and response
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.address_hold", "u_apb.write_hold", "u_apb.data_hold"]
@@ -72,8 +33,3 @@ reason = "held APB address, direction and write data, stable from before the req
 scheme = "qualified"
 from = ["u_registers.response_data_reg", "u_registers.response_error_reg"]
 reason = "held read data and error, stable from before the acknowledge rises until the next request is accepted, and captured only when the synchronized acknowledge is seen"
-
-# The kit's extra DRC rules run on one core and take over an hour on this die; a design
-# of over 10,000 cells may leave them out, as a release run does
-[decks]
-extra_rules = false

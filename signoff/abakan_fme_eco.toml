@@ -1,0 +1,30 @@
+# Abakan-FME release 1.4: the metal-only change on the routed database of release 1.3
+
+include = "signoff/abakan_fme.block.toml"
+design = "eco/design.json"
+
+# The change's flow variant
+[vars]
+layout = "build/flow/results/ihp-sg13g2/abakan_fme/direct_off"
+
+[files]
+synth = "build/eco/synth/abakan_fme.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# Power over the half-sample phase of one steady-state MB of the virus run
+[power]
+workload = "test=virus"
+from_ns = "virus_half_start_ns"
+to_ns = "virus_half_end_ns"
+
+# Unused APB bits
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned, and no register field but DIRECT_OFF (bit 16) lies above bit 8"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register field reaches above bit 16, and unused bits read as 0"
