@@ -443,6 +443,102 @@ The fixes are made in rounds. The layout of round N carries the first N committe
 
 ``make hotspot-reasons`` replays the committed lists and gives each tile of the final layout's list the fix that the rules leave it. Of the four tiles, two have the pair of an earlier round in their gap, one lies where a pair would stand within 20 um of the west stack's side, and one where an SRAM halo edge would cross a pair, so no tile would take a new pair. The fourth of them, a clock-buffer tile below the west stack at (400, 700) um, would have its clock buffers padded in a third round; a third round built as a trial padded them and left the tile 0.82 mV above the fit, with the worst drop 0.04 mV lower and one more overflowed edge, so padding does not clear it and the rounds stop at two lists (run R27). The rounds with pairs allowed everywhere outside the stacks reached a lower worst drop (9.80 / 9.68 mV after two rounds, run R26) at 43 overflowed edges; the drop of every layout lies far under the limit of 19.2 mV.
 
+Spare cells
+-----------
+
+From release 1.3 the base layers carry spare gates and flip-flops, so that a functional fix found after the base masks are made needs new metal masks only. The flow adds them after global placement (``flow/spare_cells.tcl``), before the scan chains are stitched, in clusters of 16 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a cluster
+     - for
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - one each
+     - a polarity, and drive on a long net
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - one each
+     - hold delay, and drive or a port buffer
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - two each
+     - any two-input function with the inverters, and an and-or of two terms from three NAND gates
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - one each
+     - a qualified enable or an override without an extra inverter
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - one each
+     - address and state decodes
+   * - ``sg13g2_mux2_1``
+     - one
+     - a register's load enable, a select
+   * - ``sg13g2_xor2_1``
+     - one
+     - a counter or adder bit, a comparison
+   * - ``sg13g2_sdfrbpq_1``
+     - two
+     - a state or register bit, a scan flip-flop with reset like every flop of the block
+
+The mix follows the fixes this block is likely to need: a missed term in a decode, an enable or a decision (the control units are decodes, enables and comparisons), a register bit added to the register file or to the per-MB context, a wrong polarity, a counter bit, and a hold or drive repair on the wires that such a change adds. The block's datapath is wide and regular, and a fix there would need more gates than spares can give, so the spares serve the control path.
+
+Each cluster is placed as a row of cells at its site, and detailed placement legalizes the row beside the logic already there. Sites lie on a grid of 300 by 200 um over the core, offset by half a pitch from its edges, and a site that falls on a macro, within 15 um of a macro's edge or on a placement blockage is dropped, so no spare lies in the blocked channel rows or the channel mouths. More clusters stand at the medians of equal slices, taken in x, of the registers of the control units, where a fix is most likely to land: two at the register file, two at the sequencer, three at the candidate unit, two at the result path and one at the APB slave. On the floorplan of release 1.2 that gives 32 grid sites and 10 unit sites, 42 clusters of 672 spare cells (588 gates and 84 flip-flops), 1.2% of the 57,860 cells of the synthesized netlist.
+
+Every gate input and every flip-flop data input is tied to an ``sg13g2_tielo``, at most eight pins a tie cell, which is the Liberty fanout limit, and every gate output is left unconnected. A tied-low input holds each gate's output at a constant level, so the spares do not switch. The gates and the tie cells are kept out of the repairs (dont_touch), which would otherwise resize or remove cells that drive nothing. The spare flip-flops take the clock, reset and scan enable of an ungated core-clock register (the APB cluster's take those of an APB register), so the clock tree builder and the reset tree treat them as sinks like every other flop, and the stitcher puts them into the scan chains. They are not kept out of the repairs, because the tree builder must connect their clock pins. In the base each spare flop loads its tied data input in every cycle, so it holds 0, and it shifts like every other flop of its chain.
+
+A change joins a spare gate by connecting its inputs and output to the nets of the change and leaving its tie cell with fewer loads. A spare flop in the domain of its cluster needs only its data input and output joined. For a register on a gated clock its clock pin moves to a leaf net of that gate's tree, and for a register without reset its reset pin moves to a tie-high net of a neighbouring register. A spare flop stays in its place in its chain, so the chains keep their lengths. A spare that moves to another clock tree shifts between two trees, and sign-off's shift mode times that hop like any other.
+
+Sign-off needs no entry for the spares. A spare gate's inputs are driven by tie cells and its output drives no net, so it makes no unread input, constant output or badly driven net, and a spare flip-flop is a clocked, reset and scanned register whose data input is tied low. Equivalence compares registers by their next state from matching start states, and a spare flop, which feeds nothing but the next flop's scan input, does not reach any output in functional mode.
+
+The spares add 42 x 292.1 = 12,268 um2 with their tie cells, 1.2% of the 1.061 mm2 of the scan netlist, and 840 instances with the tie cells. The cell ceiling of the limits counts the synthesized netlist, which the spares do not change; with them the placed logic is 58,700 cells, still under the ceiling of 64,000. Their leakage is 42 x 3.6 = 0.15 uW at the typical corner. Only the spare flip-flops' clock pins switch, which the power of the release run gives.
+
+Metal-only changes
+------------------
+
+A change after the base is made is written as a patch to the RTL and the testbench in ``eco/`` and carried out on the routed database of the base release by a scripted stage, so that the base layers stay exactly as they are. ``make eco-src`` applies the patches to a copy of the frozen RTL and bench, and synthesis of that copy gives the netlist against which the changed layout is proved. The change stage starts from the base release's final database and runs as a flow variant of its own:
+
+1. It maps the change's new registers and gates onto the nearest unused spare cells of their kinds and joins their pins to the nets of the change. The nets are found from the synthesized names of registers and ports, which the layout keeps.
+2. It keeps every base cell where it is, with its master. A timing repair in the change may only use spare cells and wires.
+3. It starts an incremental global route, removes the wires of every net whose pins changed, ends the incremental route and routes those nets in detail.
+4. The flow's finish then writes the GDS, the DEF and the reports as for any layout.
+
+Sign-off judges the changed layout with its own configuration, which includes the locked limits, proves it equal to the synthesized changed RTL, and compares its base layers with the base release's final layout: cells, places, masters, fill, pins, pin order and outline must be unchanged.
+
+Release 1.4 adds ``DIRECT_OFF`` in this way. The change needs six registers and some gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - unit
+     - clock and reset
+     - next state
+   * - ``direct_off_hold``
+     - APB slave
+     - ``apb_pclk``, no reset
+     - ``apb_pwdata[16]`` when an access starts, like the held write data
+   * - ``read_reg[16]``
+     - APB slave
+     - ``apb_pclk``, APB reset
+     - ``response_data[16]`` in the access phase, like bits 15:0
+   * - ``direct_off_reg``
+     - register file
+     - ``clk``, core reset
+     - the held bit in a write of ``FRACTION``
+   * - ``response_data_reg[16]``
+     - register file
+     - the response clock gate, no reset
+     - ``direct_off_reg`` in a read of ``FRACTION``, 0 otherwise
+   * - ``mb_direct_off``
+     - candidate unit
+     - the MB context clock gate, core reset
+     - ``direct_off_reg`` at the MB start
+   * - ``finish_direct_off``
+     - candidate unit
+     - the finish clock gate, core reset
+     - ``mb_direct_off`` at the interpolated issue
+
+The three comparisons of a cost with the direct cost each take ``finish_direct_off`` as an OR term, so that with the bit set the direct cost never wins. The decision sits after the finish registers, because the next MB may start before the current MB's interpolated cost returns, so the bit travels with the MB from its start to its decision, as the vectors and costs do.
+
 RTL freeze
 ----------
 

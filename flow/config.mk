@@ -50,7 +50,17 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_taps.tcl
 export SCAN_CHAINS = 8
 export SCAN_SYNC_FIRST_STAGES = *sync?stage_1*
 export SCAN_OTHER_CLOCK_DRIVERS = *u_apb_clock_mux*
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_hooks.tcl
+
+# Spare cells
+# Clusters on a grid of 300 by 200 um over the standard-cell area, and more at the medians of
+# the control units' registers, where a functional change is most likely to land. The APB
+# unit's cluster takes the APB clock and reset.
+export SPARE_PITCH_X = 300
+export SPARE_PITCH_Y = 200
+export SPARE_UNITS = u_registers 2 u_sequencer 2 u_candidate 3 u_result 2 u_apb 1
+export SPARE_REFERENCE_FLOP = u_registers.running$$_DFF_PP0_
+export SPARE_DOMAIN_FLOPS = u_apb u_apb.ready_reg$$_DFFE_PP0P_
 
 # Placement
 export PLACE_DENSITY = 0.60
