@@ -27,6 +27,7 @@ FLOW_ORFS_CALL = $(FLOW_PNR_SETTINGS) $(MAKE) --no-print-directory -f $(FLOW_HOM
 FLOW_ORFS = $(FLOW_ORFS_CALL) -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 FLOW_PLACE_HOOKS = $(addprefix flow/,floorplan.tcl pins.tcl keepouts.tcl pdn.tcl pdn_hotspots.tcl pdn_hotspots_read.tcl supply_taps.tcl \
+  global_place_hooks.tcl spare_cells.tcl \
   scan_replace.tcl scan_stitch.tcl reset_tree.tcl make_tracks.tcl fastroute.tcl capture_registers.tcl)
 FLOW_SOURCES = $(FLOW_CONFIG) $(FLOW_PLACE_HOOKS) $(wildcard constraints/*.sdc) $(wildcard flow/hotspots*.tsv)
 FLOW_CTS_HOOKS = flow/clock_tree.tcl flow/cts_repair.tcl flow/clock_spread.tcl flow/port_buffers.tcl
@@ -210,3 +211,37 @@ clock-check-cases: $(CLOCK_CHECK_DEF)
 	  fi; \
 	  grep -E '^check: (FAIL|cannot)' $(CLOCK_CHECK_LOGS)/case.log; \
 	done; echo "clock-check-cases: every bad case failed"
+
+# Metal-only change of release 1.4, as a flow variant of its own on the final database of
+# release 1.3: the change stage writes 6_1_fill.odb, and the stock finish makes the reports,
+# the DEF and the GDS from it
+FLOW_CHANGE = direct_off
+FLOW_CHANGE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/abakan_fme/$(FLOW_CHANGE)
+FLOW_CHANGE_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/abakan_fme/$(FLOW_CHANGE)
+FLOW_CHANGE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/abakan_fme/$(FLOW_CHANGE)
+FLOW_CHANGE_SCRIPT = eco/$(FLOW_CHANGE).tcl
+
+$(FLOW_CHANGE_RESULTS)/6_1_fill.odb: $(FLOW_ECO_RESULTS)/6_final.gds flow/metal_eco.tcl $(FLOW_CHANGE_SCRIPT) flow/global_route.tcl
+	@mkdir -p $(FLOW_CHANGE_RESULTS) $(FLOW_CHANGE_LOGS) $(FLOW_CHANGE_REPORTS)
+	rm -f $(FLOW_CHANGE_RESULTS)/*
+	ECO_INPUT_ODB=$(FLOW_ECO_RESULTS)/6_final.odb ECO_OUTPUT_ODB=$(FLOW_CHANGE_RESULTS)/6_1_fill.tmp.odb \
+	ECO_CHANGE=$(FLOW_CHANGE_SCRIPT) ECO_ROUTE_SETTINGS=flow/global_route.tcl ECO_REPORTS=$(FLOW_CHANGE_REPORTS) \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(FLOW_PNR) -threads $(or $(NUM_CORES),8) -exit flow/metal_eco.tcl > $(FLOW_CHANGE_LOGS)/6_0_change.log 2>&1 \
+	  || { grep -E '^eco:|ERROR' $(FLOW_CHANGE_LOGS)/6_0_change.log | tail -n 30; exit 1; }
+	grep -E '^eco:' $(FLOW_CHANGE_LOGS)/6_0_change.log | tail -n 60
+	cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_CHANGE_RESULTS)/5_route.sdc
+	cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_CHANGE_RESULTS)/6_1_fill.sdc
+	mv $(FLOW_CHANGE_RESULTS)/6_1_fill.tmp.odb $@
+
+$(FLOW_CHANGE_RESULTS)/6_final.gds: $(FLOW_CHANGE_RESULTS)/6_1_fill.odb
+	rm -f $(FLOW_CHANGE_RESULTS)/6_final.*
+	$(FLOW_ORFS_CALL) FLOW_VARIANT=$(FLOW_CHANGE) -o $(abspath $(FLOW_CHANGE_RESULTS))/6_1_fill.odb \
+	  -o $(abspath $(FLOW_CHANGE_RESULTS))/6_1_fill.sdc -o $(abspath $(FLOW_CHANGE_RESULTS))/5_route.sdc \
+	  do-6_final.sdc do-6_report do-gds
+
+$(FLOW_CHANGE_RESULTS)/6_final.def: $(FLOW_CHANGE_RESULTS)/6_final.gds
+	@test -f $@
+
+.PHONY: change-gds
+change-gds: $(FLOW_CHANGE_RESULTS)/6_final.gds $(FLOW_CHANGE_RESULTS)/6_final.def

@@ -41,3 +41,19 @@ $(SYNTH_DIR)/width_%/abakan_fme.v: $(SYNTH_INPUTS)
 	  $(addprefix $(SYNTH_DIR)/width_$*/rtl/,$(notdir $(SYNTH_SOURCES))) > $(SYNTH_DIR)/width_$*/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/width_$*/synth.log; echo "synth: failed, see $(SYNTH_DIR)/width_$*/synth.log"; exit 1; }
 	@grep -E '\[FLOW-04[02]\]' $(SYNTH_DIR)/width_$*/synth.log | sed 's/^/# /' >> $(SYNTH_DIR)/width_$*/abakan_fme.counts
+
+# Synthesize the RTL of the metal-only change, patched into a copy by make eco-src
+# Its netlist is what equivalence proves the changed layout against; nothing is laid out from it.
+ECO_SYNTH_DIR := $(BUILD)/eco/synth
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_DIR)/abakan_fme.v
+
+$(ECO_SYNTH_DIR)/abakan_fme.v: $(BUILD)/eco/src/applied.txt tools/synth.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@echo "synth: the changed RTL in $(BUILD)/eco/src/rtl"
+	@gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(SYNTH_SDC) $(BUILD)/eco/src/rtl $$(ls $(BUILD)/eco/src/rtl/*.v | sort) \
+	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; echo "synth: failed, see $(ECO_SYNTH_DIR)/synth.log"; exit 1; }
+	@grep -E '\[FLOW-04[02]\]' $(ECO_SYNTH_DIR)/synth.log | sed 's/^/# /' >> $(ECO_SYNTH_DIR)/abakan_fme.counts
+	@cat $(ECO_SYNTH_DIR)/abakan_fme.counts
