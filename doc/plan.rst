@@ -291,6 +291,8 @@ The testbench sees only the ports and checks every result field against the refe
      - every register, reset values, unmapped addresses, read-only writes, counter clears, back-to-back accesses with the handshake's least length
    * - ``test=reset``
      - each reset alone in mid-traffic, in the half-sample step and in every cycle of an APB transfer, both together, each at its minimum length, an access in the first cycle after each reset
+   * - ``test=directoff``
+     - release 1.4 bench only: ``DIRECT_OFF`` read back with the scale factor, set before MBs in which the direct mode has the least cost, set and cleared while an MB runs and as an MB starts, with unavailable direct pairs and ``DIRECT_ERRORS`` counting, and across each reset; each fallback mode must replace the direct mode in at least two MBs
 
 The review table (design review page) names the run that covers each finding. Gate-level runs of every bench run, from random start states, are part of sign-off.
 
@@ -474,29 +476,31 @@ From release 1.3 the base layers carry spare gates and flip-flops, so that a fun
      - a register's load enable, a select
    * - ``sg13g2_xor2_1``
      - one
-     - a counter or adder bit, a comparison
+     - a counter or adder bit, a one-bit comparison
    * - ``sg13g2_sdfrbpq_1``
      - two
      - a state or register bit, a scan flip-flop with reset like every flop of the block
 
-The mix follows the fixes this block is likely to need: a missed term in a decode, an enable or a decision (the control units are decodes, enables and comparisons), a register bit added to the register file or to the per-MB context, a wrong polarity, a counter bit, and a hold or drive repair on the wires that such a change adds. The block's datapath is wide and regular, and a fix there would need more gates than spares can give, so the spares serve the control path.
+The mix follows the fixes this block is likely to need: a missed term in a decode, an enable or a decision (the control units are decodes, enables and comparisons), a register bit added to the register file or to the per-MB context, a wrong polarity, a counter bit, and a hold or drive repair on the wires that such a change adds. A new comparison of a multi-bit value needs an XOR a bit and a reduction, so the spares add a term to an existing comparison's result rather than build a new one. The block's datapath is wide and regular, and a fix there would need more gates than spares can give, so the spares serve the control path.
 
-Each cluster is placed as a row of cells at its site, and detailed placement legalizes the row beside the logic already there. Sites lie on a grid of 300 by 200 um over the core, offset by half a pitch from its edges, and a site that falls on a macro, within 15 um of a macro's edge or on a placement blockage is dropped, so no spare lies in the blocked channel rows or the channel mouths. More clusters stand at the medians of equal slices, taken in x, of the registers of the control units, where a fix is most likely to land: two at the register file, two at the sequencer, three at the candidate unit, two at the result path and one at the APB slave. On the floorplan of release 1.2 that gives 32 grid sites and 10 unit sites, 42 clusters of 672 spare cells (588 gates and 84 flip-flops), 1.2% of the 57,860 cells of the synthesized netlist.
+Each cluster is placed as a row of cells, 77 um long, east of its site, and detailed placement legalizes the row beside the logic already there. Sites lie on a grid of 300 by 200 um over the core, offset by half a pitch from its edges. A site is dropped where any part of its row would lie on a macro, within 20 um of a macro's edge, on a placement blockage or in the rows of the current-MB SRAMs (20 um above and below them, across the core), so no spare lies in the blocked channel rows, the channel mouths, beside a stack's side or where the buses cross the current-MB row. These are the places that the hot-spot rules keep free of straps for the same reason. More clusters stand at the medians of equal slices, taken in x, of the registers of the control units, where a fix is most likely to land: two at the register file, two at the sequencer, three at the candidate unit, two at the result path and two at the APB slave. On the floorplan of release 1.2 that gives 30 grid sites and 10 unit sites (one of the sequencer's falls in the current-MB row and is dropped), 40 clusters of 640 spare cells (560 gates and 80 flip-flops), 1.1% of the 57,860 cells of the synthesized netlist.
 
-Every gate input and every flip-flop data input is tied to an ``sg13g2_tielo``, at most eight pins a tie cell, which is the Liberty fanout limit, and every gate output is left unconnected. A tied-low input holds each gate's output at a constant level, so the spares do not switch. The gates and the tie cells are kept out of the repairs (dont_touch), which would otherwise resize or remove cells that drive nothing. The spare flip-flops take the clock, reset and scan enable of an ungated core-clock register (the APB cluster's take those of an APB register), so the clock tree builder and the reset tree treat them as sinks like every other flop, and the stitcher puts them into the scan chains. They are not kept out of the repairs, because the tree builder must connect their clock pins. In the base each spare flop loads its tied data input in every cycle, so it holds 0, and it shifts like every other flop of its chain.
+Every gate input and every flip-flop data input is tied to an ``sg13g2_tielo``, at most eight pins a tie cell, which is the Liberty fanout limit, and every gate output is left unconnected. A tied-low input holds each gate's output at a constant level, so the spares do not switch. The gates and the tie cells are kept out of the repairs (dont_touch), which would otherwise resize or remove cells that drive nothing. The gates and tie cells are joined to the supplies before they are kept out of the repairs, because a cell kept out takes no new connection. The spare flip-flops take the clock, reset and scan enable of an ungated core-clock register (the APB clusters' take those of an APB register), so the clock tree builder and the reset tree treat them as sinks like every other flop, and the stitcher puts them into the scan chains. They are not kept out of the repairs, because the tree builder must connect their clock pins. In the base each spare flop loads its tied data input in every cycle, so it holds 0, and it shifts like every other flop of its chain. With the 80 spare flops the 9,285 flops form eight chains of 1,160 or 1,161.
 
-A change joins a spare gate by connecting its inputs and output to the nets of the change and leaving its tie cell with fewer loads. A spare flop in the domain of its cluster needs only its data input and output joined. For a register on a gated clock its clock pin moves to a leaf net of that gate's tree, and for a register without reset its reset pin moves to a tie-high net of a neighbouring register. A spare flop stays in its place in its chain, so the chains keep their lengths. A spare that moves to another clock tree shifts between two trees, and sign-off's shift mode times that hop like any other.
+A change joins a spare gate by connecting its inputs and output to the nets of the change and leaving its tie cell with fewer loads. A spare flop in the domain of its cluster needs only its data input and output joined. For a register on a gated clock its clock pin moves to a leaf net of that gate's tree, and for a register without reset its reset pin moves to a tie-high net of a neighbouring register. A spare flop stays in its place in its chain, so the chains keep their lengths. A spare that moves to another clock tree shifts between two trees, and sign-off's shift mode times that hop like any other. A register on the APB clock takes a flop of an APB cluster, because a core flop moved onto the APB tree would shift between two trees at both of its chain neighbours.
+
+A new load never takes a net past the Liberty fanout limit of eight. It joins the copy of the net (the net itself, a net behind one of its buffers, a leaf of the same clock gate's tree or another tie of the same level) that has a free load and lies nearest, and where every copy is full and the net comes from an inverter, a spare inverter rebuilds it from the inverter's input. A hold miss on a new path is repaired with spare buffers on the path's data pin.
 
 Sign-off needs no entry for the spares. A spare gate's inputs are driven by tie cells and its output drives no net, so it makes no unread input, constant output or badly driven net, and a spare flip-flop is a clocked, reset and scanned register whose data input is tied low. Equivalence compares registers by their next state from matching start states, and a spare flop, which feeds nothing but the next flop's scan input, does not reach any output in functional mode.
 
-The spares add 42 x 292.1 = 12,268 um2 with their tie cells, 1.2% of the 1.061 mm2 of the scan netlist, and 840 instances with the tie cells. The cell ceiling of the limits counts the synthesized netlist, which the spares do not change; with them the placed logic is 58,700 cells, still under the ceiling of 64,000. Their leakage is 42 x 3.6 = 0.15 uW at the typical corner. Only the spare flip-flops' clock pins switch, which the power of the release run gives.
+The spares add 40 x 292.1 = 11,684 um2 with their tie cells, 1.1% of the 1.061 mm2 of the scan netlist, and 800 instances. The cell ceiling of the limits counts the synthesized netlist, which the spares do not change (57,860 cells against 64,000); the placed instance count, which no limit bounds, rises by the same 800. Their leakage is 40 x 3.6 = 0.15 uW at the typical corner. The spare gates never switch. The spare flip-flops' clock pins switch in every cycle, about 3.4 uW each from the Liberty tables at 137.1 MHz, or 0.27 mW for the 80 (0.2% of the virus power), and each flop's scan input follows the functional data of the flop before it in its chain, which it does not pass on while scan enable is low.
 
 Metal-only changes
 ------------------
 
 A change after the base is made is written as a patch to the RTL and the testbench in ``eco/`` and carried out on the routed database of the base release by a scripted stage, so that the base layers stay exactly as they are. ``make eco-src`` applies the patches to a copy of the frozen RTL and bench, and synthesis of that copy gives the netlist against which the changed layout is proved. The change stage starts from the base release's final database and runs as a flow variant of its own:
 
-1. It maps the change's new registers and gates onto the nearest unused spare cells of their kinds and joins their pins to the nets of the change. The nets are found from the synthesized names of registers and ports, which the layout keeps.
+1. It maps the change's new registers and gates onto the nearest unused spare cells of their kinds and joins their pins to the nets of the change. The nets are found from the synthesized names of registers and ports, which the layout keeps. Each spare it takes is released from the repairs' keep-out mark first, since a cell under that mark takes no new connection.
 2. It keeps every base cell where it is, with its master. A timing repair in the change may only use spare cells and wires.
 3. It starts an incremental global route, removes the wires of every net whose pins changed, ends the incremental route and routes those nets in detail.
 4. The flow's finish then writes the GDS, the DEF and the reports as for any layout.

@@ -55,10 +55,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_hooks.tcl
 # Spare cells
 # Clusters on a grid of 300 by 200 um over the standard-cell area, and more at the medians of
 # the control units' registers, where a functional change is most likely to land. The APB
-# unit's cluster takes the APB clock and reset.
+# unit's clusters take the APB clock and reset.
 export SPARE_PITCH_X = 300
 export SPARE_PITCH_Y = 200
-export SPARE_UNITS = u_registers 2 u_sequencer 2 u_candidate 3 u_result 2 u_apb 1
+export SPARE_UNITS = u_registers 2 u_sequencer 2 u_candidate 3 u_result 2 u_apb 2
+export SPARE_ROW_MACRO = $(SRAM_SOURCE)
 export SPARE_REFERENCE_FLOP = u_registers.running$$_DFF_PP0_
 export SPARE_DOMAIN_FLOPS = u_apb u_apb.ready_reg$$_DFFE_PP0P_
 

@@ -55,7 +55,7 @@ foreach {unit name} $::env(SPARE_DOMAIN_FLOPS) {
 # Collect the keep-out boxes
 # Macros with a margin beyond their halo, and every placement blockage, hard (the channel rows)
 # or soft (the channel mouths).
-set margin [expr {round(15 * $dbu)}]
+set margin [expr {round(20 * $dbu)}]
 set ::spare_core $core
 set ::spare_keepouts {}
 foreach inst [$block getInsts] {
@@ -70,14 +70,34 @@ foreach blockage [$block getBlockages] {
   lappend ::spare_keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Keep the current-MB row's rows clear across the core
+# Buses between the south band and the spine cross that row in its centre gap and round its
+# ends, where global routing is tightest, so no spare row lies beside it.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SPARE_ROW_MACRO)} {
+    set box [$inst getBBox]
+    lappend ::spare_keepouts [list [$core xMin] [expr {[$box yMin] - $margin}] [$core xMax] [expr {[$box yMax] + $margin}]]
+  }
+}
+
+# Measure a cluster's row
+set row_width 0
+foreach {suffix master_name} $spare_gates {
+  incr row_width [[$db findMaster $master_name] getWidth]
+}
+incr row_width [expr {[llength $spare_flops] * [$flop_master getWidth] + 4 * [$tie_master getWidth]}]
+set ::spare_row_width $row_width
+
+# Tell whether a cluster's whole row lies clear of every keep-out
 proc spare_site_free {x y} {
   set core $::spare_core
-  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+  set right [expr {$x + $::spare_row_width}]
+  if {$x < [$core xMin] || $right > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
     return 0
   }
   foreach box $::spare_keepouts {
     lassign $box x1 y1 x2 y2
-    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+    if {$right >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
       return 0
     }
   }
@@ -169,7 +189,7 @@ foreach site $sites {
   set tie_index 0
   for {set first 0} {$first < [llength $pins]} {incr first $tie_limit} {
     set tie [odb::dbInst_create $block $tie_master ${name}_tie_$tie_index]
-    set tie_net [odb::dbNet_create $block ${name}_tie_$tie_index]
+    set tie_net [odb::dbNet_create $block ${name}_low_$tie_index]
     [$tie findITerm L_LO] connect $tie_net
     foreach iterm [lrange $pins $first [expr {$first + $tie_limit - 1}]] {
       $iterm connect $tie_net
@@ -179,17 +199,22 @@ foreach site $sites {
     incr tie_count
   }
 
-  # Place the row and keep the gates and ties out of the repairs
+  # Place the row
   set row_x $x
   foreach inst $cells {
     $inst setLocation $row_x $y
     $inst setPlacementStatus PLACED
     incr row_x [[$inst getMaster] getWidth]
-    if {![string match *_flop_* [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
   }
   puts "spare: cluster $name at ([expr {$x / $dbu}], [expr {$y / $dbu}])"
   incr index
+}
+# Join the supplies, then keep the gates and ties out of the repairs
+# The supplies come first, because a dont_touch cell takes no new connection.
+global_connect
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match *_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 puts "spare: $index clusters ($grid_count on the grid), $spare_count spare cells, $tie_count tie cells"
