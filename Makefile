@@ -158,3 +158,48 @@ $(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(wildcard rtl/*.v rtl/*.vh tb/*.sv)
 	  patch --quiet --no-backup-if-mismatch -d $(ECO_SRC) -p1 < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
 	printf '%s\n' $(ECO_PATCHES) > $@
+
+# Sign-off's function checks on the changed RTL and bench
+.PHONY: eco-function eco-mutants
+eco-function: eco-src
+	rm -rf $(BUILD)/eco/function
+	signoff run signoff/abakan_fme_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/eco/function
+
+# Each mutant of the new logic must fail the bench
+# A mutant is a patch on the changed copy. Its copy gets a design file and a configuration of its
+# own, which differ from the change's only in the copy's paths.
+ECO_MUTANTS = $(sort $(wildcard tests/cases/direct_off_mutant_*.patch))
+eco-mutants: eco-src
+	@status=0; for mutant in $(ECO_MUTANTS); do \
+	  name=$$(basename $$mutant .patch); folder=$(BUILD)/eco/mutants/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$folder/; \
+	  patch --quiet --no-backup-if-mismatch -d $$folder -p1 < $$mutant || { echo "$$name: does not apply"; status=1; continue; }; \
+	  sed 's|build/eco/src/|'$$folder'/|g' eco/design.json > $$folder/design.json; \
+	  printf 'include = "signoff/abakan_fme.block.toml"\ndesign = "%s/design.json"\n' $$folder > $$folder/mutant.toml; \
+	  if signoff run $$folder/mutant.toml --only bench --out $$folder/run > $$folder/run.log 2>&1; then \
+	    echo "$$name: the bench passed, but must fail"; status=1; \
+	  else echo "$$name: the bench fails: $$(grep -E '^(ERROR|FAIL) +bench' $$folder/run.log | head -n 1 | tr -s ' ')"; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "eco-mutants: FAIL"; exit 1; fi; echo "eco-mutants: every mutant of the new logic fails the bench"
+
+# Release 1.3's routed database, rebuilt exactly
+# The final DEF of the base layout, without comments or a date, must have the digest committed
+# for release 1.3, so that the change of release 1.4 starts from the same database.
+BASE_DEF ?= $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.def
+BASE_DIGEST = runs/release13_final_def.sha256
+.PHONY: base-def-check base-def-check-case
+base-def-check:
+	@test -f $(BASE_DEF) || { echo "base-def: no DEF $(BASE_DEF)"; exit 1; }
+	@made=$$(grep -v -E '^(#|DATE )' $(BASE_DEF) | sha256sum | cut -d' ' -f1); \
+	  committed=$$(grep -v '^#' $(BASE_DIGEST) | head -n 1); \
+	  echo "base-def: built $$made"; echo "base-def: release 1.3 $$committed"; \
+	  test -n "$$committed" -a "$$made" = "$$committed" || { echo "base-def: FAIL, the base differs from release 1.3"; exit 1; }; \
+	  echo "base-def: the base is release 1.3's final DEF"
+
+# The check must fail on a DEF with one cell moved
+base-def-check-case:
+	@mkdir -p $(BUILD)/eco
+	@sed -f tests/cases/base_def_moved_cell.sed $(BASE_DEF) > $(BUILD)/eco/moved.def
+	@if $(MAKE) --no-print-directory base-def-check BASE_DEF=$(BUILD)/eco/moved.def; then \
+	  echo "base-def: the bad case passed"; exit 1; fi
+	@echo "base-def: the bad case failed as it must"

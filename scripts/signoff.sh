@@ -65,6 +65,23 @@ step round-summary make round-summary
 # Hand-off views
 step handoff make handoff
 
+# Release 1.4: the metal-only change on the final layout above
+# The base must be release 1.3's routed database exactly, then the change is made on it and
+# judged with its own configuration, and the project's own checks are run on the changed layout.
+CHANGE=$BUILD/flow/results/ihp-sg13g2/abakan_fme/direct_off
+step base-def make base-def-check
+step eco-src make eco-src
+step eco-synth make eco-synth
+step change make change-gds
+step change-verdict signoff run signoff/abakan_fme_eco.toml --out "$BUILD/signoff/abakan_fme_eco"
+grep -E '^SIGNOFF' "$LOG/change-verdict.log"
+step change-mutants make eco-mutants
+step change-clock-check make clock-check CLOCK_CHECK_DEF="$CHANGE/6_final.def" CLOCK_CHECK_LOGS="$BUILD/eco/clock_check"
+step change-scan-shift make scan-shift SCAN_DB="$CHANGE/6_final.odb" SCAN_DIR="$BUILD/eco/scan"
+step change-xcheck-netlist make xcheck-netlist XCHECK_NETLIST="$CHANGE/6_final.odb" XCHECK_DIR="$BUILD/eco/xcheck"
+step change-equiv make eco-equiv
+step change-virus-ir make virus-trace-ir VIRUS_LAYOUT="$CHANGE" VIRUS_SIGNOFF="$BUILD/signoff/abakan_fme_eco"
+
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -3,9 +3,10 @@
 include = "signoff/abakan_fme.block.toml"
 design = "eco/design.json"
 
-# The change's flow variant
+# The change's flow variant, and the final layout of release 1.3 that it starts from
 [vars]
 layout = "build/flow/results/ihp-sg13g2/abakan_fme/direct_off"
+base = "build/flow/results/ihp-sg13g2/abakan_fme/eco"
 
 [files]
 synth = "build/eco/synth/abakan_fme.v"
@@ -28,3 +29,30 @@ reason = "registers are word-aligned, and no register field but DIRECT_OFF (bit 
 what = "constant_output"
 names = ["apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
 reason = "no register field reaches above bit 16, and unused bits read as 0"
+
+# The change keeps the base layers of release 1.3
+[frozen]
+start = "$base/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 is a metal-only revision of release 1.3: the spare cells take the change, and only wires and vias may differ"
+
+# A change that moves one base cell must fail the frozen check
+[[fault]]
+patch = "tests/cases/eco_moved_cell.patch"
+build = "make -o build/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.gds change-gds"
+fails = "frozen"
+needs = ["build/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.odb", "build/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.def", "build/flow/results/ihp-sg13g2/abakan_fme/eco/6_1_fill.sdc"]
+
+# Held APB access and response
+# The change's held bit and its read-back bit are spare flops, named as the change stage's report
+# gives them: spare_apb_1_flop_0 holds DIRECT_OFF from the write, and spare_grid_0_flop_1 is bit 16
+# of the response.
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.address_hold", "u_apb.write_hold", "u_apb.data_hold", "spare_apb_1_flop_0"]
+reason = "held APB address, direction and write data (DIRECT_OFF included), stable from before the request rises until the acknowledge is seen, and read only in the cycle the synchronized request is accepted"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_data_reg", "u_registers.response_error_reg", "spare_grid_0_flop_1"]
+reason = "held read data (bit 16 included) and error, stable from before the acknowledge rises until the next request is accepted, and captured only when the synchronized acknowledge is seen"
