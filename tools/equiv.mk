@@ -72,3 +72,10 @@ equiv-case: $(if $(EQUIV_STITCHED),,$(EQUIV_NETLIST))
 	  echo "equiv: the bad case passed"; exit 1; fi
 	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/case/eqcheck.out || { echo "equiv: the bad case ended without a difference"; exit 1; }
 	@echo "equiv: the bad case failed as it must"
+
+# Prove the changed layout against the changed RTL
+.PHONY: eco-equiv
+eco-equiv: $(BUILD)/eco/synth/abakan_fme.v
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(BUILD)/eco/equiv EQUIV_RTL_DIR=$(BUILD)/eco/src/rtl \
+	  EQUIV_SOURCES="$$(ls $(BUILD)/eco/src/rtl/*.v | sort | tr '\n' ' ')" EQUIV_STAGES=$(BUILD)/eco/synth/stages \
+	  EQUIV_NETLIST=$(FLOW_CHANGE_RESULTS)/6_final.odb
