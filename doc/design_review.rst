@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before the RTL was written, and a second set of cases was worked through the plan afterwards. Each finding below is a fault that a concrete case showed. The table gives the case, its severity, what the specification now says, and the bench run or flow run that covers it. Findings R23 to R28 come from a review of the grid change of release 1.1, and findings R29 to R37 from a review of the floorplan change of release 1.2, each made from the specification and the change alone. Bench runs are named by their plusargs (``test=edge`` is the run started with ``+test=edge``).
+The plan was reviewed against the requirements before the RTL was written, and a second set of cases was worked through the plan afterwards. Each finding below is a fault that a concrete case showed. The table gives the case, its severity, what the specification now says, and the bench run or flow run that covers it. Findings R23 to R28 come from a review of the grid change of release 1.1, findings R29 to R37 from a review of the floorplan change of release 1.2, and findings R38 to R49 from a review of the spare cells of release 1.3 and the metal-only change of release 1.4, each made from the specification and the change alone. Bench runs are named by their plusargs (``test=edge`` is the run started with ``+test=edge``).
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,63 @@ The plan was reviewed against the requirements before the RTL was written, and a
      - minor
      - The pins are spread from the corner up to 15 um below the stack's foot, taken from the placed banks.
      - The pin step of every layout, which stops with an error if a port is left unplaced, and the pin-order check of each stage (edge, order and layer against the committed pin order file); the pins' distance below the stack is set by the pin step and not checked on its own
+   * - R38
+     - Change stage: every spare gate and tie cell is kept out of the repairs, and a cell under that mark refuses a new connection, so the first join of a spare stops the stage.
+     - serious
+     - The change stage releases each spare it takes before joining it (specification, Metal-only changes).
+     - The change stage of runs R31 and R35, which joins 28 spares
+   * - R39
+     - Spare cells: a cell kept out of the repairs takes no supply connection either, so spares made that way before the supplies are joined would leave their supply pins open.
+     - serious
+     - The spare step joins the supplies first and only then marks the gates and ties (specification, Spare cells).
+     - Run R30: every supply pin of the 800 spare cells on a net; sign-off's grid check of runs R33 and R35; the floorplan check's supply count at every stage
+   * - R40
+     - DIRECT_OFF: the change had no bench or model, and the frozen bench writes random data to FRACTION, so bit 16 would set the new mode and every check of such an MB would fail.
+     - serious
+     - A bench and model patch in eco/ gives the model the bit, widens the FRACTION mask and adds the run ``test=directoff``.
+     - ``test=directoff`` and the whole bench on the changed RTL (runs R31 and R35), and six mutants of the new logic, each failing the bench (``make eco-mutants``)
+   * - R41
+     - Spare cells: one APB cluster gives two APB-clock flops, which DIRECT_OFF takes both, so a later fix on the APB side would need a core flop moved onto the APB tree and shifting between two trees.
+     - moderate
+     - Two clusters stand at the APB slave, and the specification states that an APB register takes an APB cluster's flop.
+     - Run R35: the change stage leaves 2 APB-clock spare flops unused
+   * - R42
+     - Change stage: new loads join enable, address and clock-leaf nets that already carry up to eight loads, which would break the Liberty fanout limit.
+     - moderate
+     - Each new input joins the copy of its net (behind a buffer, another leaf of the same gate's tree, another tie of the same level) with a free load, and a full net from an inverter is rebuilt from the inverter's input with a spare inverter.
+     - Sign-off's electrical check of runs R31 and R35 (no pin over its fanout, load or slew limit); the change stage's report of each join
+   * - R43
+     - Change stage: a path between two spare flops on different clock trees, or a moved flop's scan neighbours, can miss hold, and the stage has no repair of its own.
+     - moderate
+     - Hold is judged by the sign-off run in both modes at every corner; a miss is repaired with spare buffers on the data pin.
+     - Sign-off's slack check of runs R31 and R35 in both modes at every corner, with no repair needed
+   * - R44
+     - Spare cells: the hot-spot lists committed for release 1.2 were made on layouts without spares, so they would not be found again.
+     - moderate
+     - The rounds are made again on the layouts with spares and the lists committed anew.
+     - Run R32 (two rounds with spares); ``make hotspot-lists-check`` in the release run R34
+   * - R45
+     - Spare cells: the placed count was given as the synthesized count plus the spares, though the placed design holds some 72,500 cells.
+     - minor
+     - The specification gives the 800 added instances and keeps the cell ceiling tied to the synthesized netlist.
+     - Run R33 (placed cells in sign-off's placement figures)
+   * - R46
+     - Spare cells: no chain lengths were given, and the spare flops change them.
+     - minor
+     - The specification gives eight chains of 1,160 or 1,161 flops.
+     - ``make scan-shift`` on the layouts of runs R34 and R36
+   * - R47
+     - Spare cells: one XOR a cluster cannot build a new multi-bit comparison.
+     - minor
+     - The mix names a one-bit comparison, or a term on an existing comparison's result.
+     - The specification's table (no run needed)
+   * - R48
+     - Spare cells: the spare flops' clock pins switch in every cycle, so the claim that spares do not switch was incomplete.
+     - minor
+     - The specification gives about 0.27 mW for the 80 spare flops and the measured power of the release run.
+     - Run R33: power against run R28
+   * - R49
+     - Spare cells: the site test looked at one point, so a cluster's 77 um row could reach a channel mouth, and grid sites fell in the current-MB row's rows where every layout overflowed.
+     - minor
+     - The whole row must clear every keep-out, within 20 um of a macro, and the current-MB rows are kept free across the core.
+     - Run R30: cluster sites of the spare step; the global route of every round of run R32
