@@ -39,6 +39,10 @@ PLACED=$BUILD/flow/results/ihp-sg13g2/abakan_fme/base/3_3_place_gp.def
 # Function on the RTL
 step function verdict "$LOG/function" --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants}
 
+# Function of the metal-only change of release 1.4, and its mutants
+step eco-function make eco-function
+step eco-mutants make eco-mutants
+
 # Synthesis and the flow through global placement
 step synth make synth
 step place make ci-place
