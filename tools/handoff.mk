@@ -131,7 +131,7 @@ $(HANDOFF_ACTIVITY)/obj/bench: $(HANDOFF_DIR)/abakan_fme.v $(HANDOFF_ACTIVITY)/m
 	@echo "handoff: building the bench on $<"
 	@rm -rf $(HANDOFF_ACTIVITY)/obj
 	@mkdir -p $(HANDOFF_LOGS)
-	@verilator --binary --timing --trace -fno-gate --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	@verilator --binary --timing --trace --trace-underscore -fno-gate --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL --x-initial unique --x-assign unique --top-module abakan_fme_tb $(addprefix -I,$(HANDOFF_BENCH_INC)) \
 	  --Mdir $(HANDOFF_ACTIVITY)/obj -o bench -j 4 --output-split 20000 --output-split-cfuncs 1000 \
 	  $(HANDOFF_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
