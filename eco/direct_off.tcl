@@ -174,3 +174,10 @@ foreach compare $compares {
   eco_join $gate B $finish_off
   eco_join $compare D [eco_output $gate X direct_off_$name]
 }
+
+# Report the registers of the change
+foreach {register inst} [list u_apb.direct_off_hold $direct_off_hold u_apb.read_reg\[16\] $read_bit \
+    u_registers.direct_off_reg $direct_off_reg u_registers.response_data_reg\[16\] $response_bit \
+    u_candidate.mb_direct_off $mb_bit u_candidate.finish_direct_off $finish_bit] {
+  puts "eco: register $register is [$inst getName]"
+}

@@ -80,7 +80,12 @@ step change-clock-check make clock-check CLOCK_CHECK_DEF="$CHANGE/6_final.def" C
 step change-scan-shift make scan-shift SCAN_DB="$CHANGE/6_final.odb" SCAN_DIR="$BUILD/eco/scan"
 step change-xcheck-netlist make xcheck-netlist XCHECK_NETLIST="$CHANGE/6_final.odb" XCHECK_DIR="$BUILD/eco/xcheck"
 step change-equiv make eco-equiv
-step change-virus-ir make virus-trace-ir VIRUS_LAYOUT="$CHANGE" VIRUS_SIGNOFF="$BUILD/signoff/abakan_fme_eco"
+step base-def-case make base-def-check-case
+
+# Power of the gate-level virus trace on the changed layout, and the static drop at it
+step change-virus-ir make virus-trace-ir VIRUS_LAYOUT="$CHANGE" VIRUS_RUN="$BUILD/signoff/abakan_fme_eco"
+step change-virus-ir-cases make virus-trace-ir-cases VIRUS_LAYOUT="$CHANGE" VIRUS_RUN="$BUILD/signoff/abakan_fme_eco"
+step change-picture make spare-picture
 
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"

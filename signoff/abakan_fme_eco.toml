@@ -45,11 +45,11 @@ needs = ["build/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.odb", "build/flow
 
 # Held APB access and response
 # The change's held bit and its read-back bit are spare flops, named as the change stage's report
-# gives them: spare_apb_1_flop_0 holds DIRECT_OFF from the write, and spare_grid_0_flop_1 is bit 16
+# gives them: spare_apb_0_flop_1 holds DIRECT_OFF from the write, and spare_grid_0_flop_1 is bit 16
 # of the response.
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.address_hold", "u_apb.write_hold", "u_apb.data_hold", "spare_apb_1_flop_0"]
+from = ["u_apb.address_hold", "u_apb.write_hold", "u_apb.data_hold", "spare_apb_0_flop_1"]
 reason = "held APB address, direction and write data (DIRECT_OFF included), stable from before the request rises until the acknowledge is seen, and read only in the cycle the synchronized request is accepted"
 
 [[crossing]]
