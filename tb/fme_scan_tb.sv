@@ -6,8 +6,8 @@ module fme_scan_tb;
   localparam int CHAINS = 8;
   localparam real CLK_PERIOD = 40.0;
   localparam real APB_PERIOD = 20.0;
-  localparam int LENGTH_MIN = 1150;
-  localparam int LENGTH_MAX = 1151;
+  localparam int LENGTH_MIN = 1160;
+  localparam int LENGTH_MAX = 1161;
   localparam int FLUSH_CYCLES = LENGTH_MAX + 50;
   localparam int WALK_BITS = 1200;
   localparam int RANDOM_BITS = 1200;
@@ -116,7 +116,7 @@ module fme_scan_tb;
   task automatic read_lengths();
     int lowest;
     int highest;
-    lowest = LENGTH_MAX + 1;
+    lowest = 1 << 30;
     highest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("chain_length_%0d=%%d", chain), expected_length[chain])) begin
