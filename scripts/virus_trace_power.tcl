@@ -87,7 +87,7 @@ while {[gets $table line] >= 0} {
   } elseif {$kind eq "pin" && [dict exists $pin_by_name $name]} {
     set pin [dict get $pin_by_name $name]
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
       dict set lone_pins $name [list $pin $density $duty]
       continue
     }
@@ -143,7 +143,7 @@ foreach pin [get_pins */*] {
   if {[get_property $pin direction] in {power ground}} {
     continue
   }
-  if {[get_nets -quiet -of_objects $pin] eq ""} {
+  if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
     continue
   }
   incr counted
