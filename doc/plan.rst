@@ -365,7 +365,7 @@ The channel width follows from the nets that leave a channel by its mouths, on t
 
 The table counts a channel's own nets. A mouth of width w has w / 0.42 tracks on each layer, of which the router uses 85% on Metal3 and 90% on Metal5, so 60 um give about 248 tracks (less the rail via stacks' Metal3 and Metal5 pads in the channel rows, which the router takes out itself). The own nets would take 58% of one mouth if they all left by it. The router also takes nets through a channel between the corridor and the spine, and on the chosen floorplan it passes 82 to 177 nets through a mouth (33% to 71% of its tracks) with no overflow at any mouth (run R23); on the final layout the mouths pass 62 to 166 nets (25% to 67%), and one overflowed edge lies at the east stack's halo beside a mouth (run R27). At 50 um the busiest mouth of the same trial width would have held 177 nets in 208 tracks (85%), and the 50 um trial's own busiest mouth passed 170 (82%), so 60 um is kept. The earlier arrangement put two pin edges face to face in each channel, and its mouths passed two banks' read data, the write bus and two address and control sets, with the logic that the placer drew into the channel: 220 to 265 nets against about 250 tracks, where global routing overflowed (181 tracks on the closing layout of release 1.1, run R21; ten width and blockage trials, run R17).
 
-Global routing of the final layout leaves 6 gcell edges one track over the adjusted capacity (Metal2 4, Metal4 2; run R27), and the router finds a free track at each of them. Four lie at the ends of the current-MB SRAMs (x 338 to 367 um and 1,145 to 1,152 um, y 266 to 338 um), where vertical nets between the south band and the bays and spine pass the SRAM's corner; at the west end they squeeze between the TopMetal1 strap at 337.66 to 347.66 um, whose via stacks take most of its width on Metal2 and Metal4, and the SRAM's halo at 355.9 um. One lies beside the strap at 937.66 um at the west stack's foot on the spine side, and one at the east stack's spine-side halo beside the mouth of channel 1-2. Every layout of the floorplan, with or without fixes, overflowed at the ends of the current-MB row (runs R23, R25 to R27). Three approaches were taken against the overflow, and none reaches zero:
+Global routing of the final layout of release 1.2 leaves 6 gcell edges one track over the adjusted capacity (Metal2 4, Metal4 2; run R27), and the router finds a free track at each of them. The final layout of release 1.3, with the spare cells, leaves 4: three where vertical nets pass the current-MB SRAMs' ends and centre gap, and one at the east stack's halo beside a channel mouth (run R32). Four lie at the ends of the current-MB SRAMs (x 338 to 367 um and 1,145 to 1,152 um, y 266 to 338 um), where vertical nets between the south band and the bays and spine pass the SRAM's corner; at the west end they squeeze between the TopMetal1 strap at 337.66 to 347.66 um, whose via stacks take most of its width on Metal2 and Metal4, and the SRAM's halo at 355.9 um. One lies beside the strap at 937.66 um at the west stack's foot on the spine side, and one at the east stack's spine-side halo beside the mouth of channel 1-2. Every layout of the floorplan, with or without fixes, overflowed at the ends of the current-MB row (runs R23, R25 to R27). Three approaches were taken against the overflow, and none reaches zero:
 
 - Width and blockages of the paired channels (run R17): wider channels drew more logic in, and blocking their middles moved the crowding to the next mouth; the demand per mouth stayed at two banks' buses, 220 to 265 nets against about 250 tracks. Limit: the pairing of the banks.
 - One pin edge a channel with the rows beyond the capture registers blocked (run R23): the mouths pass 82 to 177 nets against 248 tracks and never overflow, and the trials end at 0 to 4 edges elsewhere, with no trend in channel width, open depth or cuts. Limit: the vertical flow round the outer ends of the current-MB row, which the channels do not carry.
@@ -444,6 +444,38 @@ The fixes are made in rounds. The layout of round N carries the first N committe
      - 6
 
 ``make hotspot-reasons`` replays the committed lists and gives each tile of the final layout's list the fix that the rules leave it. Of the four tiles, two have the pair of an earlier round in their gap, one lies where a pair would stand within 20 um of the west stack's side, and one where an SRAM halo edge would cross a pair, so no tile would take a new pair. The fourth of them, a clock-buffer tile below the west stack at (400, 700) um, would have its clock buffers padded in a third round; a third round built as a trial padded them and left the tile 0.82 mV above the fit, with the worst drop 0.04 mV lower and one more overflowed edge, so padding does not clear it and the rounds stop at two lists (run R27). The rounds with pairs allowed everywhere outside the stacks reached a lower worst drop (9.80 / 9.68 mV after two rounds, run R26) at 43 overflowed edges; the drop of every layout lies far under the limit of 19.2 mV.
+
+With the spare cells of release 1.3 the two rounds were made again from the same rules (run R32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - lists built in
+     - TopMetal1 pairs
+     - worst drop, VDD / VSS (mV)
+     - hot tiles
+     - global-route overflow (edges)
+   * - round 0, no fix
+     - none
+     - 0
+     - 13.42 / 12.65
+     - 18
+     - 3
+   * - round 1
+     - 1
+     - 3
+     - 13.87 / 12.45
+     - 32
+     - 23
+   * - final
+     - 1 and 2
+     - 11
+     - 11.81 / 11.06
+     - 36
+     - 4
+
+Of the 36 tiles of the final layout, 17 lie in a bank stack, 7 where a pair would stand within 20 um of a stack's side, 4 in the current-MB rows, 4 in a gap that already holds a pair and 1 where an SRAM halo edge would cross a pair, so 33 have no local fix under the rules. The other 3 would take a pair in a third round. A third round built as a trial halved the marked tiles to 19 but lowered the worst drop on VDD by only 0.23 mV, raised it on VSS by 0.10 mV and raised the overflow from 4 to 10 edges, so the rounds stop at two lists (run R32a). The final layout has the lowest worst drop of any release, 7.4 mV under the limit.
 
 Spare cells
 -----------

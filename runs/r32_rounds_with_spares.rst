@@ -25,3 +25,29 @@ The finder marks 36 tiles of the final layout, 0.75 to about 1 mV above the fit.
    hotspot_reasons: 36 tiles, 11 pairs in the committed lists
 
 Three tiles (two gaps) would take a pair in a third round; that round was built as a trial, run R32a below. The worst drop lies 7.4 mV under the limit of 19.2 mV at virus power.
+
+R32a: third-round trial
+-----------------------
+
+The third list was generated from the final layout (``make hotspot-list-3`` in a scratch tree; its round-2 layout rebuilt the final layout exactly, with the same 36 tiles and 11.811 mV) and a layout with all three lists was built (``make ir-round3``). It added 2 pairs (13 in all) and padded the clock buffers of 18 more tiles (123 buffers in 37 tiles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - hot tiles
+     - worst drop, VDD / VSS (mV)
+     - global-route overflow
+     - setup, slow corner (flow's estimate)
+   * - final, two lists
+     - 36
+     - 11.81 / 11.06
+     - 4 edges
+     - +0.493 ns
+   * - trial, three lists
+     - 19
+     - 11.58 / 11.16
+     - 10 edges
+     - +0.404 ns
+
+The third round halves the marked tiles, but lowers the worst drop on VDD by only 0.23 mV and raises it on VSS by 0.10 mV, while the overflow, an open item, rises from 4 to 10 edges. The rounds therefore stop at two lists, and the third list is not committed.
