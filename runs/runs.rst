@@ -307,6 +307,56 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0
      - 1.195
      - `r29_release`_
+   * - R30 spare cells in the base, round 0
+     - fcffd8e (flow at 003c2a7)
+     - GDS, sign-off power and IR
+     - +0.668 (flow)
+     - -
+     - +0.159 (flow)
+     - 3
+     - 0
+     - -
+     - `r30_spare_cells`_
+   * - R31 metal-only change on the round-0 trial base
+     - fcffd8e + eco patch (flow at 7051d34)
+     - GDS of the change, sign-off without project checks, SIGNOFF PARTIAL (28 passed)
+     - +0.813
+     - 0
+     - +0.125
+     - -
+     - 0
+     - -
+     - `r31_change_trial`_
+   * - R32 hot-spot rounds with spares
+     - fcffd8e (flow at 71a568f)
+     - GDS of rounds 0, 1 and final, sign-off power and IR
+     - +0.493 (flow)
+     - -
+     - +0.153 (flow)
+     - 4
+     - 0
+     - -
+     - `r32_rounds_with_spares`_
+   * - R32a third-round trial
+     - fcffd8e (flow at 71a568f + list 3)
+     - GDS, sign-off power and IR
+     - +0.404 (flow)
+     - -
+     - +0.162 (flow)
+     - 10
+     - 0
+     - -
+     - `r32_rounds_with_spares`_
+   * - R33 closing run of release 1.3
+     - fcffd8e (flow at 71a568f)
+     - GDS, whole sign-off run with --record, SIGNOFF PASS
+     - +0.532
+     - 0
+     - +0.069
+     - 4
+     - 0
+     - 1.216
+     - `r33_closing_13`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -335,3 +385,7 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r27_final_rounds: r27_final_rounds.rst
 .. _r28_closing: r28_closing.rst
 .. _r29_release: r29_release.rst
+.. _r30_spare_cells: r30_spare_cells.rst
+.. _r31_change_trial: r31_change_trial.rst
+.. _r32_rounds_with_spares: r32_rounds_with_spares.rst
+.. _r33_closing_13: r33_closing_13.rst
