@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Abakan-FME is hardened as one flat macro, ``abakan_fme``, with its ten SRAMs inside. You place it beside the integer-search and fetch neighbour, with its long south edge toward that neighbour, and feed its supply from the chip trunk along its north edge. This page lists what the chip has to provide and what it gets.
+Abakan-FME is hardened as one flat macro, ``abakan_fme``, with its ten SRAMs inside. This page describes release 1.4, the metal-only revision of release 1.3, which adds ``DIRECT_OFF`` (``FRACTION`` bit 16). Both releases have the same outline, pins, base layers and supply taps, so you can swap one for the other without a change to the chip's floorplan or grid. You place it beside the integer-search and fetch neighbour, with its long south edge toward that neighbour, and feed its supply from the chip trunk along its north edge. This page lists what the chip has to provide and what it gets.
 
 Build configuration
 -------------------
@@ -53,9 +53,9 @@ The only supply pins are the ten TopMetal2 taps on the north edge, each 20 um wi
 
 The tap currents come from the sign-off IR run of run R28 (``scripts/tap_currents.py``).
 
-The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. The block takes 62% of it on VDD and 60% on VSS (run R28, release 1.2): its worst drop at virus power is 0.997% on VDD (12.0 mV) and 0.963% on VSS (11.6 mV), so 1.246% and 1.204% at 1.25 times that power. That leaves 0.754% on VDD and 0.796% on VSS of the supply (9.0 mV on VDD and 9.6 mV on VSS) at 1.25 times virus power for the chip's own grid between the trunk and the taps.
+The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. The block takes 62% of it on VDD and 58% on VSS (run R35, release 1.4): its worst drop at virus power is 0.984% on VDD (11.8 mV) and 0.922% on VSS (11.1 mV), so 1.230% and 1.152% at 1.25 times that power. That leaves 0.770% on VDD and 0.848% on VSS of the supply (9.2 mV on VDD and 10.2 mV on VSS) at 1.25 times virus power for the chip's own grid between the trunk and the taps.
 
-The block holds about 0.27 nF of decap cells, spread over its rows (9,797 ``sg13g2_decap_4`` and 2,678 ``sg13g2_decap_8``, run R28), and no other decoupling capacitor. Its dynamic supply noise is not analysed, so plan the chip's decoupling at the north taps for the block's switching current.
+The block holds about 0.27 nF of decap cells, spread over its rows (9,563 ``sg13g2_decap_4`` and 2,703 ``sg13g2_decap_8``, run R35), and no other decoupling capacitor. Its dynamic supply noise is not analysed, so plan the chip's decoupling at the north taps for the block's switching current.
 
 Power
 -----
@@ -76,7 +76,7 @@ Power
      - 81.4 mW
      - 24.6 mW
 
-Both come from the sign-off power runs of run R12 at the typical corner, with activity from the bench on the final netlist run without cell delays, so glitches are not counted. The hand-off's virus trace of the same window, read back into the timer with the layout's parasitics, gave about 171 mW on the layout of release 1.1 (not repeated on release 1.2), of which 64 mW is combinational against 24 mW in the sign-off figure. If your grid budget rests on the block's power, allow for the higher figure: the drop on VDD of run R28 (132.2 mW at sign-off) scales with it to about 1.29% at virus power and 1.61% at 1.25 times that power.
+Both come from the sign-off power runs of run R12 at the typical corner, with activity from the bench on the final netlist run without cell delays, so glitches are not counted. On release 1.4 the virus window draws 133.4 mW (run R35). The hand-off's gate-level trace of the same window, read back with the layout's parasitics, gives 133.5 mW on release 1.4, and the static drop at 1.25 times that power is 1.231% on VDD and 1.152% on VSS (``make virus-trace-ir``, run R35). The 171 mW once given for release 1.1 came from a trace that left out the nets with synthesized names, so the timer guessed the activity of most pins; it is withdrawn.
 
 Clocks and timing budgets
 -------------------------
@@ -130,17 +130,22 @@ Each MB row of N MBs takes 896 + 128 (N - 1) beats on each refill stream (16,128
 Settings
 --------
 
-``FRACTION``, ``LAMBDA``, ``ROUNDING`` and ``MB_PER_ROW`` are sampled when each MB starts. Complete the APB write before you send the descriptor of the first MB that must use the new value. The error counters ``DIRECT_ERRORS`` and ``ROW_ERRORS`` tell you that a direct pair left the window or that the descriptor stream and the block disagree about the row start.
+``FRACTION`` (with ``DIRECT_OFF``, bit 16, from release 1.4), ``LAMBDA``, ``ROUNDING`` and ``MB_PER_ROW`` are sampled when each MB starts. Set ``DIRECT_OFF`` where your encoder must not code the direct mode: the block then returns the best of the other three modes, and still reports the direct cost and counts unavailable direct pairs. In release 1.3 and earlier, ``apb_pwdata[16]`` is not read and ``apb_prdata[16]`` is 0. Complete the APB write before you send the descriptor of the first MB that must use the new value. The error counters ``DIRECT_ERRORS`` and ``ROW_ERRORS`` tell you that a direct pair left the window or that the descriptor stream and the block disagree about the row start.
 
 Test
 ----
 
-``test_mode`` high clocks the APB-domain registers from ``clk`` and bypasses the reset synchronizers, and ``scan_en`` high shifts eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at up to 25 MHz. The chains hold 1,150 or 1,151 flops each (9,205 in all), stitched by place, and each starts and ends on a ``clk`` flop. ``scan_out`` is gated by ``test_mode`` and reads 0 in functional mode. Every clock gate is transparent while ``scan_en`` is high. Hold both low in functional mode. The SRAMs' BIST ports are tied off inside the block.
+``test_mode`` high clocks the APB-domain registers from ``clk`` and bypasses the reset synchronizers, and ``scan_en`` high shifts eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at up to 25 MHz. The chains hold 1,160 or 1,161 flops each (9,285 in all, 80 spare flops among them), stitched by place, and each starts and ends on a ``clk`` flop. ``scan_out`` is gated by ``test_mode`` and reads 0 in functional mode. Every clock gate is transparent while ``scan_en`` is high. Hold both low in functional mode. The SRAMs' BIST ports are tied off inside the block.
+
+Spare cells
+-----------
+
+From release 1.3 the block carries 640 spare cells in 40 clusters (see the specification, Spare cells), so that a later functional fix needs new metal masks only. Release 1.4 used 28 of them. A metal-only revision keeps the block's outline, pins, taps and every base-layer shape, so the chip's own base layers need no change either.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the signed-off layout into ``build/handoff/`` and lists them with their sizes and checksums in ``MANIFEST.txt``:
+``make handoff`` builds the views from the signed-off layout into ``build/handoff/`` (release 1.3's layout), and ``make signoff`` builds the same views of release 1.4's changed layout into ``build/handoff_direct_off/``. Each folder lists them with their sizes and checksums in ``MANIFEST.txt``:
 
 .. list-table::
    :header-rows: 1

@@ -357,6 +357,16 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0
      - 1.216
      - `r33_closing_13`_
+   * - R35 change of release 1.4 and its closing run
+     - fcffd8e + eco patch (flow at 13395be)
+     - GDS of the change, whole sign-off run with --record, SIGNOFF PASS
+     - +0.532
+     - 0
+     - +0.069
+     - 4 (base)
+     - 0
+     - 1.216
+     - `r35_closing_14`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -389,3 +399,4 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r31_change_trial: r31_change_trial.rst
 .. _r32_rounds_with_spares: r32_rounds_with_spares.rst
 .. _r33_closing_13: r33_closing_13.rst
+.. _r35_closing_14: r35_closing_14.rst

@@ -87,6 +87,10 @@ step change-virus-ir make virus-trace-ir VIRUS_LAYOUT="$CHANGE" VIRUS_RUN="$BUIL
 step change-virus-ir-cases make virus-trace-ir-cases VIRUS_LAYOUT="$CHANGE" VIRUS_RUN="$BUILD/signoff/abakan_fme_eco"
 step change-picture make spare-picture
 
+# Hand-off views of the changed layout
+step change-handoff make handoff HANDOFF_RESULTS="$(realpath -m "$CHANGE")" HANDOFF_DIR="$BUILD/handoff_direct_off" \
+  HANDOFF_WORK="$BUILD/handoff-work_direct_off"
+
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -6,58 +6,69 @@ Abakan-FME is the B-picture fractional motion estimation block of a VC-1 Blu-ray
 
 The picture shows the routed block: the forward and backward window banks in two stacks against the north edge, 70 um in from each side, with all four banks of a stack facing south so that each of the three 60 um channels holds one bank's pin edge; the datapath spine between the stacks; and the current-MB SRAMs in one row above the south pin band. The supply enters only at the ten TopMetal2 taps on the north edge.
 
+## Release 1.4
+
+This is release 1.4, a metal-only revision of release 1.3. It adds `DIRECT_OFF`, bit 16 of the `FRACTION` register: an MB that starts with it set never chooses the direct mode, while the direct cost, the unavailable flag and `DIRECT_ERRORS` report as before ([doc/interface.rst](doc/interface.rst), Registers). The change is a patch to the frozen RTL and bench in `eco/`, and a scripted stage that maps it onto 28 of the spare cells of release 1.3 and reroutes 78 nets on release 1.3's routed database, with every base-layer cell in its place ([doc/plan.rst](doc/plan.rst), Metal-only changes). The closing run R35 ended in SIGNOFF PASS with 31 checks, the frozen check among them (cells added 0, resized 0, moved 0, removed 1: the tie cell of `apb_prdata[16]`, which keeps its place with its output open; nets rerouted 78), and equivalence proved the changed layout against the synthesis of the changed RTL. The release run from a clean clone of the release commit, which rebuilds release 1.3's routed database (the same final DEF, by its committed digest) and then the change, is run R36.
+
+![Spare cells](doc/images/abakan_fme_spares.png)
+
+The spare cells on the layout of release 1.4: the free ones blue, the 28 that the change took red (the two APB flops and the port buffer at the west edge, the register file's bits, the read decode and the candidate unit's bits and OR gates along the south band).
+
 ## Release 1.3
 
-This is release 1.3, the base for metal-only changes. It adds spare cells to the base layers and changes nothing else: the RTL stays frozen at commit `fcffd8e`, the outline, pins and floorplan are those of release 1.2, and the two hot-spot rounds are made again on the layouts with spares. Its figures come from the closing run R33 on the final layout. The release run from a clean clone of the release commit (`make signoff` and `signoff run signoff/abakan_fme.toml --release`) is run R34. Releases 1.0 (commit `d0af52c`), 1.1 (commit `7d2758f`) and 1.2 (commit `e1f2e00`) stay buildable from their own commits.
+Release 1.3 is the base for metal-only changes. It adds spare cells to the base layers and changes nothing else: the RTL stays frozen at commit `fcffd8e`, the outline, pins and floorplan are those of release 1.2, and the two hot-spot rounds are made again on the layouts with spares. Its figures come from the closing run R33; its release run from a clean clone of the release commit `13395be` is run R34. Releases 1.0 (commit `d0af52c`), 1.1 (commit `7d2758f`) and 1.2 (commit `e1f2e00`) stay buildable from their own commits.
 
-Forty clusters of 16 spare cells (640 cells: inverters and buffers of two strengths, NAND, NOR, AND and OR gates of two and three inputs, a multiplexer, an XOR and two scan flip-flops with reset in each, 160 tie cells besides) lie on a 300 by 200 um grid over the standard-cell area and at the registers of the register file, sequencer, candidate unit, result path and APB slave. Their inputs are tied low, their outputs are open, and the spare flip-flops sit on the clock tree, the reset tree and the scan chains like every other flop. They take 11,684 um2 (1.1% of the standard-cell area). The specification gives the mix, the count and the rules ([doc/plan.rst](doc/plan.rst), Spare cells).
+Forty clusters of 16 spare cells (640 cells: inverters and buffers of two strengths, NAND, NOR, AND and OR gates of two and three inputs, a multiplexer, an XOR and two scan flip-flops with reset in each, 160 tie cells besides) lie on a 300 by 200 um grid over the standard-cell area and at the registers of the register file, sequencer, candidate unit, result path and APB slave. Their inputs are tied low, their outputs are open, and the spare flip-flops sit on the clock tree, the reset tree and the scan chains like every other flop. They take 11,684 um2 (1.1% of the standard-cell area) and 0.27 mW of clock power. Release 1.4 used 28 and left 612 (74 flip-flops, 2 of them on the APB clock).
 
 ## Targets and results
 
-Layout figures of release 1.3 come from run R33, the whole sign-off run with `--record` on the final layout built from the flow inputs of commit `71a568f`; the release 1.2 column is run R29. Each run is recorded in [runs/runs.rst](runs/runs.rst).
+Layout figures of release 1.4 come from run R35, the whole sign-off run with `--record` on the changed layout, and those of release 1.3 from run R33 on its final layout (flow inputs of commit `71a568f`). Each run is recorded in [runs/runs.rst](runs/runs.rst).
 
-| target | limit | release 1.3 | release 1.2 | run |
+| target | limit | release 1.4 | release 1.3 | run |
 |---|---|---|---|---|
-| cycles per MB, steady state | at most 560 | 455 | 455 | R33, bench `test=workload` |
-| cycles per 120-MB row with its window load | at most 67,200 | 55,515 | 55,515 | R33 |
-| half-to-quarter turnaround | at most 24 cycles | 18 | 18 | R33 |
-| instances | about 32,000 planned | 57,860 after synthesis, 74,006 placed with 800 spare and tie cells | 57,870 and 72,495 | R33 |
-| setup, 7.29 ns, slow corner with OCV and 0.22 ns uncertainty | 0 | func: +0.532 slow, +2.019 typical, +2.513 fast (ns) | +0.658 / +2.083 / +2.556 | R33 |
-| hold, every mode and corner | 0 | func: +0.348 / +0.220 / +0.117; shift: +0.325 / +0.169 / +0.069 (slow / typical / fast, ns) | func +0.379 / +0.216 / +0.104 | R33 |
-| scan shift at 25 MHz | 0 | setup +26.23 ns at the slow corner | +26.50 | R33 |
-| clock insertion delay and skew | 3.0 ns and 0.6 ns | 1.58 ns and 0.28 ns (slow corner; 1.00 and 0.18 typical, 0.69 and 0.12 fast) | 1.74 and 0.23 | R33, `make clock-check` |
-| port registers from the mean clock arrival | 0.3 ns | 0.134 ns | 0.064 | R33, `make clock-check` |
-| load, slew and fanout, slow corner with maximum RC | Liberty limits, fanout 8 | no pin over; worst load 12.5 of 64 fF on a current-MB SRAM's read data; every port on a buffer | no pin over | R33 |
-| static IR drop at 1.25 times virus power | 2% per rail | 1.230% on VDD, 1.152% on VSS (0.984% and 0.922% at 133.4 mW, held to 1.6%) | 1.246% / 1.204% | R33 |
-| hot spots | cleared locally | two rounds, 11 pairs; 36 tiles marked, 33 with no local fix and 3 that a third round would take (a trial of it raised the overflow from 4 to 10 edges, R32a) | 4 tiles | R32 |
-| global-route overflow | 0 | 4 edges of one track | 6 | R32 |
-| routing on Metal1 to Metal5, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers, LVS, antennas and routing pass | clean | R33 |
-| scan chains | 8 of equal length | 8 of 1,160 or 1,161 flops (80 spare flops included), shifted bit by bit | 1,150 or 1,151 | R33, `make scan-shift` |
-| outline and die | locked | core 2,400.48 by 1,406.16 um, die 3,544,328 um2 | the same | R33 |
-| spare cells | about 1% of the instances | 640 spare cells (1.1% of the synthesized cells) in 40 clusters, 11,684 um2, 0.27 mW of clock power | none | R30, R33 |
-| RTL coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.2% of lines, 97.6% of branches; 28 of 30 and 17 of 20 | the same | R33 |
+| cycles per MB, steady state | at most 560 | 455 | 455 | R35, R33, bench `test=workload` |
+| cycles per 120-MB row with its window load | at most 67,200 | 55,515 | 55,515 | R35, R33 |
+| half-to-quarter turnaround | at most 24 cycles | 18 | 18 | R35, R33 |
+| `DIRECT_OFF` | as specified | bench `test=directoff` and the whole bench pass on the RTL and the changed layout's netlist; 6 of 6 mutants of the new logic caught | not present | R35 |
+| instances | about 32,000 planned | 57,703 after synthesis of the changed RTL, 74,006 placed | 57,860 and 74,006 (800 spare and tie cells) | R35, R33 |
+| base layers | unchanged from release 1.3 | 0 cells added, moved or resized; 1 tie cell left with its output open; 78 nets rerouted | - | R35 |
+| setup, 7.29 ns, slow corner with OCV and 0.22 ns uncertainty | 0 | func: +0.532 slow, +2.018 typical, +2.513 fast (ns) | +0.532 / +2.019 / +2.513 | R35, R33 |
+| hold, every mode and corner | 0 | func: +0.348 / +0.220 / +0.119; shift: +0.324 / +0.168 / +0.069 (slow / typical / fast, ns) | func +0.348 / +0.220 / +0.117; shift +0.325 / +0.169 / +0.069 | R35, R33 |
+| scan shift at 25 MHz | 0 | setup +25.91 ns at the slow corner | +26.23 | R35, R33 |
+| clock insertion delay and skew | 3.0 ns and 0.6 ns | 1.58 ns and 0.28 ns (slow corner; 1.00 and 0.18 typical, 0.69 and 0.12 fast) | the same | R35, R33, `make clock-check` |
+| port registers from the mean clock arrival | 0.3 ns | 0.134 ns | 0.134 ns | R35, R33, `make clock-check` |
+| load, slew and fanout, slow corner with maximum RC | Liberty limits, fanout 8 | no pin over; worst load 12.5 of 64 fF; worst fanout 8; every port on a buffer | the same | R35, R33 |
+| static IR drop at 1.25 times virus power | 2% per rail | 1.230% on VDD, 1.152% on VSS (0.984% and 0.922% at 133.4 mW, held to 1.6%) | 1.230% / 1.152% | R35, R33 |
+| static IR drop at 1.25 times the gate-level virus trace's power | 2% per rail | 1.231% on VDD, 1.152% on VSS (trace 133.5 mW) | not run | R35, `make virus-trace-ir` |
+| hot spots | cleared locally | two rounds, 11 pairs; 36 tiles marked, 33 with no local fix and 3 that a third round would take (its trial raised the overflow from 4 to 10 edges, R32a) | the same | R32 |
+| global-route overflow | 0 | 4 edges of one track (release 1.3's global route; the change reroutes incrementally) | 4 edges | R32 |
+| routing on Metal1 to Metal5, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers, LVS, antennas and routing pass | the same | R35, R33 |
+| scan chains | 8 of equal length | 8 of 1,160 or 1,161 flops, shifted bit by bit | the same | R35, R33, `make scan-shift` |
+| outline and pins | locked | core 2,400.48 by 1,406.16 um, die 3,544,328 um2; pins, pin order and outline unchanged (frozen check) | the same | R35, R33 |
+| spare cells | about 1% of the instances | 28 used, 612 left | 640 in 40 clusters, 11,684 um2 | R35, R30 |
+| RTL coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.2% of lines, 97.6% of branches; 28 of 30 and 17 of 20 | the same | R35, R33 |
 
 ## What is closed and what is open
 
-Sign-off passes: the closing run R33 ends in SIGNOFF PASS with 29 checks passed and none failed, in both modes at every corner (the kit's extra DRC rules are left out, as sign-off allows above 10,000 cells). Two of the project's own checks still fail, so the block is not signed off as a whole; each stands in `signoff/pending`:
+Sign-off passes on both releases: the closing runs R33 (release 1.3, 29 checks) and R35 (release 1.4, 31 checks, frozen and the planted fault among them) end in SIGNOFF PASS in both modes at every corner (the kit's extra DRC rules are left out, as sign-off allows above 10,000 cells). Two of the project's own checks still fail, so the block is not signed off as a whole; each stands in `signoff/pending`:
 
 - Global-route overflow: 4 gcell edges one track over the adjusted capacity, each with a free track, three where vertical nets pass the current-MB SRAMs' ends and centre gap and one at the east stack's halo beside a channel mouth. Three approaches are recorded in the specification with what limits each. The detailed route is clean.
 - Virus activity: the cost arrays take new data in 128 of the 148 cycles of the virus window, a bound that the slot schedule sets (R13). The interpolators and the averager switch in every cycle.
 
 Hot spots: of the 36 tiles that the finder marks on the final layout, 33 have no local fix under the rules (in a bank stack, beside a stack's side, in the current-MB rows, in a gap with a pair, or under an SRAM halo edge). The other 3 would take a pair in a third round, which was built as a trial and rejected because it raised the overflow from 4 to 10 edges (R32a). The worst drop, 11.81 mV, is the lowest of any release and 7.4 mV under the limit.
 
-Closed: the specification, interface, design review (R1 to R49) and integration notes; the reference model, the RTL at full size and the self-checking testbench; equivalence of the final netlist with the RTL, spares included; constraints in both modes; floorplan, pins, power grid, spare cells, scan, clock tree, routing, the ECO stage and GDS; timing, loads and port buffers in both modes at every corner; static IR drop on the virus with two rounds of hot-spot work; decap cells; DRC, LVS and antennas; the hand-off views; the project's own checks.
+Closed: the specification, interface, design review (R1 to R49) and integration notes; the reference model, the RTL at full size and the self-checking testbench, with the change's bench and mutants; equivalence of both final netlists with their RTL; constraints in both modes; floorplan, pins, power grid, spare cells, scan, clock tree, routing, the ECO stages and GDS; timing, loads and port buffers in both modes at every corner; static IR drop on the virus with two rounds of hot-spot work, and on the gate-level trace of the virus window; decap cells; DRC, LVS and antennas; the hand-off views of both releases; the project's own checks.
 
-Open besides the two rows above: the instance count is 1.8 times the planned 32,000, because the two interpolators take about 15,700 cells each after synthesis (R01). The block's dynamic supply noise is not analysed. Not done: metal density fill on TopMetal1 and TopMetal2, and the kit's extra DRC rules.
+Open besides the two rows above: the instance count is 1.8 times the planned 32,000, because the two interpolators take about 15,700 cells each after synthesis (R01). The power figures, the trace's included, come from runs without cell delays, so glitch power is not counted. The block's dynamic supply noise is not analysed. Not done: metal density fill on TopMetal1 and TopMetal2, and the kit's extra DRC rules.
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls. It runs sign-off's lock, design, bench, coverage and mutant checks on the RTL, synthesis, the flow through global placement with the floorplan, pin-order and scan checks and their bad cases, the equivalence proof of the placed netlist, the four-state reset simulation and its bad case, the scan shift simulation and its bad case, and sign-off's early checks on the placed design. It ends with a line `N passed, N failed`.
+The test command is `make ci`, which `.ci/run` calls. It runs sign-off's lock, design, bench, coverage and mutant checks on the RTL, the same checks on the changed RTL and bench of release 1.4 with the mutants of the new logic, synthesis, the flow through global placement with the floorplan, pin-order and scan checks and their bad cases, the equivalence proof of the placed netlist, the four-state reset simulation and its bad case, the scan shift simulation and its bad case, and sign-off's early checks on the placed design. It ends with a line `N passed, N failed`.
 
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks above, about ten minutes |
-| `make signoff` | synthesis, the flow to GDS with its ECO stage, the whole sign-off run, then the project's own checks, the layout, maps and list of every hot-spot round with the lists check, and the hand-off views, about an hour |
+| `make signoff` | synthesis, the flow to GDS with its ECO stage, the whole sign-off run, then the project's own checks, the layout, maps and list of every hot-spot round with the lists check, and the hand-off views (release 1.3); then the check that the base is release 1.3's final DEF, the metal-only change, its whole sign-off run, its own checks, the virus trace's drop and its hand-off views (release 1.4) |
 | `make handoff` | the hand-off views of the built layout into `build/handoff/`: database, GDS, LEF, Liberty at three corners, netlists, SPEF at three RC corners, the SDC of each mode, the virus activity and the drop maps (see the integration notes) |
 | `make synth` | synthesis into `build/synth/` |
 | `make place`, `make gds` | the flow through detailed placement, or to GDS through the ECO stage, into `build/flow/`, with the layout pictures |
