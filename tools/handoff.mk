@@ -98,6 +98,8 @@ $(HANDOFF_DIR)/abakan_fme_shift.sdc: $(HANDOFF_SDC_INPUTS)
 # Timing model of each corner, each in a session with that corner alone, and its read-back
 # With several corners loaded, the fast model takes the slow corner's clock-to-output.
 HANDOFF_LIBRARY_CHECK = openroad -no_init -no_splash -exit scripts/check_liberty.tcl
+# Ports that a metal-only change makes timed, taken off the model check's untimed list
+HANDOFF_TIMED_PORTS ?=
 $(HANDOFF_DIR)/abakan_fme_%.lib: $(HANDOFF_DIR)/abakan_fme_%.spef $(HANDOFF_MODEL_SDC) $(HANDOFF_ODB) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner))) $(HANDOFF_DIR)/abakan_fme.lef \
   flow/handoff_liberty.tcl scripts/check_liberty.tcl
@@ -105,7 +107,7 @@ $(HANDOFF_DIR)/abakan_fme_%.lib: $(HANDOFF_DIR)/abakan_fme_%.spef $(HANDOFF_MODE
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/abakan_fme_$*.spef HANDOFF_SDC=$(HANDOFF_MODEL_SDC) \
 	  HANDOFF_LIBRARY=abakan_fme_$* HANDOFF_LIBERTY=$@ $(HANDOFF_PNR) flow/handoff_liberty.tcl)
 	@CHECK_LIBERTY=$@ CHECK_LEF=$(HANDOFF_DIR)/abakan_fme.lef CHECK_TECH_LEF=$(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef \
-	  $(HANDOFF_LIBRARY_CHECK) > $(HANDOFF_LOGS)/liberty_$*_check.log 2>&1; \
+	  CHECK_TIMED_PORTS="$(HANDOFF_TIMED_PORTS)" $(HANDOFF_LIBRARY_CHECK) > $(HANDOFF_LOGS)/liberty_$*_check.log 2>&1; \
 	  status=$$?; grep -E '^check:|passed,' $(HANDOFF_LOGS)/liberty_$*_check.log; \
 	  if [ $$status -ne 0 ]; then rm -f $@; echo "handoff: $@ failed its check"; exit 1; fi
 
