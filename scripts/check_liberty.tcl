@@ -16,6 +16,14 @@ for {set bit 16} {$bit < 32} {incr bit} {
   lappend untimed_ports "apb_prdata\[$bit\]"
 }
 
+# Take off the ports that a change has made timed
+# Release 1.4 reads apb_pwdata[16] and drives apb_prdata[16] (DIRECT_OFF).
+if {[info exists ::env(CHECK_TIMED_PORTS)]} {
+  foreach name $::env(CHECK_TIMED_PORTS) {
+    set untimed_ports [lsearch -all -inline -not -exact $untimed_ports $name]
+  }
+}
+
 set passed 0
 set failed 0
 

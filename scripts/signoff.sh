@@ -89,7 +89,7 @@ step change-picture make spare-picture
 
 # Hand-off views of the changed layout
 step change-handoff make handoff HANDOFF_RESULTS="$(realpath -m "$CHANGE")" HANDOFF_DIR="$BUILD/handoff_direct_off" \
-  HANDOFF_WORK="$BUILD/handoff-work_direct_off"
+  HANDOFF_WORK="$BUILD/handoff-work_direct_off" HANDOFF_TIMED_PORTS="apb_pwdata[16] apb_prdata[16]"
 
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
