@@ -367,6 +367,26 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0
      - 1.216
      - `r35_closing_14`_
+   * - R34 release 1.3, clean clone
+     - fcffd8e (flow at 13395be)
+     - make signoff, release run, SIGNOFF PASS
+     - +0.532
+     - 0
+     - +0.069
+     - 4
+     - 0
+     - 1.216
+     - `r34_release_13`_
+   * - R36 release 1.4, clean clone
+     - fcffd8e + eco patch (flow at 9485abe)
+     - make signoff with the change, both release runs, SIGNOFF PASS
+     - +0.532
+     - 0
+     - +0.069
+     - 4 (base)
+     - 0
+     - 1.216
+     - `r36_release_14`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -400,3 +420,5 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r32_rounds_with_spares: r32_rounds_with_spares.rst
 .. _r33_closing_13: r33_closing_13.rst
 .. _r35_closing_14: r35_closing_14.rst
+.. _r34_release_13: r34_release_13.rst
+.. _r36_release_14: r36_release_14.rst

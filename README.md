@@ -8,7 +8,7 @@ The picture shows the routed block: the forward and backward window banks in two
 
 ## Release 1.4
 
-This is release 1.4, a metal-only revision of release 1.3. It adds `DIRECT_OFF`, bit 16 of the `FRACTION` register: an MB that starts with it set never chooses the direct mode, while the direct cost, the unavailable flag and `DIRECT_ERRORS` report as before ([doc/interface.rst](doc/interface.rst), Registers). The change is a patch to the frozen RTL and bench in `eco/`, and a scripted stage that maps it onto 28 of the spare cells of release 1.3 and reroutes 78 nets on release 1.3's routed database, with every base-layer cell in its place ([doc/plan.rst](doc/plan.rst), Metal-only changes). The closing run R35 ended in SIGNOFF PASS with 31 checks, the frozen check among them (cells added 0, resized 0, moved 0, removed 1: the tie cell of `apb_prdata[16]`, which keeps its place with its output open; nets rerouted 78), and equivalence proved the changed layout against the synthesis of the changed RTL. The release run from a clean clone of the release commit, which rebuilds release 1.3's routed database (the same final DEF, by its committed digest) and then the change, is run R36.
+This is release 1.4, a metal-only revision of release 1.3. It adds `DIRECT_OFF`, bit 16 of the `FRACTION` register: an MB that starts with it set never chooses the direct mode, while the direct cost, the unavailable flag and `DIRECT_ERRORS` report as before ([doc/interface.rst](doc/interface.rst), Registers). The change is a patch to the frozen RTL and bench in `eco/`, and a scripted stage that maps it onto 28 of the spare cells of release 1.3 and reroutes 78 nets on release 1.3's routed database, with every base-layer cell in its place ([doc/plan.rst](doc/plan.rst), Metal-only changes). The closing run R35 ended in SIGNOFF PASS with 31 checks, the frozen check among them (cells added 0, resized 0, moved 0, removed 1: the tie cell of `apb_prdata[16]`, which keeps its place with its output open; nets rerouted 78), and equivalence proved the changed layout against the synthesis of the changed RTL. The release run R36, from a clean clone of the release commit `9485abe`, rebuilt release 1.3's routed database exactly (the same final DEF, by its committed digest) and then the change (the same changed DEF as R35); `make signoff` ended 36 passed and 2 failed (the two rows of `signoff/pending`, below), and `signoff run signoff/abakan_fme_eco.toml --release` and `signoff run signoff/abakan_fme.toml --release` ended in SIGNOFF PASS. The hand-off views of the changed layout are built into `build/handoff_direct_off/` and described in the [integration notes](doc/integration.rst).
 
 ![Spare cells](doc/images/abakan_fme_spares.png)
 
@@ -16,13 +16,13 @@ The spare cells on the layout of release 1.4: the free ones blue, the 28 that th
 
 ## Release 1.3
 
-Release 1.3 is the base for metal-only changes. It adds spare cells to the base layers and changes nothing else: the RTL stays frozen at commit `fcffd8e`, the outline, pins and floorplan are those of release 1.2, and the two hot-spot rounds are made again on the layouts with spares. Its figures come from the closing run R33; its release run from a clean clone of the release commit `13395be` is run R34. Releases 1.0 (commit `d0af52c`), 1.1 (commit `7d2758f`) and 1.2 (commit `e1f2e00`) stay buildable from their own commits.
+Release 1.3 is the base for metal-only changes. It adds spare cells to the base layers and changes nothing else: the RTL stays frozen at commit `fcffd8e`, the outline, pins and floorplan are those of release 1.2, and the two hot-spot rounds are made again on the layouts with spares. Its figures come from the closing run R33. The release run R34, from a clean clone of the release commit `13395be`, rebuilt the same final DEF; `make signoff` ended 35 passed and 2 failed (the same two pending rows), and `signoff run signoff/abakan_fme.toml --release` ended in SIGNOFF PASS with 29 checks, every figure equal to R33's. Releases 1.0 (commit `d0af52c`), 1.1 (commit `7d2758f`) and 1.2 (commit `e1f2e00`) stay buildable from their own commits.
 
 Forty clusters of 16 spare cells (640 cells: inverters and buffers of two strengths, NAND, NOR, AND and OR gates of two and three inputs, a multiplexer, an XOR and two scan flip-flops with reset in each, 160 tie cells besides) lie on a 300 by 200 um grid over the standard-cell area and at the registers of the register file, sequencer, candidate unit, result path and APB slave. Their inputs are tied low, their outputs are open, and the spare flip-flops sit on the clock tree, the reset tree and the scan chains like every other flop. They take 11,684 um2 (1.1% of the standard-cell area) and 0.27 mW of clock power. Release 1.4 used 28 and left 612 (74 flip-flops, 2 of them on the APB clock).
 
 ## Targets and results
 
-Layout figures of release 1.4 come from run R35, the whole sign-off run with `--record` on the changed layout, and those of release 1.3 from run R33 on its final layout (flow inputs of commit `71a568f`). Each run is recorded in [runs/runs.rst](runs/runs.rst).
+Layout figures of release 1.4 come from run R35, the whole sign-off run with `--record` on the changed layout, and those of release 1.3 from run R33 on its final layout (flow inputs of commit `71a568f`). The release runs R36 (commit `9485abe`) and R34 (commit `13395be`) rebuilt both layouts exactly and reproduced the figures. Each run is recorded in [runs/runs.rst](runs/runs.rst).
 
 | target | limit | release 1.4 | release 1.3 | run |
 |---|---|---|---|---|
@@ -50,7 +50,7 @@ Layout figures of release 1.4 come from run R35, the whole sign-off run with `--
 
 ## What is closed and what is open
 
-Sign-off passes on both releases: the closing runs R33 (release 1.3, 29 checks) and R35 (release 1.4, 31 checks, frozen and the planted fault among them) end in SIGNOFF PASS in both modes at every corner (the kit's extra DRC rules are left out, as sign-off allows above 10,000 cells). Two of the project's own checks still fail, so the block is not signed off as a whole; each stands in `signoff/pending`:
+Sign-off passes on both releases: the closing runs R33 (release 1.3, 29 checks) and R35 (release 1.4, 31 checks, frozen and the planted fault among them) and the release runs R34 and R36 end in SIGNOFF PASS in both modes at every corner (the kit's extra DRC rules are left out, as sign-off allows above 10,000 cells). Two of the project's own checks still fail, so the block is not signed off as a whole; each stands in `signoff/pending`:
 
 - Global-route overflow: 4 gcell edges one track over the adjusted capacity, each with a free track, three where vertical nets pass the current-MB SRAMs' ends and centre gap and one at the east stack's halo beside a channel mouth. Three approaches are recorded in the specification with what limits each. The detailed route is clean.
 - Virus activity: the cost arrays take new data in 128 of the 148 cycles of the virus window, a bound that the slot schedule sets (R13). The interpolators and the averager switch in every cycle.
