@@ -575,6 +575,50 @@ Release 1.4 adds ``DIRECT_OFF`` in this way. The change needs six registers and 
 
 The three comparisons of a cost with the direct cost each take ``finish_direct_off`` as an OR term, so that with the bit set the direct cost never wins. The decision sits after the finish registers, because the next MB may start before the current MB's interpolated cost returns, so the bit travels with the MB from its start to its decision, as the vectors and costs do.
 
+Full rule deck and metal density
+--------------------------------
+
+Sign-off's drc runs the kit's main rules on every layout. The kit's extra rules run on one core and take over an hour on this die, and a release run over 10,000 cells leaves them out, so the change's configuration runs them with the density rules in each ``make signoff`` (``extra_rules`` and ``density`` under ``[decks]``). The change's verdict therefore covers the whole rule deck on the delivered GDS. Each marker is recorded with its rule, count, place and cause and fixed where it arises. A marker in the metal layers is fixed by the change stage or by a metal-only stage of its own, and the frozen check against the base must still pass. A marker in the base layers is fixed in the base flow, which makes a new base on which the change is made again. A marker judged false keeps a pending row that starts with ``tool:`` and says what was seen.
+
+The kit's density rules are global, over the die, and local, over windows of 800 by 800 um at a 400 um step, with extra windows along the far edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global density
+     - any 800 um window
+   * - Activ
+     - 35% to 55%
+     - 25% to 65%
+   * - GatPoly
+     - at least 15%
+     - none
+   * - Metal1 to Metal5
+     - 35% to 60%
+     - 25% to 75%, fill included
+   * - TopMetal1, TopMetal2
+     - 25% to 70%
+     - none
+
+The die is 2,440.77 by 1,452.14 um, so the local rules see five windows across and three down, the last of each row and column placed against the far edge. Fill is added after the GDS merge by a stage of its own, in the GDS's top cell and on the kit's filler datatype of each metal layer, so the database and every view made from it stay as they are. The fill squares sit on a grid anchored at the die's origin and are left out wherever a square would come closer to the layer's own metal than the kit's fill tool allows (1.5 um on Metal1 and Metal2, 2.0 um on Metal3 to Metal5, 3.05 um on TopMetal1 and TopMetal2), closer than half a fill space to the die edge, or over an SRAM on Metal1 to Metal4, where the macro's own layout lies. Metal1 to Metal5 take squares of 1 um at a 2.5 um pitch, and TopMetal1 and TopMetal2 rectangles of 5 by 10 um with 3.05 um between them, the kit's fill shapes. Activ and GatPoly are base layers, which a metal-only release can't change, so their fill is left to the chip, and the integration notes give what it must add.
+
+The fill is floating and no via touches it. It can change no connection, so DRC and LVS are run again on the filled GDS and must give the same results. It carries no current, so the drop is unchanged. It does add capacitance to the wires beside it. Extraction reads the database, which holds no fill, so the effect on timing is bounded by extracting a copy of the DEF in which every fill square is a grounded wire and repeating setup and hold at the slow and fast corners. A grounded square loads a wire more than a floating one, which couples it to the wires around it in series, so this bound is pessimistic.
+
+Power with glitches
+-------------------
+
+Sign-off's power, the gate-level trace's and the power ratio all come from simulation without cell delays, in which every net changes at most once a cycle. A net that settles through unequal paths toggles several times within a cycle in silicon, and the bicubic filters, the averager and the Hadamard adder trees are the likely places. The glitch power is measured by a timed simulation of the same window:
+
+1. A static timing session at sign-off's power corner (typical library at 1.2 V and 25 C, typical extraction) reads the changed layout's final netlist and its SPEF and writes an SDF file of cell and interconnect delays.
+2. The simulator runs the bench's virus test on the final netlist with the kit's cell models, which hold specify paths and timing checks, and the SRAMs' behavioural models, annotated from that SDF. The run fails unless every cell instance of the netlist takes its delays from the file, and it must pass the bench's own checks.
+3. The block is traced over the half-sample window of the virus test, which sign-off's power reads. The trace must reach the window's end, or the run fails.
+4. Every transition in the window is counted, so glitches count as toggles, and power is computed from those counts at the same corner, per instance and per unit, with the unit rules of the power table (interpolators, rotators, averager, cost arrays, windows, clock tree and the rest). The glitch share is the difference between this figure and sign-off's zero-delay figure for the window, over the timed figure.
+5. One steady-state MB of the sustained workload is simulated and read in the same way, which gives the ratio of virus to sustained power with glitches.
+6. The static drop per rail is solved at the timed virus power with the same grid and taps as sign-off's, and the figure at 1.25 times that power is held to 2%.
+
+The cell models' path delays are inertial, so a pulse narrower than a cell's delay dies in that cell, as it would in silicon. SDF interconnect delays are transport delays on the wire. The timed figure is still an estimate: the delays are at one corner without crosstalk, and the SRAMs' models have no internal timing, so their own power is taken from their Liberty tables as in sign-off.
+
 RTL freeze
 ----------
 

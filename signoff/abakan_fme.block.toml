@@ -41,8 +41,3 @@ scheme = "reset"
 from = ["apb_presetn"]
 modes = ["func"]
 reason = "APB reset pin, released through its reset synchronizer"
-
-# The kit's extra DRC rules run on one core and take over an hour on this die; a design
-# of over 10,000 cells may leave them out, as a release run does
-[decks]
-extra_rules = false

@@ -33,3 +33,8 @@ reason = "held APB address, direction and write data, stable from before the req
 scheme = "qualified"
 from = ["u_registers.response_data_reg", "u_registers.response_error_reg"]
 reason = "held read data and error, stable from before the acknowledge rises until the next request is accepted, and captured only when the synchronized acknowledge is seen"
+
+# The kit's extra DRC rules run on one core and take over an hour on this die; a design
+# of over 10,000 cells may leave them out, as a release run does
+[decks]
+extra_rules = false

@@ -13,6 +13,11 @@ synth = "build/eco/synth/abakan_fme.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# The kit's whole rule deck, extra rules and density included, on the delivered GDS
+[decks]
+extra_rules = true
+density = true
+
 # Power over the half-sample phase of one steady-state MB of the virus run
 [power]
 workload = "test=virus"
