@@ -217,3 +217,34 @@ SPARE_PICTURE_DEF ?= $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/direct_off/6_fi
 spare-picture: $(SPARE_PICTURE_DEF)
 	klayout -b -r flow/spare_picture.py -rd source=$< -rd target=doc/images/abakan_fme_spares.png -rd width=800 \
 	  -rd lefs="$(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_64x64_c2_bm_bist.lef)"
+
+# Metal fill of the changed layout's GDS
+# The fill lives in the GDS alone, in its top cell, so the database and every view made from it
+# stay as they are.
+FILL_DIR = $(BUILD)/fill
+FILL_INPUT = $(FLOW_CHANGE_RESULTS)/6_final.gds
+FILL_GDS = $(FILL_DIR)/abakan_fme_filled.gds
+.PHONY: metal-fill base-layers-check base-layers-check-case
+metal-fill: $(FILL_GDS)
+
+$(FILL_GDS): $(FILL_INPUT) flow/metal_fill.py
+	@mkdir -p $(FILL_DIR)
+	@echo "fill: metal fill of $<"
+	@python3 flow/metal_fill.py --input $< --output $(FILL_DIR)/partial.gds --report $(FILL_DIR)/density.tsv \
+	  > $(FILL_DIR)/fill.log 2>&1; status=$$?; grep -a '^metal_fill:' $(FILL_DIR)/fill.log; \
+	  test $$status -eq 0 || { tail -n 5 $(FILL_DIR)/fill.log; rm -f $(FILL_DIR)/partial.gds; exit 1; }
+	@mv $(FILL_DIR)/partial.gds $@
+
+# The base layers of the delivered GDS must be release 1.3's, and a base-layer shape added to it
+# must be found
+BASE_GDS ?= $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.gds
+base-layers-check: $(FILL_GDS)
+	python3 scripts/base_layers_diff.py --base $(BASE_GDS) --changed $(FILL_GDS)
+
+base-layers-check-case: $(FILL_GDS)
+	python3 tests/cases/base_layers_extra_activ.py --input $(FILL_GDS) --output $(FILL_DIR)/extra_activ.gds
+	@if python3 scripts/base_layers_diff.py --base $(BASE_GDS) --changed $(FILL_DIR)/extra_activ.gds; then \
+	  echo "base-layers: the bad case passed"; exit 1; fi
+	@echo "base-layers: the bad case failed as it must"
+
+include $(wildcard scripts/fill_bound.mk)

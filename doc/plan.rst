@@ -578,9 +578,9 @@ The three comparisons of a cost with the direct cost each take ``finish_direct_o
 Full rule deck and metal density
 --------------------------------
 
-Sign-off's drc runs the kit's main rules on every layout. The kit's extra rules run on one core and take over an hour on this die, and a release run over 10,000 cells leaves them out, so the change's configuration runs them with the density rules in each ``make signoff`` (``extra_rules`` and ``density`` under ``[decks]``). The change's verdict therefore covers the whole rule deck on the delivered GDS. Each marker is recorded with its rule, count, place and cause and fixed where it arises. A marker in the metal layers is fixed by the change stage or by a metal-only stage of its own, and the frozen check against the base must still pass. A marker in the base layers is fixed in the base flow, which makes a new base on which the change is made again. A marker judged false keeps a pending row that starts with ``tool:`` and says what was seen.
+Sign-off's drc runs the kit's main rules on every layout. The kit's extra rules run on one core a part and take half an hour on this die at eight threads, and a release run over 10,000 cells leaves them out, so the change's configuration runs them in each ``make signoff`` (``extra_rules`` under ``[decks]``). Its verdict therefore covers the main and extra rules on the delivered GDS, fill included. On the GDS of release 1.4 neither found a marker (run R37). A marker in the metal layers would be fixed by the change stage or by a metal-only stage of its own, with the frozen check against the base still passing, and a marker in the base layers in the base flow, which makes a new base on which the change is made again. A marker judged false keeps a pending row that starts with ``tool:`` and says what was seen.
 
-The kit's density rules are global, over the die, and local, over windows of 800 by 800 um at a 400 um step, with extra windows along the far edges:
+The kit's density rules are global, over the die, and local, over windows of 800 by 800 um:
 
 .. list-table::
    :header-rows: 1
@@ -601,9 +601,31 @@ The kit's density rules are global, over the die, and local, over windows of 800
      - 25% to 70%
      - none
 
-The die is 2,440.77 by 1,452.14 um, so the local rules see five windows across and three down, the last of each row and column placed against the far edge. Fill is added after the GDS merge by a stage of its own, in the GDS's top cell and on the kit's filler datatype of each metal layer, so the database and every view made from it stay as they are. The fill squares sit on a grid anchored at the die's origin and are left out wherever a square would come closer to the layer's own metal than the kit's fill tool allows (1.5 um on Metal1 and Metal2, 2.0 um on Metal3 to Metal5, 3.05 um on TopMetal1 and TopMetal2), closer than half a fill space to the die edge, or over an SRAM on Metal1 to Metal4, where the macro's own layout lies. Metal1 to Metal5 take squares of 1 um at a 2.5 um pitch, and TopMetal1 and TopMetal2 rectangles of 5 by 10 um with 3.05 um between them, the kit's fill shapes. Activ and GatPoly are base layers, which a metal-only release can't change, so their fill is left to the chip, and the integration notes give what it must add.
+The deck takes the die from the layout's extent, 2,440.77 by 1,452.14 um. Its windows start at x = 0, 400, 800, 1,200 and 1,600 um and y = 0 and 400 um, and more windows stand against the east and north edges (x = 1,640.77, y = 652.14 um) and in the north-east corner, 18 in all. Release 1.4 has 28.6% on Metal1, 12.9% to 17.9% on Metal2 to Metal5 and 13.3% and 17.7% on the top metals, so every metal layer misses its global minimum and Metal2 to Metal5 miss the window minimum in 15 to 18 windows (run R37).
 
-The fill is floating and no via touches it. It can change no connection, so DRC and LVS are run again on the filled GDS and must give the same results. It carries no current, so the drop is unchanged. It does add capacitance to the wires beside it. Extraction reads the database, which holds no fill, so the effect on timing is bounded by extracting a copy of the DEF in which every fill square is a grounded wire and repeating setup and hold at the slow and fast corners. A grounded square loads a wire more than a floating one, which couples it to the wires around it in series, so this bound is pessimistic.
+Fill is added after the GDS is written, by a stage of its own (``make metal-fill``, ``flow/metal_fill.py``), in the GDS's top cell and on the kit's filler datatype (22) of each metal layer, so the database and every view made from it stay as they are. Squares of 5 um, the kit's widest fill, are placed first, and squares of 3.5, 2, 1.5 and 1 um take the room left between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - space between fill
+     - space to the layer's own metal and the die edge
+   * - Metal1 to Metal3
+     - 0.42 um
+     - 0.42 um
+   * - Metal4, Metal5
+     - 0.42 um
+     - 1.0 um
+   * - TopMetal1, TopMetal2
+     - 3.05 um
+     - 3.05 um
+
+Metal1 to Metal3 need the kit's minimum spaces (MFil.b and MFil.c) to reach 35%. Metal4 and Metal5 reach it with 1.0 um, the platform's fill rule, which keeps the fill further from their long wires. TopMetal1 and TopMetal2 take rectangles of 5 by 10 um, the kit's fill shape, and their fill keeps 3.05 um from the die edge, so a chip wire of the same layer along the edge keeps the 3 um of TM1Fil.c and TM2Fil.c. No fill is placed over an SRAM on Metal1 to Metal4, where the macro's own layout lies, on a layer's no-fill or slit shapes, on the kit's NoMetFiller marker, or within 1.0 um (4.9 um on the top metals) of its TRANS marker.
+
+Activ and GatPoly are base layers, which a metal-only release must not change. GatPoly meets its rule (20.7%), but Activ stands at 32.6% against 35%, so its fill is left to the chip and the integration notes give what the chip must add. Because of that miss, the density rules run in a sign-off configuration of their own (``signoff/abakan_fme_density.toml``) and the Activ rule stands in the pending list. The release changes the metal and via masks only (Metal1 to TopMetal2, Via1 to TopVia2). ``make base-layers-check`` compares every other layer of the delivered GDS with the GDS of release 1.3, cell by cell and instance by instance, and must find them equal.
+
+The fill is floating and no via touches it, so it can make no connection. Sign-off's drc (main and extra rules) and lvs read the filled GDS and must stay clean. The fill carries no current of its own, but every wire beside it charges it, so it adds capacitance, which slows late paths and raises switching power. Extraction reads the database, which holds no fill, so its effect is bounded by extracting a copy of the DEF in which every fill shape is a wire of a grounded net. A grounded square loads a wire at least as much as a floating one, so the late parasitics with grounded fill and the early parasitics without fill bound every net from both sides. Both modes are timed at the slow and fast corners with late paths on the grounded-fill parasitics and early paths on those without fill, with slew, capacitance, skew and insertion delay, and the virus power and the drop at 1.25 times that power are solved with the grounded-fill parasitics (``make fill-bound``).
 
 Power with glitches
 -------------------

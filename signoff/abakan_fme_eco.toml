@@ -1,4 +1,5 @@
-# Abakan-FME release 1.4: the metal-only change on the routed database of release 1.3
+# Abakan-FME releases 1.4 and 1.5: the metal-only change on the routed database of release 1.3,
+# with the metal fill of release 1.5 in its GDS
 
 include = "signoff/abakan_fme.block.toml"
 design = "eco/design.json"
@@ -11,12 +12,13 @@ base = "build/flow/results/ihp-sg13g2/abakan_fme/eco"
 [files]
 synth = "build/eco/synth/abakan_fme.v"
 def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+gds = "build/fill/abakan_fme_filled.gds"
 
-# The kit's whole rule deck, extra rules and density included, on the delivered GDS
+# The kit's main and extra rules on the delivered GDS, with its metal fill
+# The density rules run in a configuration of their own (abakan_fme_density.toml), because the
+# block alone can't meet the global Activ rule, which a metal-only release may not change.
 [decks]
 extra_rules = true
-density = true
 
 # Power over the half-sample phase of one steady-state MB of the virus run
 [power]

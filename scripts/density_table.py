@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+# Layer densities of a GDS against the kit's density rules
+
+import argparse
+import sys
+import time
+
+import klayout.db as db
+
+# Layer, GDS layer, global minimum and maximum (%), window minimum and maximum (%)
+RULES = [
+    ("Activ", 1, 35.0, 55.0, 25.0, 65.0),
+    ("GatPoly", 5, 15.0, None, None, None),
+    ("Metal1", 8, 35.0, 60.0, 25.0, 75.0),
+    ("Metal2", 10, 35.0, 60.0, 25.0, 75.0),
+    ("Metal3", 30, 35.0, 60.0, 25.0, 75.0),
+    ("Metal4", 50, 35.0, 60.0, 25.0, 75.0),
+    ("Metal5", 67, 35.0, 60.0, 25.0, 75.0),
+    ("TopMetal1", 126, 25.0, 70.0, None, None),
+    ("TopMetal2", 134, 25.0, 70.0, None, None),
+]
+FILL_DATATYPE = 22
+SKIPPED_DATATYPES = (23, 24, 25)
+WINDOW_UM = 800.0
+STEP_UM = 400.0
+
+
+def fail(message):
+    print(f"density_table: FAIL {message}")
+    sys.exit(1)
+
+
+# Window origins along one side, with one more against the far edge
+def origins(length):
+    starts = []
+    start = 0.0
+    while start + WINDOW_UM <= length + 1e-6:
+        starts.append(start)
+        start += STEP_UM
+    if not starts:
+        return [0.0]
+    if starts[-1] + WINDOW_UM < length - 1e-6:
+        starts.append(length - WINDOW_UM)
+    return starts
+
+
+def bounds_text(low, high):
+    if low is None and high is None:
+        return "none"
+    if high is None:
+        return f"at least {low:g}%"
+    return f"{low:g}% to {high:g}%"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--tsv", required=True)
+    parser.add_argument("--rst", required=True)
+    arguments = parser.parse_args()
+
+    # Read the layout
+    layout = db.Layout()
+    try:
+        layout.read(arguments.gds)
+    except RuntimeError as error:
+        fail(f"cannot read {arguments.gds}: {error}")
+    if len(layout.top_cells()) != 1:
+        fail(f"{arguments.gds} has {len(layout.top_cells())} top cells, not one")
+    top = layout.top_cell()
+    dbu = layout.dbu
+    die = top.dbbox()
+    die_area = die.width() * die.height()
+    windows = [db.DBox(x, y, x + WINDOW_UM, y + WINDOW_UM)
+               for y in origins(die.height()) for x in origins(die.width())]
+    print(f"density_table: {top.name}, die {die.width():.2f} x {die.height():.2f} um, {len(windows)} windows")
+
+    rows = []
+    for name, number, global_min, global_max, window_min, window_max in RULES:
+        start = time.time()
+
+        # Merge drawn shapes and fill of the layer
+        drawn = db.Region()
+        fill = db.Region()
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if info.layer != number or info.datatype in SKIPPED_DATATYPES:
+                continue
+            if info.datatype == FILL_DATATYPE:
+                fill += db.Region(top.begin_shapes_rec(index))
+            else:
+                drawn += db.Region(top.begin_shapes_rec(index))
+        drawn.merge()
+        fill.merge()
+        if drawn.is_empty():
+            fail(f"no {name} shapes in {arguments.gds}")
+        both = (drawn + fill).merged()
+        drawn_pct = 100 * drawn.area() * dbu * dbu / die_area
+        total_pct = 100 * both.area() * dbu * dbu / die_area
+
+        # Density of every window, fill included
+        ratios = []
+        for window in windows:
+            box = db.Region(window.to_itype(dbu))
+            ratios.append(100 * (both & box).area() * dbu * dbu / (WINDOW_UM * WINDOW_UM))
+        low, high = min(ratios), max(ratios)
+
+        # Judge the layer against its rules
+        misses = []
+        if global_min is not None and total_pct < global_min:
+            misses.append("global minimum")
+        if global_max is not None and total_pct > global_max:
+            misses.append("global maximum")
+        if window_min is not None and low < window_min:
+            misses.append(f"window minimum in {sum(ratio < window_min for ratio in ratios)} windows")
+        if window_max is not None and high > window_max:
+            misses.append(f"window maximum in {sum(ratio > window_max for ratio in ratios)} windows")
+        verdict = "met" if not misses else "missed: " + ", ".join(misses)
+        rows.append((name, drawn_pct, total_pct, bounds_text(global_min, global_max), low, high,
+                     bounds_text(window_min, window_max), verdict))
+        print(f"density_table: {name}: drawn {drawn_pct:.2f}%, with fill {total_pct:.2f}%, windows {low:.2f}% to"
+              f" {high:.2f}%, {verdict} ({time.time() - start:.0f} s)", flush=True)
+
+    # Write the table
+    with open(arguments.tsv, "w") as handle:
+        handle.write("layer\tdrawn_pct\ttotal_pct\tglobal_rule\twindow_min_pct\twindow_max_pct\twindow_rule\tverdict\n")
+        for row in rows:
+            handle.write("\t".join([row[0], f"{row[1]:.2f}", f"{row[2]:.2f}", row[3], f"{row[4]:.2f}", f"{row[5]:.2f}",
+                                    row[6], row[7]]) + "\n")
+    with open(arguments.rst, "w") as handle:
+        handle.write(f"Generated by scripts/density_table.py from {arguments.gds}; {len(windows)} windows of"
+                     f" {WINDOW_UM:g} um.\n\n")
+        handle.write(".. list-table::\n   :header-rows: 1\n\n")
+        for heading in ["layer", "drawn", "with fill", "global rule", "windows, with fill", "window rule", "result"]:
+            handle.write(f"   {'*' if heading == 'layer' else ' '} - {heading}\n")
+        for row in rows:
+            cells = [row[0], f"{row[1]:.2f}%", f"{row[2]:.2f}%", row[3], f"{row[4]:.2f}% to {row[5]:.2f}%", row[6], row[7]]
+            for position, cell in enumerate(cells):
+                handle.write(f"   {'*' if position == 0 else ' '} - {cell}\n")
+    print(f"density_table: wrote {arguments.tsv} and {arguments.rst}")
+
+
+if __name__ == "__main__":
+    main()
