@@ -4,6 +4,7 @@
 import argparse
 import csv
 import glob
+import json
 import os
 import re
 import sys
@@ -252,6 +253,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="final flat Verilog netlist of the same layout")
     parser.add_argument("--liberty", action="append", help="Liberty files (default: the kit's typical cells and SRAMs)")
     parser.add_argument("--rst", help="reStructuredText table to write")
+    parser.add_argument("--json", help="table to write as JSON, in mW, for other reports")
     args = parser.parse_args()
 
     print(f"unit_power: method: {METHOD}")
@@ -332,6 +334,19 @@ def main():
         except OSError as error:
             fail(f"cannot write {args.rst}: {error}")
         print(f"unit_power: wrote {args.rst}")
+
+    # Write the same table as JSON
+    if args.json:
+        table = {"method": METHOD, "virus": args.virus, "sustained": args.sustained,
+                 "rows": [{"unit": label, "cells": count, "virus_mw": virus, "sustained_mw": sustained}
+                          for label, virus, sustained, count in rows]}
+        try:
+            with open(args.json + ".part", "w") as handle:
+                json.dump(table, handle, indent=1)
+            os.replace(args.json + ".part", args.json)
+        except OSError as error:
+            fail(f"cannot write {args.json}: {error}")
+        print(f"unit_power: wrote {args.json}")
 
 
 if __name__ == "__main__":

@@ -37,7 +37,8 @@ def bits_of(text, width):
 def bit_names(reference, width):
     """Net names of a variable's bits: name[3], or the name alone for one bit."""
     words = reference.split()
-    name = words[0]
+    # Some simulators keep the backslash of an escaped identifier, which the netlist's tools drop
+    name = words[0][1:] if words[0].startswith("\\") else words[0]
     if width == 1 and len(words) == 1:
         return [name]
     match = re.fullmatch(r"\[(\d+)(?::(\d+))?\]", "".join(words[1:]))
