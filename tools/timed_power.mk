@@ -109,9 +109,9 @@ endef
 # Words: the run's folder, window start, window end, the SDF, the run check's options.
 define timed_checks
 	@rm -f $@
-	@python3 scripts/timed_check.py annotation --log $(1)/timed.log --sdf $(4) --netlist $(TIMED_NETLIST) \
+	@python3 tools/timed_check.py annotation --log $(1)/timed.log --sdf $(4) --netlist $(TIMED_NETLIST) \
 	  --models $(TIMED_MODELS) --scope $(TIMED_SCOPE) > $@.part || { cat $@.part; exit 1; }
-	@python3 scripts/timed_check.py run --log $(1)/timed.log --start-ns $(2) --end-ns $(3) --period-ns $(TIMED_PERIOD) \
+	@python3 tools/timed_check.py run --log $(1)/timed.log --start-ns $(2) --end-ns $(3) --period-ns $(TIMED_PERIOD) \
 	  $(5) >> $@.part || { cat $@.part; exit 1; }
 	@mv $@.part $@
 	@cat $@
@@ -127,7 +127,7 @@ $(TIMED_DIR)/virus/timed.vcd: $(TIMED_DIR)/sdf/abakan_fme.sdf $(TIMED_DIR)/files
 	@rm -f $@
 	$(call timed_run,$(TIMED_DIR)/virus,+test=virus,$(TIMED_VIRUS_FROM),$(TIMED_VIRUS_TO),$<)
 
-$(TIMED_DIR)/virus/timed.checked: $(TIMED_DIR)/virus/timed.vcd scripts/timed_check.py
+$(TIMED_DIR)/virus/timed.checked: $(TIMED_DIR)/virus/timed.vcd tools/timed_check.py
 	$(call timed_checks,$(TIMED_DIR)/virus,$(TIMED_VIRUS_FROM),$(TIMED_VIRUS_TO),$(TIMED_DIR)/sdf/abakan_fme.sdf,--phase virus_half)
 
 $(TIMED_DIR)/sustained/timed.vcd: $(TIMED_DIR)/sdf/abakan_fme.sdf $(TIMED_DIR)/files.f scripts/timed_trace.sv
@@ -135,7 +135,7 @@ $(TIMED_DIR)/sustained/timed.vcd: $(TIMED_DIR)/sdf/abakan_fme.sdf $(TIMED_DIR)/f
 	@rm -f $@
 	$(call timed_run,$(TIMED_DIR)/sustained,+test=workload,$(TIMED_SUSTAINED_FROM),$(TIMED_SUSTAINED_TO),$<)
 
-$(TIMED_DIR)/sustained/timed.checked: $(TIMED_DIR)/sustained/timed.vcd scripts/timed_check.py
+$(TIMED_DIR)/sustained/timed.checked: $(TIMED_DIR)/sustained/timed.vcd tools/timed_check.py
 	$(call timed_checks,$(TIMED_DIR)/sustained,$(TIMED_SUSTAINED_FROM),$(TIMED_SUSTAINED_TO),$(TIMED_DIR)/sdf/abakan_fme.sdf,\
 	  --result $(TIMED_SUSTAINED_RESULT))
 
@@ -226,9 +226,9 @@ $(TIMED_DIR)/units/signoff.json: $(TIMED_DIR)/sustained/zero_power/instances.tsv
 
 # Report
 TIMED_REPORT_INPUTS = $(addprefix $(TIMED_DIR)/units/,timed.json zero.json signoff.json) \
-  $(TIMED_DIR)/ir/virus/drop.tsv $(TIMED_DIR)/ir/margin/drop.tsv scripts/timed_report.py
+  $(TIMED_DIR)/ir/virus/drop.tsv $(TIMED_DIR)/ir/margin/drop.tsv tools/timed_report.py
 $(TIMED_DIR)/timed_power.rst: $(TIMED_REPORT_INPUTS)
-	@python3 scripts/timed_report.py --folder $(TIMED_DIR) --signoff $(TIMED_SIGNOFF) \
+	@python3 tools/timed_report.py --folder $(TIMED_DIR) --signoff $(TIMED_SIGNOFF) \
 	  --zero-virus $(TIMED_ZERO_VIRUS)/power/power.json --zero-virus-activity $(TIMED_ZERO_VIRUS)/activity.tsv --limits signoff/abakan_fme.limits.toml \
 	  --margin $(TIMED_MARGIN) --supply-v 1.2 --virus-window "$(TIMED_VIRUS_FROM) $(TIMED_VIRUS_TO)" \
 	  --sustained-window "$(TIMED_SUSTAINED_FROM) $(TIMED_SUSTAINED_TO)" --sustained-result $(TIMED_SUSTAINED_RESULT) --output $@
@@ -262,19 +262,19 @@ timed-power-cases: $(TIMED_DIR)/sdf/abakan_fme.sdf $(TIMED_DIR)/files.f
 	$(call timed_case,sdf_missing,$(TIMED_SIM) $(call timed_sdf_option,$(abspath $(TIMED_DIR))/cases/missing.sdf) \
 	  -timeout 1000000 +test=virus)
 	@$(TIMED_SIM) -timeout 1000000 +test=virus > $(TIMED_DIR)/cases/sdf_not_given_run.log 2>&1 || true
-	$(call timed_case,sdf_not_given,python3 scripts/timed_check.py annotation --log $(TIMED_DIR)/cases/sdf_not_given_run.log \
+	$(call timed_case,sdf_not_given,python3 tools/timed_check.py annotation --log $(TIMED_DIR)/cases/sdf_not_given_run.log \
 	  --sdf $< --netlist $(TIMED_NETLIST) --models $(TIMED_MODELS) --scope $(TIMED_SCOPE))
 	@awk '/^ \(CELL/ {skip = (++cells % 500 == 0)} /^\)$$/ {skip = 0} !skip {print}' \
 	  $< > $(TIMED_DIR)/cases/partial.sdf
 	@echo "timed-power-cases: partial.sdf holds $$(grep -c '^ (CELL' $(TIMED_DIR)/cases/partial.sdf) of $$(grep -c '^ (CELL' $<) cells"
 	@$(TIMED_SIM) $(call timed_sdf_option,$(abspath $(TIMED_DIR))/cases/partial.sdf) -timeout 1000000 +test=virus \
 	  > $(TIMED_DIR)/cases/sdf_partial_run.log 2>&1 || true
-	$(call timed_case,sdf_partial,python3 scripts/timed_check.py annotation --log $(TIMED_DIR)/cases/sdf_partial_run.log \
+	$(call timed_case,sdf_partial,python3 tools/timed_check.py annotation --log $(TIMED_DIR)/cases/sdf_partial_run.log \
 	  --sdf $(TIMED_DIR)/cases/partial.sdf --netlist $(TIMED_NETLIST) --models $(TIMED_MODELS) --scope $(TIMED_SCOPE))
 	@$(TIMED_SIM) $(call timed_sdf_option,$(abspath $<)) -timeout $(TIMED_CASE_STOP_NS)000 +test=virus \
 	  +period_ns=$(TIMED_PERIOD) +trace_from_ns=$(TIMED_VIRUS_FROM) +trace_to_ns=$(TIMED_VIRUS_TO) \
 	  +trace_file=$(abspath $(TIMED_DIR))/cases/stopped.vcd > $(TIMED_DIR)/cases/stopped_run.log 2>&1 || true
-	$(call timed_case,run_stopped,python3 scripts/timed_check.py run --log $(TIMED_DIR)/cases/stopped_run.log \
+	$(call timed_case,run_stopped,python3 tools/timed_check.py run --log $(TIMED_DIR)/cases/stopped_run.log \
 	  --start-ns $(TIMED_VIRUS_FROM) --end-ns $(TIMED_VIRUS_TO) --phase virus_half)
 	$(call timed_case,trace_stopped,python3 scripts/vcd_activity.py --vcd $(TIMED_DIR)/cases/stopped.vcd \
 	  --scope $(TIMED_SCOPE) --start-ns $(TIMED_VIRUS_FROM) --end-ns $(TIMED_VIRUS_TO) --output $(TIMED_DIR)/cases/stopped.tsv)
