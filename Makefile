@@ -248,3 +248,9 @@ base-layers-check-case: $(FILL_GDS)
 	@echo "base-layers: the bad case failed as it must"
 
 include $(wildcard scripts/fill_bound.mk)
+
+# Density of every layer of the delivered GDS against the kit's rules, with fill and without
+.PHONY: density-table
+density-table: $(FILL_GDS)
+	python3 scripts/density_table.py --gds $(FILL_INPUT) --tsv $(FILL_DIR)/density_unfilled.tsv --rst $(FILL_DIR)/density_unfilled.rst
+	python3 scripts/density_table.py --gds $(FILL_GDS) --tsv $(FILL_DIR)/density_filled.tsv --rst $(FILL_DIR)/density_filled.rst

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before the RTL was written, and a second set of cases was worked through the plan afterwards. Each finding below is a fault that a concrete case showed. The table gives the case, its severity, what the specification now says, and the bench run or flow run that covers it. Findings R23 to R28 come from a review of the grid change of release 1.1, findings R29 to R37 from a review of the floorplan change of release 1.2, and findings R38 to R49 from a review of the spare cells of release 1.3 and the metal-only change of release 1.4, each made from the specification and the change alone. Bench runs are named by their plusargs (``test=edge`` is the run started with ``+test=edge``).
+The plan was reviewed against the requirements before the RTL was written, and a second set of cases was worked through the plan afterwards. Each finding below is a fault that a concrete case showed. The table gives the case, its severity, what the specification now says, and the bench run or flow run that covers it. Findings R23 to R28 come from a review of the grid change of release 1.1, findings R29 to R37 from a review of the floorplan change of release 1.2, findings R38 to R49 from a review of the spare cells of release 1.3 and the metal-only change of release 1.4, and findings R50 to R61 from a review of the method of release 1.5 (the full rule deck, metal density and fill, and timed power), each made from the specification and the change alone. Bench runs are named by their plusargs (``test=edge`` is the run started with ``+test=edge``).
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +257,64 @@ The plan was reviewed against the requirements before the RTL was written, and a
      - minor
      - The whole row must clear every keep-out, within 20 um of a macro, and the current-MB rows are kept free across the core.
      - Run R30: cluster sites of the spare step; the global route of every round of run R32
+   * - R50
+     - Density: Activ (32.6% against a global minimum of 35%) can't pass on the block, and a metal-only release must not add Activ fill, yet the plan ran the density rules in the change's verdict.
+     - serious
+     - The density rules run in a configuration of their own. Activ's fill is left to the chip, the integration notes give what it must add, and the rule stands in the pending list with its figure. GatPoly meets its rule (20.7%).
+     - Runs R37 (the deck on release 1.4) and R38 (``signoff/abakan_fme_density.toml`` on the filled GDS); ``make density-table``
+   * - R51
+     - Fill: squares of 1 um at a 2.5 um pitch cover at most 16% of free room, so no layer could reach 35%, and the plan took the kit tool's gaps between fill (1.5 and 2.0 um) for its space to metal (0.42 um).
+     - serious
+     - Squares of 5, 3.5, 2, 1.5 and 1 um, largest first. Metal1 to Metal3 use the kit's minimum spaces (0.42 um), Metal4 and Metal5 keep 1.0 um off their metal. No-fill, slit, NoMetFiller and TRANS shapes are kept clear.
+     - Run R38: every metal layer over its global minimum and every window over 25%; the main and extra rules clean on the filled GDS, the fill rules included
+   * - R52
+     - Density: the deck places 18 windows (five columns and two rows from the origin, a column and a row against the far edges, and the corner), not the 15 the plan gave.
+     - minor
+     - The specification gives the 18 windows, and the density table measures the same 18.
+     - ``make density-table``; the deck's window items of run R37
+   * - R53
+     - Fill: TopMetal fill 1.5 um from the die edge would break TM2Fil.c (3 um) against a chip TopMetal2 wire along the north edge, where the trunk meets the taps.
+     - moderate
+     - Fill keeps the layer's space to metal from the die edge as well: 3.05 um on the top metals, 0.42 or 1.0 um below. The stage fails if any fill lies closer.
+     - ``make metal-fill``: each layer's clearance to the die edge (4.58 um on TopMetal1 and TopMetal2)
+   * - R54
+     - Fill: the plan said the drop is unchanged, but every switching wire beside fill charges it, which raises power and drop, and sign-off's power reads parasitics without fill.
+     - moderate
+     - The virus power and the drop at 1.25 times that power are solved again with grounded-fill parasitics.
+     - ``make fill-bound``
+   * - R55
+     - Fill: grounded fill on every net does not bound a path's slack, because the capture clock slows too, and the plan timed setup and hold only, leaving out shift mode, slew, load, skew and insertion delay.
+     - serious
+     - Late paths take the grounded-fill parasitics and early paths those without fill, in both modes at the slow and fast corners, with slew, load, skew and insertion delay. The extractor is shown to see the fill in named nets.
+     - ``make fill-bound``
+
+   * - R56
+     - Timed power: the timing session writes empty typical fields unless told otherwise, and a simulator that selects them applies no delay, so every instance would match the SDF while the run stays at zero delay. The kit's tie, fill and decap cells have no timing arcs, so a per-instance check could never pass.
+     - serious
+     - The SDF is written with its typical field filled and without OCV derates. The check counts per arc: every cell matched, every IOPATH applied, every instance with timing paths fully annotated, and the simulator's count of empty fields equal to the SDF's own. Tie cells and the SRAMs' BIST clock path, which has no Liberty arc, are named exemptions.
+     - ``make timed-power`` (run R40: 71,651 of 71,651 cells, 267,701 of 267,701 IOPATHs, 71,640 of 71,650 instances fully annotated, the 10 SRAMs lacking their BIST clock path); ``make timed-power-cases``: a missing SDF, a run with none and an SDF with 143 cells removed each fail
+   * - R57
+     - Timed power: the kit's cell models carry a precision of 10 ps, so delays could round and decide which narrow pulses pass; the SRAM models carry no time scale of their own.
+     - moderate
+     - The run sets 1 ns / 1 ps where a file sets none, and the virus run was repeated with every model at 1 ps.
+     - Run R40: the repeated run gave the same trace, bit for bit. A directed pulse case on one buffer was not run, so the simulator's pulse handling rests on the standard's inertial delay.
+   * - R58
+     - Timed power: asynchronous inputs and reset release break setup and hold checks in the synchronizers, and a model that turns a violation into an unknown would fill the window with unknowns or fail the bench.
+     - serious
+     - The simulator reports each violation and leaves the notifiers at rest, so no unknown arises. Every violation is written to a report, and the bench must still pass. The bench drives inputs on the falling edge, so input registers capture in the same cycle as without delays.
+     - Run R40: ``BENCH PASS`` in both timed runs; 20,416 violations in the virus run, nearly all on the SRAMs' bus hold checks at the models' default limit, the rest on APB registers, the request synchronizer's first stage and flops in reset
+   * - R59
+     - Timed power: the timed and zero-delay figures could differ by method rather than glitches (another window, trace scope or start state), and the share was defined only for the total.
+     - moderate
+     - Both traces cover the same absolute window of the same netlist and scope; the zero-delay trace is shown to equal sign-off's window power, and the share is given per unit. A trace that stops early fails.
+     - Run R40: zero-delay trace 133.46 mW against sign-off's 133.41 mW; per-unit shares in the record; a trace stopped at 25,000 ns fails the window check and the activity count
+   * - R60
+     - Timed power: the sustained MB, its window and the power in the ratio were not defined.
+     - minor
+     - One MB from the edge that takes result 11 (44,064 ns, sign-off's sustained start) to the edge that takes result 12, checked within a clock period; the ratio counts standard cells only.
+     - Run R40: 44,064 to 47,381 ns; ratio 1.10 with glitches and 1.12 without. The hot-spot rules were not run on the timed drop map.
+   * - R61
+     - Metal-only release: the frozen check compares the database, and the fill exists in the GDS alone, so nothing showed that the fill stage or the GDS merge left the base layers alone, and the plan named no mask set.
+     - moderate
+     - The release changes the metal and via masks only (Metal1 to TopMetal2, Via1 to TopVia2). ``make base-layers-check`` compares every other layer of the delivered GDS with release 1.3's GDS, cell by cell and instance by instance.
+     - ``make base-layers-check`` and its bad case (one Activ square added), in ``make signoff``

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Abakan-FME is hardened as one flat macro, ``abakan_fme``, with its ten SRAMs inside. This page describes release 1.4, the metal-only revision of release 1.3, which adds ``DIRECT_OFF`` (``FRACTION`` bit 16). Both releases have the same outline, pins, base layers and supply taps, so you can swap one for the other without a change to the chip's floorplan or grid. You place it beside the integer-search and fetch neighbour, with its long south edge toward that neighbour, and feed its supply from the chip trunk along its north edge. This page lists what the chip has to provide and what it gets.
+Abakan-FME is hardened as one flat macro, ``abakan_fme``, with its ten SRAMs inside. This page describes release 1.5, which is release 1.4's layout with metal fill added to its GDS. Release 1.4 is the metal-only revision of release 1.3 that adds ``DIRECT_OFF`` (``FRACTION`` bit 16). All three releases have the same outline, pins, base layers and supply taps, so you can swap one for the other without a change to the chip's floorplan or grid. You place it beside the integer-search and fetch neighbour, with its long south edge toward that neighbour, and feed its supply from the chip trunk along its north edge. This page lists what the chip has to provide and what it gets.
 
 Build configuration
 -------------------
@@ -29,6 +29,79 @@ Layers
 ------
 
 Signals use Metal1 to Metal5; Metal1 carries only the cells' own wiring and the rails. The grid uses Metal5, TopMetal1 and TopMetal2, and TopMetal2 also carries the supply taps and the two bars that join them along the north margin. The abstract obstructs every layer over the whole block, so nothing of the chip may be routed over it. Every input meets one buffer or inverter at its pin and every output is driven by one, and the antenna rules are met inside the block.
+
+Metal density and fill
+----------------------
+
+The GDS of release 1.5 carries floating metal fill on every metal layer, on the kit's filler datatype (22) and in the block's top cell. The database, the DEF, the abstract and the SPEF hold no fill. The fill squares keep 0.42 um from the layer's own metal on Metal1 to Metal3, 1.0 um on Metal4 and Metal5 and 3.05 um on TopMetal1 and TopMetal2, and the same distance from the die edge, so a chip wire of the same layer may run along the edge. Run R38 measured every layer against the kit's density rules (global density over the die, and any of the 18 windows of 800 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - drawn
+     - with fill
+     - windows, with fill
+     - rule, global and window
+     - result
+   * - Activ
+     - 32.56%
+     - 32.56%
+     - 29.13% to 36.03%
+     - 35% to 55%, 25% to 65%
+     - global minimum missed
+   * - GatPoly
+     - 20.66%
+     - 20.66%
+     - 17.03% to 23.91%
+     - at least 15%
+     - met
+   * - Metal1
+     - 28.60%
+     - 35.08%
+     - 29.88% to 37.73%
+     - 35% to 60%, 25% to 75%
+     - met
+   * - Metal2
+     - 14.35%
+     - 37.10%
+     - 29.26% to 43.78%
+     - 35% to 60%, 25% to 75%
+     - met
+   * - Metal3
+     - 17.88%
+     - 36.93%
+     - 29.53% to 41.94%
+     - 35% to 60%, 25% to 75%
+     - met
+   * - Metal4
+     - 16.53%
+     - 38.82%
+     - 26.67% to 48.38%
+     - 35% to 60%, 25% to 75%
+     - met
+   * - Metal5
+     - 12.91%
+     - 40.77%
+     - 28.30% to 46.79%
+     - 35% to 60%, 25% to 75%
+     - met
+   * - TopMetal1
+     - 17.73%
+     - 46.23%
+     - 45.72% to 47.29%
+     - 25% to 70%
+     - met
+   * - TopMetal2
+     - 13.31%
+     - 42.02%
+     - 41.80% to 42.85%
+     - 25% to 70%
+     - met
+
+Keep the chip's metal fill off the block. Its metal layers already meet their rules, and more fill would add capacitance that the timing below does not allow for. Activ and GatPoly are base layers, which a metal-only release doesn't change. Activ misses its global minimum by 2.44 points, so the chip's Activ fill must add 86,500 um2 of Activ for the block's 3.544 mm2, or make up that area elsewhere on the die. The block's rows are full of cells, so no Activ fill can go inside the block. Every window of the block meets the local Activ rule.
+
+The fill adds capacitance that the delivered SPEF leaves out. With every fill shape taken as grounded metal, which loads a wire more than floating fill does, the total net capacitance rises by 8.1%, setup slack at the slow corner falls from +0.532 ns to +0.435 ns, the worst hold slack (scan shift, fast corner) from +0.069 ns to +0.025 ns, and the virus power by 1.1% (run R39). Every limit is still met, so the SPEF without fill can be used for the chip's timing, with those figures as the fill's margin.
 
 Supply
 ------
@@ -76,7 +149,9 @@ Power
      - 81.4 mW
      - 24.6 mW
 
-Both come from the sign-off power runs of run R12 at the typical corner, with activity from the bench on the final netlist run without cell delays, so glitches are not counted. On release 1.4 the virus window draws 133.4 mW (run R35). The hand-off's gate-level trace of the same window, read back with the layout's parasitics, gives 133.5 mW on release 1.4, and the static drop at 1.25 times that power is 1.231% on VDD and 1.152% on VSS (``make virus-trace-ir``, run R35). The 171 mW once given for release 1.1 came from a trace that left out the nets with synthesized names, so the timer guessed the activity of most pins; it is withdrawn.
+Both come from the sign-off power runs of run R12 at the typical corner, with activity from the bench on the final netlist run without cell delays, so glitches are not counted there. On release 1.4 the virus window draws 133.4 mW (run R35). The hand-off's gate-level trace of the same window, read back with the layout's parasitics, gives 133.5 mW on release 1.4, and the static drop at 1.25 times that power is 1.231% on VDD and 1.152% on VSS (``make virus-trace-ir``, run R35). The 171 mW once given for release 1.1 came from a trace that left out the nets with synthesized names, so the timer guessed the activity of most pins; it is withdrawn.
+
+A timed simulation of the final netlist, with delays from the layout at the typical corner, counts the glitches (run R40). The virus window then draws 155.1 mW (118.3 mW of standard cells, 18.6% of it from glitches, against 96.3 mW without delays), and one sustained MB 131.7 mW (107.4 mW of standard cells, 20.2% from glitches). Most of the glitch power is in the cost arrays' adder trees, which nearly double, and in the interpolators, which rise by a third. The static drop at 1.25 times the timed virus power is 1.440% on VDD and 1.369% on VSS. Size the chip's share of the supply budget from these figures: with glitches the block takes 72% of the 2% on VDD and 68% on VSS, which leaves 0.560% (6.7 mV) and 0.631% (7.6 mV) at 1.25 times virus power for the chip's grid between the trunk and the taps.
 
 Clocks and timing budgets
 -------------------------
@@ -145,7 +220,7 @@ From release 1.3 the block carries 640 spare cells in 40 clusters (see the speci
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the signed-off layout into ``build/handoff/`` (release 1.3's layout), and ``make signoff`` builds the same views of release 1.4's changed layout into ``build/handoff_direct_off/``. Each folder lists them with their sizes and checksums in ``MANIFEST.txt``:
+``make handoff`` builds the views from the signed-off layout into ``build/handoff/`` (release 1.3's layout), and ``make signoff`` builds the same views of the changed layout into ``build/handoff_direct_off/``, with the filled GDS of release 1.5. Each folder lists them with their sizes and checksums in ``MANIFEST.txt``:
 
 .. list-table::
    :header-rows: 1

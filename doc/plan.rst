@@ -630,16 +630,19 @@ The fill is floating and no via touches it, so it can make no connection. Sign-o
 Power with glitches
 -------------------
 
-Sign-off's power, the gate-level trace's and the power ratio all come from simulation without cell delays, in which every net changes at most once a cycle. A net that settles through unequal paths toggles several times within a cycle in silicon, and the bicubic filters, the averager and the Hadamard adder trees are the likely places. The glitch power is measured by a timed simulation of the same window:
+Sign-off's power, the gate-level trace's and the power ratio all come from simulation without cell delays, in which every net changes at most once a cycle. A net that settles through unequal paths toggles several times within a cycle in silicon, and the bicubic filters, the averager and the Hadamard adder trees are the likely places. The glitch power is measured by a timed simulation of the same windows (``make timed-power``):
 
-1. A static timing session at sign-off's power corner (typical library at 1.2 V and 25 C, typical extraction) reads the changed layout's final netlist and its SPEF and writes an SDF file of cell and interconnect delays.
-2. The simulator runs the bench's virus test on the final netlist with the kit's cell models, which hold specify paths and timing checks, and the SRAMs' behavioural models, annotated from that SDF. The run fails unless every cell instance of the netlist takes its delays from the file, and it must pass the bench's own checks.
-3. The block is traced over the half-sample window of the virus test, which sign-off's power reads. The trace must reach the window's end, or the run fails.
-4. Every transition in the window is counted, so glitches count as toggles, and power is computed from those counts at the same corner, per instance and per unit, with the unit rules of the power table (interpolators, rotators, averager, cost arrays, windows, clock tree and the rest). The glitch share is the difference between this figure and sign-off's zero-delay figure for the window, over the timed figure.
-5. One steady-state MB of the sustained workload is simulated and read in the same way, which gives the ratio of virus to sustained power with glitches.
-6. The static drop per rail is solved at the timed virus power with the same grid and taps as sign-off's, and the figure at 1.25 times that power is held to 2%.
+1. A static timing session at sign-off's power corner (typical library at 1.2 V and 25 C, typical extraction, no OCV derate) reads the changed layout's final netlist and its typical SPEF and writes an SDF of cell and interconnect delays, with the typical field of every triple filled. A simulator that selects an empty field applies no delay and says nothing, so the run's check also requires the simulator's count of empty fields to equal the SDF's own (the reset pins' rise arcs, which have none).
+2. The simulator runs the bench's virus test on the final netlist with the kit's cell models, which hold specify paths and timing checks, and the SRAMs' behavioural models, annotated from that SDF. Every cell of the netlist must match a cell of the SDF, every IOPATH must be applied, and every instance with timing paths must be fully annotated. The tie cells have no timing paths, and each SRAM lacks only its BIST clock path, for which the SRAM's Liberty has no arc. Both are named in the check, and nothing else may be missing. The run must end with the bench's own ``BENCH PASS``.
+3. The simulator reports timing-check violations and does not turn them into unknowns. The virus run reports 20,416, nearly all hold checks on the SRAMs' bus pins at the models' own default limit, because the SDF gives those checks bit by bit and they are not applied. The rest lie on the APB registers, the first stage of the request synchronizer and flops held in reset.
+4. The block is traced over the half-sample window of the virus test (24,462 to 25,542 ns), which sign-off's power reads, and the trace must reach the window's end. The bench drives every input on the falling clock edge and samples outputs on the rising one, so the timed run sees the same transfers as the zero-delay run.
+5. Every transition in the window is counted, so glitches count as toggles, and power is computed from those counts at the same corner, per instance, and shared out with the unit rules of the power table. The glitch share is the timed power less the zero-delay power, over the timed power, per unit and in total. Sign-off's figure and the zero-delay trace's agree within 0.05 mW, so the zero-delay trace of the same netlist serves as the reference where sign-off gives none.
+6. One steady-state MB of the sustained workload, from the clock edge that takes result 11 (44,064 ns, where sign-off's sustained window starts) to the edge that takes result 12, 455 cycles later, is simulated with and without delays and read in the same way. The ratio of virus to sustained power counts standard cells only.
+7. The static drop per rail is solved at the timed virus power and again at 1.25 times it, with the same grid and taps as sign-off's, and the second figure is held to 2%.
 
-The cell models' path delays are inertial, so a pulse narrower than a cell's delay dies in that cell, as it would in silicon. SDF interconnect delays are transport delays on the wire. The timed figure is still an estimate: the delays are at one corner without crosstalk, and the SRAMs' models have no internal timing, so their own power is taken from their Liberty tables as in sign-off.
+The cell models' path delays are inertial, so a pulse narrower than a cell's delay dies in that cell, as it would in silicon. The kit's cell models carry a time precision of 10 ps, and a run with every model at 1 ps gave the same trace, bit for bit, so the precision does not decide which pulses pass. The timed figure is still an estimate: the delays are at one corner without crosstalk, the 123 antenna diodes of the SPEF are not in the netlist, and the SRAMs' models have no internal timing, so their power is taken from their Liberty tables as in sign-off.
+
+With glitches the virus window draws 118.27 mW of standard-cell power against 96.27 mW without (18.6% of the timed figure), and the sustained MB 107.43 mW against 85.71 mW (20.2%). The cost arrays' adder trees nearly double (48% to 52% of their timed power) and the interpolators rise by a third (25% to 27%), while the rotators, the windows and the clock tree change by under 5% (run R40). The virus still draws more than the sustained workload, by 1.10 times with glitches and 1.12 times without. At 1.25 times the timed virus power (155.07 mW with the SRAMs) the drop is 1.440% on VDD and 1.369% on VSS, under the limit of 2%.
 
 RTL freeze
 ----------

@@ -123,10 +123,17 @@ def main():
             room = left
 
         # Flatten the fill into the top cell
+        # Measure the fill and its clearance to the die edge
         # The region reads the work cell, so it is measured before the cell goes.
         fill = db.Region(work.begin_shapes_rec(fill_index))
         fill_count = fill.count()
         fill_area = fill.area() * dbu * dbu
+        extent = fill.bbox()
+        edge = top.bbox()
+        clearance = min(extent.left - edge.left, extent.bottom - edge.bottom, edge.right - extent.right,
+                        edge.top - extent.top) * dbu
+        if fill_count and clearance < metal_space - 1e-6:
+            fail(f"{name} fill lies {clearance:.3f} um from the die edge, under {metal_space} um")
         top.shapes(fill_index).insert(fill)
         del fill
         layout.delete_cell(work.cell_index())
@@ -136,7 +143,8 @@ def main():
         metal_area = metal.area() * dbu * dbu
         rows.append((name, metal_area, fill_area))
         print(f"metal_fill: {name}: metal {100 * metal_area / die_area:.2f}%, fill {fill_count} shapes"
-              f" {100 * fill_area / die_area:.2f}%, total {100 * (metal_area + fill_area) / die_area:.2f}%"
+              f" {100 * fill_area / die_area:.2f}%, total {100 * (metal_area + fill_area) / die_area:.2f}%,"
+              f" {clearance:.2f} um from the die edge"
               f" ({time.time() - layer_start:.0f} s)", flush=True)
 
     # Write the filled layout and the density table

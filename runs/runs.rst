@@ -387,6 +387,46 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0
      - 1.216
      - `r36_release_14`_
+   * - R37 the kit's whole rule deck on release 1.4
+     - fcffd8e + eco patch (flow at 9485abe)
+     - DRC with the extra rules and the density rules, no marker but density
+     - -
+     - -
+     - -
+     - 4 (base)
+     - 0 (12 density rules)
+     - 1.216
+     - `r37_full_rule_deck`_
+   * - R38 closing run of release 1.5, with metal fill
+     - fcffd8e + eco patch (flow at 474f6a0)
+     - filled GDS, whole sign-off run with the extra rules and --record, SIGNOFF PASS; density configuration
+     - +0.532
+     - 0
+     - +0.069
+     - 4 (base)
+     - 0 (Activ density)
+     - 1.216
+     - `r38_closing_15`_
+   * - R39 bound of the metal fill
+     - fcffd8e + eco patch (flow at 474f6a0)
+     - grounded-fill extraction, timing, power and drop
+     - +0.435
+     - 0
+     - +0.025
+     - -
+     - -
+     - 1.216
+     - `r39_fill_bound`_
+   * - R40 power with glitches
+     - fcffd8e + eco patch (flow at 9485abe)
+     - timed gate-level runs, power and drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.216
+     - `r40_timed_power`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -422,3 +462,7 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r35_closing_14: r35_closing_14.rst
 .. _r34_release_13: r34_release_13.rst
 .. _r36_release_14: r36_release_14.rst
+.. _r37_full_rule_deck: r37_full_rule_deck.rst
+.. _r38_closing_15: r38_closing_15.rst
+.. _r39_fill_bound: r39_fill_bound.rst
+.. _r40_timed_power: r40_timed_power.rst

@@ -26,6 +26,40 @@ step() {
   fi
 }
 
+# Run one step in the background, for wait_steps to count
+background=()
+background_step() {
+  local name=$1
+  shift
+  echo "signoff: $name: started in the background: $*"
+  (
+    start=$(date +%s)
+    if "$@" > "$LOG/$name.log" 2>&1; then result=pass; else result=FAIL; fi
+    echo "$result $(( $(date +%s) - start ))" > "$LOG/$name.status"
+  ) &
+  background+=("$name:$!")
+}
+
+# Wait for every background step and count it
+wait_steps() {
+  local entry name result seconds
+  for entry in "${background[@]}"; do
+    name=${entry%%:*}
+    wait "${entry##*:}"
+    read -r result seconds < "$LOG/$name.status" || result=FAIL
+    if [ "$result" = pass ]; then
+      passed=$((passed + 1))
+      echo "signoff: $name: pass ($seconds s)"
+    else
+      failed=$((failed + 1))
+      failures="$failures $name"
+      tail -n 40 "$LOG/$name.log"
+      echo "signoff: $name: FAIL (${seconds:-?} s)"
+    fi
+  done
+  background=()
+}
+
 # Build the layout
 step synth make synth
 step layout make place gds
@@ -73,23 +107,43 @@ step base-def make base-def-check
 step eco-src make eco-src
 step eco-synth make eco-synth
 step change make change-gds
+
+# Release 1.5: metal fill in the changed layout's GDS, whose base layers must stay release 1.3's;
+# the change's verdict reads the filled GDS with the kit's extra rules, and the density rules
+# run in a configuration of their own
+step metal-fill make metal-fill
+step base-layers make base-layers-check
+step base-layers-case make base-layers-check-case
 step change-verdict signoff run signoff/abakan_fme_eco.toml --out "$BUILD/signoff/abakan_fme_eco"
 grep -E '^SIGNOFF' "$LOG/change-verdict.log"
+step change-density signoff run signoff/abakan_fme_density.toml --only drc --out "$BUILD/signoff/abakan_fme_density"
+grep -E '^SIGNOFF' "$LOG/change-density.log"
+step density-table make density-table
+
+# Power of the gate-level virus trace on the changed layout, and the static drop at it
+step change-virus-ir make virus-trace-ir VIRUS_LAYOUT="$CHANGE" VIRUS_RUN="$BUILD/signoff/abakan_fme_eco"
+step change-virus-ir-cases make virus-trace-ir-cases VIRUS_LAYOUT="$CHANGE" VIRUS_RUN="$BUILD/signoff/abakan_fme_eco"
+
+# Hand-off views of the changed layout, with the filled GDS
+step change-handoff make handoff HANDOFF_RESULTS="$(realpath -m "$CHANGE")" HANDOFF_DIR="$BUILD/handoff_direct_off" \
+  HANDOFF_WORK="$BUILD/handoff-work_direct_off" HANDOFF_TIMED_PORTS="apb_pwdata[16] apb_prdata[16]" \
+  HANDOFF_GDS="$(realpath -m "$BUILD/fill/abakan_fme_filled.gds")"
+
+# Timed power of the changed layout, glitches included, beside the checks that follow
+background_step timed-power make timed-power
+
+# Bound of the metal fill on timing, power and drop, from grounded-fill parasitics
+step fill-bound make fill-bound
+step fill-bound-cases make fill-bound-cases
 step change-mutants make eco-mutants
 step change-clock-check make clock-check CLOCK_CHECK_DEF="$CHANGE/6_final.def" CLOCK_CHECK_LOGS="$BUILD/eco/clock_check"
 step change-scan-shift make scan-shift SCAN_DB="$CHANGE/6_final.odb" SCAN_DIR="$BUILD/eco/scan"
 step change-xcheck-netlist make xcheck-netlist XCHECK_NETLIST="$CHANGE/6_final.odb" XCHECK_DIR="$BUILD/eco/xcheck"
 step change-equiv make eco-equiv
 step base-def-case make base-def-check-case
-
-# Power of the gate-level virus trace on the changed layout, and the static drop at it
-step change-virus-ir make virus-trace-ir VIRUS_LAYOUT="$CHANGE" VIRUS_RUN="$BUILD/signoff/abakan_fme_eco"
-step change-virus-ir-cases make virus-trace-ir-cases VIRUS_LAYOUT="$CHANGE" VIRUS_RUN="$BUILD/signoff/abakan_fme_eco"
 step change-picture make spare-picture
-
-# Hand-off views of the changed layout
-step change-handoff make handoff HANDOFF_RESULTS="$(realpath -m "$CHANGE")" HANDOFF_DIR="$BUILD/handoff_direct_off" \
-  HANDOFF_WORK="$BUILD/handoff-work_direct_off" HANDOFF_TIMED_PORTS="apb_pwdata[16] apb_prdata[16]"
+wait_steps
+step timed-power-cases make timed-power-cases
 
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"

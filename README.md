@@ -6,9 +6,13 @@ Abakan-FME is the B-picture fractional motion estimation block of a VC-1 Blu-ray
 
 The picture shows the routed block: the forward and backward window banks in two stacks against the north edge, 70 um in from each side, with all four banks of a stack facing south so that each of the three 60 um channels holds one bank's pin edge; the datapath spine between the stacks; and the current-MB SRAMs in one row above the south pin band. The supply enters only at the ten TopMetal2 taps on the north edge.
 
+## Release 1.5
+
+This is release 1.5: release 1.4's layout, with the kit's whole rule deck run on it, metal fill added to its GDS, and its power measured with glitches. The database, the netlist and every view but the GDS are release 1.4's. The fill is a scripted stage after the GDS is written (`make metal-fill`), in the GDS's top cell on the kit's filler datatype, and it takes every metal layer over the kit's global and window density minimums (Metal1 35.08%, Metal2 to Metal5 36.93% to 40.77%, TopMetal1 and TopMetal2 46.23% and 42.02%). The base layers of the delivered GDS equal release 1.3's, cell by cell (`make base-layers-check`). The kit's extra DRC rules, which no release run had made, found no marker on release 1.4 (R37) or on the filled GDS (R38). Activ stays at 32.56% against the kit's 35%, a base layer that a metal-only release must not change, so the chip's fill must make it up ([integration notes](doc/integration.rst), Metal density and fill). The closing run R38 ended in SIGNOFF PASS with 31 checks on the filled GDS, the extra rules included. With grounded fill on every wire the slack stays positive everywhere (setup +0.435 ns, hold +0.025 ns, R39). A timed simulation of the final netlist puts glitches at 18.6% of the virus window's standard-cell power and 20.2% of a sustained MB's, and the drop at 1.25 times the timed virus power is 1.440% on VDD and 1.369% on VSS (R40).
+
 ## Release 1.4
 
-This is release 1.4, a metal-only revision of release 1.3. It adds `DIRECT_OFF`, bit 16 of the `FRACTION` register: an MB that starts with it set never chooses the direct mode, while the direct cost, the unavailable flag and `DIRECT_ERRORS` report as before ([doc/interface.rst](doc/interface.rst), Registers). The change is a patch to the frozen RTL and bench in `eco/`, and a scripted stage that maps it onto 28 of the spare cells of release 1.3 and reroutes 78 nets on release 1.3's routed database, with every base-layer cell in its place ([doc/plan.rst](doc/plan.rst), Metal-only changes). The closing run R35 ended in SIGNOFF PASS with 31 checks, the frozen check among them (cells added 0, resized 0, moved 0, removed 1: the tie cell of `apb_prdata[16]`, which keeps its place with its output open; nets rerouted 78), and equivalence proved the changed layout against the synthesis of the changed RTL. The release run R36, from a clean clone of the release commit `9485abe`, rebuilt release 1.3's routed database exactly (the same final DEF, by its committed digest) and then the change (the same changed DEF as R35); `make signoff` ended 36 passed and 2 failed (the two rows of `signoff/pending`, below), and `signoff run signoff/abakan_fme_eco.toml --release` and `signoff run signoff/abakan_fme.toml --release` ended in SIGNOFF PASS. The hand-off views of the changed layout are built into `build/handoff_direct_off/` and described in the [integration notes](doc/integration.rst).
+Release 1.4 is a metal-only revision of release 1.3. It adds `DIRECT_OFF`, bit 16 of the `FRACTION` register: an MB that starts with it set never chooses the direct mode, while the direct cost, the unavailable flag and `DIRECT_ERRORS` report as before ([doc/interface.rst](doc/interface.rst), Registers). The change is a patch to the frozen RTL and bench in `eco/`, and a scripted stage that maps it onto 28 of the spare cells of release 1.3 and reroutes 78 nets on release 1.3's routed database, with every base-layer cell in its place ([doc/plan.rst](doc/plan.rst), Metal-only changes). The closing run R35 ended in SIGNOFF PASS with 31 checks, the frozen check among them (cells added 0, resized 0, moved 0, removed 1: the tie cell of `apb_prdata[16]`, which keeps its place with its output open; nets rerouted 78), and equivalence proved the changed layout against the synthesis of the changed RTL. The release run R36, from a clean clone of the release commit `9485abe`, rebuilt release 1.3's routed database exactly (the same final DEF, by its committed digest) and then the change (the same changed DEF as R35); `make signoff` ended 36 passed and 2 failed (the two rows of `signoff/pending`, below), and `signoff run signoff/abakan_fme_eco.toml --release` and `signoff run signoff/abakan_fme.toml --release` ended in SIGNOFF PASS. The hand-off views of the changed layout are built into `build/handoff_direct_off/` and described in the [integration notes](doc/integration.rst).
 
 ![Spare cells](doc/images/abakan_fme_spares.png)
 
@@ -22,9 +26,9 @@ Forty clusters of 16 spare cells (640 cells: inverters and buffers of two streng
 
 ## Targets and results
 
-Layout figures of release 1.4 come from run R35, the whole sign-off run with `--record` on the changed layout, and those of release 1.3 from run R33 on its final layout (flow inputs of commit `71a568f`). The release runs R36 (commit `9485abe`) and R34 (commit `13395be`) rebuilt both layouts exactly and reproduced the figures. Each run is recorded in [runs/runs.rst](runs/runs.rst).
+Layout figures of releases 1.4 and 1.5 come from run R35, the whole sign-off run with `--record` on the changed layout, and run R38, the same on release 1.5's filled GDS, which gave the same figures; those of release 1.3 come from run R33 on its final layout (flow inputs of commit `71a568f`). The release runs R36 (commit `9485abe`) and R34 (commit `13395be`) rebuilt both layouts exactly and reproduced the figures. Each run is recorded in [runs/runs.rst](runs/runs.rst).
 
-| target | limit | release 1.4 | release 1.3 | run |
+| target | limit | releases 1.4 and 1.5 | release 1.3 | run |
 |---|---|---|---|---|
 | cycles per MB, steady state | at most 560 | 455 | 455 | R35, R33, bench `test=workload` |
 | cycles per 120-MB row with its window load | at most 67,200 | 55,515 | 55,515 | R35, R33 |
@@ -43,6 +47,12 @@ Layout figures of release 1.4 come from run R35, the whole sign-off run with `--
 | hot spots | cleared locally | two rounds, 11 pairs; 36 tiles marked, 33 with no local fix and 3 that a third round would take (its trial raised the overflow from 4 to 10 edges, R32a) | the same | R32 |
 | global-route overflow | 0 | 4 edges of one track (release 1.3's global route; the change reroutes incrementally) | 4 edges | R32 |
 | routing on Metal1 to Metal5, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers, LVS, antennas and routing pass | the same | R35, R33 |
+| the kit's extra DRC rules | clean | 0 markers on release 1.4 and on the filled GDS of release 1.5 | not run | R37, R38 |
+| metal density, global and in 800 um windows | the kit's rules | release 1.5 with fill: every metal layer met (Metal1 35.08%, the lowest window 26.67% on Metal4); release 1.4 missed every layer | not met (no fill) | R38, R37 |
+| Activ and GatPoly density | the kit's rules | Activ 32.56% against 35% (left to the chip), GatPoly 20.66% met | the same | R38 |
+| timing with the fill as grounded metal | 0 | setup +0.435 ns slow, hold +0.025 ns (shift, fast), no slew or load violation | - | R39 |
+| static IR drop at 1.25 times the virus power with glitches | 2% per rail | 1.440% on VDD, 1.369% on VSS (timed virus window 155.1 mW) | not run | R40 |
+| glitch share of standard-cell power | stated | virus 18.6% (96.3 to 118.3 mW), sustained MB 20.2%; virus over sustained 1.10 with glitches, 1.12 without | not run | R40 |
 | scan chains | 8 of equal length | 8 of 1,160 or 1,161 flops, shifted bit by bit | the same | R35, R33, `make scan-shift` |
 | outline and pins | locked | core 2,400.48 by 1,406.16 um, die 3,544,328 um2; pins, pin order and outline unchanged (frozen check) | the same | R35, R33 |
 | spare cells | about 1% of the instances | 28 used, 612 left | 640 in 40 clusters, 11,684 um2 | R35, R30 |
@@ -50,16 +60,17 @@ Layout figures of release 1.4 come from run R35, the whole sign-off run with `--
 
 ## What is closed and what is open
 
-Sign-off passes on both releases: the closing runs R33 (release 1.3, 29 checks) and R35 (release 1.4, 31 checks, frozen and the planted fault among them) and the release runs R34 and R36 end in SIGNOFF PASS in both modes at every corner (the kit's extra DRC rules are left out, as sign-off allows above 10,000 cells). Two of the project's own checks still fail, so the block is not signed off as a whole; each stands in `signoff/pending`:
+Sign-off passes on every release: the closing runs R33 (release 1.3, 29 checks), R35 (release 1.4, 31 checks, frozen and the planted fault among them) and R38 (release 1.5, 31 checks, the kit's extra DRC rules included) and the release runs R34 and R36 end in SIGNOFF PASS in both modes at every corner. A release run over 10,000 cells leaves the extra rules out, so they are judged in the change's verdict of `make signoff`. Three items still fail, so the block is not signed off as a whole; each stands in `signoff/pending`:
 
 - Global-route overflow: 4 gcell edges one track over the adjusted capacity, each with a free track, three where vertical nets pass the current-MB SRAMs' ends and centre gap and one at the east stack's halo beside a channel mouth. Three approaches are recorded in the specification with what limits each. The detailed route is clean.
 - Virus activity: the cost arrays take new data in 128 of the 148 cycles of the virus window, a bound that the slot schedule sets (R13). The interpolators and the averager switch in every cycle.
+- Activ density: 32.56% over the die against the kit's minimum of 35% (`signoff/abakan_fme_density.toml`, R38). Activ is a base layer, which a metal-only release must not change, and the chip's fill must add it; every 800 um window meets the local rule.
 
 Hot spots: of the 36 tiles that the finder marks on the final layout, 33 have no local fix under the rules (in a bank stack, beside a stack's side, in the current-MB rows, in a gap with a pair, or under an SRAM halo edge). The other 3 would take a pair in a third round, which was built as a trial and rejected because it raised the overflow from 4 to 10 edges (R32a). The worst drop, 11.81 mV, is the lowest of any release and 7.4 mV under the limit.
 
-Closed: the specification, interface, design review (R1 to R49) and integration notes; the reference model, the RTL at full size and the self-checking testbench, with the change's bench and mutants; equivalence of both final netlists with their RTL; constraints in both modes; floorplan, pins, power grid, spare cells, scan, clock tree, routing, the ECO stages and GDS; timing, loads and port buffers in both modes at every corner; static IR drop on the virus with two rounds of hot-spot work, and on the gate-level trace of the virus window; decap cells; DRC, LVS and antennas; the hand-off views of both releases; the project's own checks.
+Closed: the specification, interface, design review (R1 to R61) and integration notes; the reference model, the RTL at full size and the self-checking testbench, with the change's bench and mutants; equivalence of both final netlists with their RTL; constraints in both modes; floorplan, pins, power grid, spare cells, scan, clock tree, routing, the ECO stages, metal fill and GDS; timing, loads and port buffers in both modes at every corner, and with the fill as grounded metal; static IR drop on the virus with two rounds of hot-spot work, on the gate-level trace of the virus window and at the timed virus power with glitches; decap cells; DRC with the kit's extra rules, metal density, LVS and antennas; the hand-off views of every release; the project's own checks.
 
-Open besides the two rows above: the instance count is 1.8 times the planned 32,000, because the two interpolators take about 15,700 cells each after synthesis (R01). The power figures, the trace's included, come from runs without cell delays, so glitch power is not counted. The block's dynamic supply noise is not analysed. Not done: metal density fill on TopMetal1 and TopMetal2, and the kit's extra DRC rules.
+Open besides the three rows above: the instance count is 1.8 times the planned 32,000, because the two interpolators take about 15,700 cells each after synthesis (R01). The fill's effect on timing and power is bounded with grounded fill (R39), not computed for floating fill, and the delivered SPEF leaves the fill out. The glitch figures are at the typical corner without crosstalk, the SRAMs' models have no internal timing, and the power with both glitches and fill was not run (the fill adds 1.1% to the zero-delay figure). The simulator's pulse handling rests on the standard's inertial delay, without a directed case, and the hot-spot rules were not run on the timed drop map. The block's dynamic supply noise is not analysed.
 
 ## Build and test
 
@@ -68,7 +79,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs sign-off's lock, d
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks above, about ten minutes |
-| `make signoff` | synthesis, the flow to GDS with its ECO stage, the whole sign-off run, then the project's own checks, the layout, maps and list of every hot-spot round with the lists check, and the hand-off views (release 1.3); then the check that the base is release 1.3's final DEF, the metal-only change, its whole sign-off run, its own checks, the virus trace's drop and its hand-off views (release 1.4) |
+| `make signoff` | synthesis, the flow to GDS with its ECO stage, the whole sign-off run, then the project's own checks, the layout, maps and list of every hot-spot round with the lists check, and the hand-off views (release 1.3); then the check that the base is release 1.3's final DEF, the metal-only change (release 1.4), its metal fill and the check of its base layers, its whole sign-off run with the kit's extra rules, the density rules, its own checks, the virus trace's drop, its hand-off views with the filled GDS, the fill's bound and the timed power (release 1.5) |
 | `make handoff` | the hand-off views of the built layout into `build/handoff/`: database, GDS, LEF, Liberty at three corners, netlists, SPEF at three RC corners, the SDC of each mode, the virus activity and the drop maps (see the integration notes) |
 | `make synth` | synthesis into `build/synth/` |
 | `make place`, `make gds` | the flow through detailed placement, or to GDS through the ECO stage, into `build/flow/`, with the layout pictures |
@@ -88,6 +99,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs sign-off's lock, d
 | `make eco-equiv` | proves the changed layout equal to the changed RTL |
 | `make base-def-check`, `make base-def-check-case` | the base's final DEF against the digest committed for release 1.3, and the bad case that must fail |
 | `make virus-trace-ir`, `make virus-trace-ir-cases` | power of the gate-level virus trace with the layout's parasitics, and the static drop at that power and at 1.25 times it, beside sign-off's; the bad cases |
+| `make metal-fill`, `make density-table` | the metal fill of the changed layout's GDS into `build/fill/`, and the density of every layer with and without it |
+| `make base-layers-check`, `make base-layers-check-case` | every layer but the metal and via masks of the filled GDS against release 1.3's GDS, and the bad case that must fail |
+| `make fill-bound`, `make fill-bound-cases` | timing in both modes at both corners, virus power and drop with the fill taken as grounded metal; the bad cases |
+| `make timed-power`, `make timed-power-cases` | the virus window and one sustained MB simulated with the layout's delays, their power per unit with and without glitches, the ratio and the drop at 1.25 times; the bad cases |
 | `make spare-picture` | the picture of the spare cells on the changed layout, those the change took marked |
 | `make channel-mouths` | nets, tracks and overflow at each bank channel's mouths, from the global route |
 | `make rail-current` | the current of each rail via stack at virus power and the drop across a stack of 10 or 16 cuts |
