@@ -279,3 +279,19 @@ timed-power-cases: $(TIMED_DIR)/sdf/abakan_fme.sdf $(TIMED_DIR)/files.f
 	$(call timed_case,trace_stopped,python3 scripts/vcd_activity.py --vcd $(TIMED_DIR)/cases/stopped.vcd \
 	  --scope $(TIMED_SCOPE) --start-ns $(TIMED_VIRUS_FROM) --end-ns $(TIMED_VIRUS_TO) --output $(TIMED_DIR)/cases/stopped.tsv)
 	@echo "timed-power-cases: every bad case failed"
+
+# Pulse handling on one buffer annotated with a 50 ps path delay
+# Pulses of 20 and 40 ps must die in the cell and pulses of 60 and 100 ps pass, as inertial delay
+# gives; the same bench without its SDF must fail, since every pulse then passes.
+TIMED_PULSE_SIM = poppy sim tests/cases/pulse_buffer_tb.v $(TIMED_CELL_MODELS)/sg13g2_stdcell.v \
+  $(TIMED_CELL_MODELS)/sg13g2_udp.v --top pulse_tb --timescale 1ns/1ps
+.PHONY: timed-pulse-case
+timed-pulse-case:
+	@mkdir -p $(TIMED_DIR)/pulse
+	@$(TIMED_PULSE_SIM) -sdf typ:pulse_tb=tests/cases/pulse_buffer.sdf > $(TIMED_DIR)/pulse/annotated.log 2>&1; \
+	  status=$$?; grep '^pulse:' $(TIMED_DIR)/pulse/annotated.log; \
+	  test $$status -eq 0 || { echo "timed-pulse-case: FAIL, the annotated buffer passed a pulse it must filter"; exit 1; }
+	@if $(TIMED_PULSE_SIM) > $(TIMED_DIR)/pulse/unannotated.log 2>&1; then \
+	  echo "timed-pulse-case: FAIL, the buffer without delays filtered the pulses"; exit 1; fi
+	@grep -m 1 'gave' $(TIMED_DIR)/pulse/unannotated.log
+	@echo "timed-pulse-case: pulses under the path delay die in the cell, and the bad case failed"
