@@ -144,6 +144,7 @@ step base-def-case make base-def-check-case
 step change-picture make spare-picture
 wait_steps
 step timed-power-cases make timed-power-cases
+step timed-pulse make timed-pulse-case
 
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
