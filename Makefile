@@ -254,3 +254,8 @@ include $(wildcard scripts/fill_bound.mk)
 density-table: $(FILL_GDS)
 	python3 scripts/density_table.py --gds $(FILL_INPUT) --tsv $(FILL_DIR)/density_unfilled.tsv --rst $(FILL_DIR)/density_unfilled.rst
 	python3 scripts/density_table.py --gds $(FILL_GDS) --tsv $(FILL_DIR)/density_filled.tsv --rst $(FILL_DIR)/density_filled.rst
+
+# Picture of the metal fill: Metal2 over the datapath and TopMetal1 between the straps
+.PHONY: fill-picture
+fill-picture: $(FILL_GDS)
+	klayout -b -r flow/fill_picture.py -rd source=$< -rd target=doc/images/abakan_fme_fill.png -rd width=1000

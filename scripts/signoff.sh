@@ -142,6 +142,7 @@ step change-xcheck-netlist make xcheck-netlist XCHECK_NETLIST="$CHANGE/6_final.o
 step change-equiv make eco-equiv
 step base-def-case make base-def-check-case
 step change-picture make spare-picture
+step fill-picture make fill-picture
 wait_steps
 step timed-power-cases make timed-power-cases
 step timed-pulse make timed-pulse-case

@@ -10,6 +10,10 @@ The picture shows the routed block: the forward and backward window banks in two
 
 This is release 1.5: release 1.4's layout, with the kit's whole rule deck run on it, metal fill added to its GDS, and its power measured with glitches. The database, the netlist and every view but the GDS are release 1.4's. The fill is a scripted stage after the GDS is written (`make metal-fill`), in the GDS's top cell on the kit's filler datatype, and it takes every metal layer over the kit's global and window density minimums (Metal1 35.08%, Metal2 to Metal5 36.93% to 40.77%, TopMetal1 and TopMetal2 46.23% and 42.02%). The base layers of the delivered GDS equal release 1.3's, cell by cell (`make base-layers-check`). The kit's extra DRC rules, which no release run had made, found no marker on release 1.4 (R37) or on the filled GDS (R38). Activ stays at 32.56% against the kit's 35%, a base layer that a metal-only release must not change, so the chip's fill must make it up ([integration notes](doc/integration.rst), Metal density and fill). The closing run R38 ended in SIGNOFF PASS with 31 checks on the filled GDS, the extra rules included. With grounded fill on every wire the slack stays positive everywhere (setup +0.435 ns, hold +0.025 ns, R39). A timed simulation of the final netlist puts glitches at 18.6% of the virus window's standard-cell power and 20.2% of a sustained MB's, and the drop at 1.25 times the timed virus power is 1.440% on VDD and 1.369% on VSS (R40).
 
+![Metal fill](doc/images/abakan_fme_fill.png)
+
+The metal fill of release 1.5 (orange) beside the drawn metal (blue): Metal2 over 160 by 100 um of the datapath at (1,000, 300) um, where the fill takes the room above the densely routed rows, and TopMetal1 over 480 by 300 um, where fill rectangles stand between the grid's straps and the hot-spot pairs.
+
 ## Release 1.4
 
 Release 1.4 is a metal-only revision of release 1.3. It adds `DIRECT_OFF`, bit 16 of the `FRACTION` register: an MB that starts with it set never chooses the direct mode, while the direct cost, the unavailable flag and `DIRECT_ERRORS` report as before ([doc/interface.rst](doc/interface.rst), Registers). The change is a patch to the frozen RTL and bench in `eco/`, and a scripted stage that maps it onto 28 of the spare cells of release 1.3 and reroutes 78 nets on release 1.3's routed database, with every base-layer cell in its place ([doc/plan.rst](doc/plan.rst), Metal-only changes). The closing run R35 ended in SIGNOFF PASS with 31 checks, the frozen check among them (cells added 0, resized 0, moved 0, removed 1: the tie cell of `apb_prdata[16]`, which keeps its place with its output open; nets rerouted 78), and equivalence proved the changed layout against the synthesis of the changed RTL. The release run R36, from a clean clone of the release commit `9485abe`, rebuilt release 1.3's routed database exactly (the same final DEF, by its committed digest) and then the change (the same changed DEF as R35); `make signoff` ended 36 passed and 2 failed (the two rows of `signoff/pending`, below), and `signoff run signoff/abakan_fme_eco.toml --release` and `signoff run signoff/abakan_fme.toml --release` ended in SIGNOFF PASS. The hand-off views of the changed layout are built into `build/handoff_direct_off/` and described in the [integration notes](doc/integration.rst).
