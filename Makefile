@@ -259,3 +259,17 @@ density-table: $(FILL_GDS)
 .PHONY: fill-picture
 fill-picture: $(FILL_GDS)
 	klayout -b -r flow/fill_picture.py -rd source=$< -rd target=doc/images/abakan_fme_fill.png -rd width=1000
+
+# Hot spots of the timed virus drop map, by the rules of sign-off's map
+# The finder reads the grid's via nodes, strap pitch and supply bar from segment currents, which
+# the timed drop does not write, so it takes them from the change's sign-off run on the same grid.
+TIMED_HOTSPOT_RUN ?= $(BUILD)/signoff/abakan_fme_eco
+.PHONY: timed-hotspots
+timed-hotspots:
+	@mkdir -p $(BUILD)/timed_power/hotspots
+	python3 scripts/ir_hotspots.py --vdd $(BUILD)/timed_power/ir/virus/VDD.voltage.csv \
+	  --vss $(BUILD)/timed_power/ir/virus/VSS.voltage.csv \
+	  --vdd-current $(TIMED_HOTSPOT_RUN)/ir/VDD.current.csv --vss-current $(TIMED_HOTSPOT_RUN)/ir/VSS.current.csv \
+	  --power $(BUILD)/timed_power/virus/timed_power/instances.tsv --def $(TIMED_HOTSPOT_RUN)/layout/final.def \
+	  --tsv $(BUILD)/timed_power/hotspots/hotspots.tsv > $(BUILD)/timed_power/hotspots/hotspots.txt
+	@tail -n 3 $(BUILD)/timed_power/hotspots/hotspots.txt

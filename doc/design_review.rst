@@ -296,8 +296,8 @@ The plan was reviewed against the requirements before the RTL was written, and a
    * - R57
      - Timed power: the kit's cell models carry a precision of 10 ps, so delays could round and decide which narrow pulses pass; the SRAM models carry no time scale of their own.
      - moderate
-     - The run sets 1 ns / 1 ps where a file sets none, and the virus run was repeated with every model at 1 ps.
-     - Run R40: the repeated run gave the same trace, bit for bit. A directed pulse case on one buffer was not run, so the simulator's pulse handling rests on the standard's inertial delay.
+     - The run sets 1 ns / 1 ps where a file sets none, the virus run was repeated with every model at 1 ps, and a one-buffer case pins the pulse handling.
+     - Run R40: the repeated run gave the same trace, bit for bit; ``make timed-pulse-case``: on one buffer with a 50 ps path, pulses of 20 and 40 ps die and pulses of 60 and 100 ps pass, and the case fails without its SDF
    * - R58
      - Timed power: asynchronous inputs and reset release break setup and hold checks in the synchronizers, and a model that turns a violation into an unknown would fill the window with unknowns or fail the bench.
      - serious
@@ -311,8 +311,8 @@ The plan was reviewed against the requirements before the RTL was written, and a
    * - R60
      - Timed power: the sustained MB, its window and the power in the ratio were not defined.
      - minor
-     - One MB from the edge that takes result 11 (44,064 ns, sign-off's sustained start) to the edge that takes result 12, checked within a clock period; the ratio counts standard cells only.
-     - Run R40: 44,064 to 47,381 ns; ratio 1.10 with glitches and 1.12 without. The hot-spot rules were not run on the timed drop map.
+     - One MB from the edge that takes result 11 (44,064 ns, sign-off's sustained start) to the edge that takes result 12, checked within a clock period; the ratio counts standard cells only; the hot-spot rules run on the timed drop map too.
+     - Run R40: 44,064 to 47,381 ns; ratio 1.10 with glitches and 1.12 without; ``make timed-hotspots``: 37 tiles marked on the timed map, 15 of them on sign-off's list, worst drop 13.82 mV
    * - R61
      - Metal-only release: the frozen check compares the database, and the fill exists in the GDS alone, so nothing showed that the fill stage or the GDS merge left the base layers alone, and the plan named no mask set.
      - moderate

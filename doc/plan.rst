@@ -640,9 +640,9 @@ Sign-off's power, the gate-level trace's and the power ratio all come from simul
 6. One steady-state MB of the sustained workload, from the clock edge that takes result 11 (44,064 ns, where sign-off's sustained window starts) to the edge that takes result 12, 455 cycles later, is simulated with and without delays and read in the same way. The ratio of virus to sustained power counts standard cells only.
 7. The static drop per rail is solved at the timed virus power and again at 1.25 times it, with the same grid and taps as sign-off's, and the second figure is held to 2%.
 
-The cell models' path delays are inertial, so a pulse narrower than a cell's delay dies in that cell, as it would in silicon. The kit's cell models carry a time precision of 10 ps, and a run with every model at 1 ps gave the same trace, bit for bit, so the precision does not decide which pulses pass. The timed figure is still an estimate: the delays are at one corner without crosstalk, the 123 antenna diodes of the SPEF are not in the netlist, and the SRAMs' models have no internal timing, so their power is taken from their Liberty tables as in sign-off.
+The cell models' path delays are inertial, so a pulse narrower than a cell's delay dies in that cell, as it would in silicon. The kit's cell models carry a time precision of 10 ps, and a run with every model at 1 ps gave the same trace, bit for bit, so the precision does not decide which pulses pass. A one-buffer case with a 50 ps path from a hand-written SDF (``make timed-pulse-case``) shows pulses of 20 and 40 ps dying and pulses of 60 and 100 ps passing. The timed figure is still an estimate: the delays are at one corner without crosstalk, the 123 antenna diodes of the SPEF are not in the netlist, and the SRAMs' models have no internal timing, so their power is taken from their Liberty tables as in sign-off.
 
-With glitches the virus window draws 118.27 mW of standard-cell power against 96.27 mW without (18.6% of the timed figure), and the sustained MB 107.43 mW against 85.71 mW (20.2%). The cost arrays' adder trees nearly double (48% to 52% of their timed power) and the interpolators rise by a third (25% to 27%), while the rotators, the windows and the clock tree change by under 5% (run R40). The virus still draws more than the sustained workload, by 1.10 times with glitches and 1.12 times without. At 1.25 times the timed virus power (155.07 mW with the SRAMs) the drop is 1.440% on VDD and 1.369% on VSS, under the limit of 2%.
+With glitches the virus window draws 118.27 mW of standard-cell power against 96.27 mW without (18.6% of the timed figure), and the sustained MB 107.43 mW against 85.71 mW (20.2%). The cost arrays' adder trees nearly double (48% to 52% of their timed power) and the interpolators rise by a third (25% to 27%), while the rotators, the windows and the clock tree change by under 5% (run R40). The virus still draws more than the sustained workload, by 1.10 times with glitches and 1.12 times without. At 1.25 times the timed virus power (155.07 mW with the SRAMs) the drop is 1.440% on VDD and 1.369% on VSS, under the limit of 2%. The hot-spot rules on the timed drop map (``make timed-hotspots``) mark 37 tiles, 15 of them on sign-off's list and 14 of the rest in one group around the cost array ``u_cost_0`` (x 1,750 to 2,350 um, y 600 to 800 um); the hot-spot rounds stay on sign-off's map, which the limit is judged on.
 
 RTL freeze
 ----------

@@ -152,4 +152,6 @@ The ratio of virus to sustained standard-cell power is 1.12 without glitches and
      - 16.43 mV (1.369%)
      - 2%
 
-A repeat of the virus run with every model at 1 ps precision, instead of the kit's 10 ps, gave a trace identical bit for bit. The virus run took 131 s and the sustained run 1,903 s on two threads each. ``make timed-power-cases`` stops on a missing SDF, on a run without one, on an SDF with 143 cells removed (143 instances without delays), on a run stopped inside the window at 25,000 ns and on that short trace read for activity. Not run: a directed case of the simulator's pulse handling, the hot-spot rules on the timed drop map, other corners and crosstalk. The power of the timed run with the fill's capacitance added was not run either; the fill adds 1.1% to the zero-delay virus power (R39).
+A repeat of the virus run with every model at 1 ps precision, instead of the kit's 10 ps, gave a trace identical bit for bit. The one-buffer case of ``make timed-pulse-case`` (a 50 ps path from a hand-written SDF) lets pulses of 60 and 100 ps through and stops those of 20 and 40 ps, as inertial delay must, and fails without its SDF, when every pulse passes.
+
+The hot-spot rules of sign-off's map, run on the timed drop map (``make timed-hotspots``, with the grid's via nodes and bar from the sign-off run), mark 37 tiles (9 clock buffers, 10 dense logic, 17 regional, 1 strap gap), 15 of which are among the 36 of sign-off's final map. Of the 22 new tiles, 14 form one group around the cost array ``u_cost_0`` (x 1,750 to 2,350 um, y 600 to 800 um), where the adder trees' glitches add most. But the worst drop at the timed power, 13.82 mV, is 5.4 mV under the 19.2 mV that 2% at 1.25 times allows, so no further round was made. The virus run took 131 s and the sustained run 1,903 s on two threads each. ``make timed-power-cases`` stops on a missing SDF, on a run without one, on an SDF with 143 cells removed (143 instances without delays), on a run stopped inside the window at 25,000 ns and on that short trace read for activity. Not run: other corners and crosstalk. The power of the timed run with the fill's capacitance added was not run either; the fill adds 1.1% to the zero-delay virus power (R39).

@@ -146,6 +146,7 @@ step fill-picture make fill-picture
 wait_steps
 step timed-power-cases make timed-power-cases
 step timed-pulse make timed-pulse-case
+step timed-hotspots make timed-hotspots
 
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
