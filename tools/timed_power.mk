@@ -69,9 +69,13 @@ endef
 
 # The layout's files and the zero-delay runs are read, never made here, so they are checked in the
 # recipes rather than listed as prerequisites, which would let the layout's own rules rebuild them.
+# The hand-off files get a rule of their own only where the hand-off rules don't make them, since
+# this rule would otherwise replace the hand-off's own when the views are built into that folder.
+ifneq ($(abspath $(TIMED_HANDOFF)),$(abspath $(HANDOFF_DIR)))
 $(TIMED_NETLIST) $(TIMED_SPEF) $(TIMED_VIRUS_NOTE):
 	@echo "timed-power: $@ is missing; build the changed layout's hand-off views first"
 	@exit 1
+endif
 timed_need = @for file in $(1); do test -f $$file || { echo "timed-power: $$file is missing"; exit 1; }; done
 
 # Delays at the power corner
