@@ -427,6 +427,16 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - -
      - 1.216
      - `r40_timed_power`_
+   * - R41 release 1.5, clean clone
+     - fcffd8e + eco patch (flow at dfc94a1, hand-off and timed power at bafaa28)
+     - make signoff with the fill, both release runs, SIGNOFF PASS
+     - +0.532
+     - 0
+     - +0.069
+     - 4 (base)
+     - 0 (Activ density)
+     - 1.216
+     - `r41_release_15`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -466,3 +476,4 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r38_closing_15: r38_closing_15.rst
 .. _r39_fill_bound: r39_fill_bound.rst
 .. _r40_timed_power: r40_timed_power.rst
+.. _r41_release_15: r41_release_15.rst

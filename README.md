@@ -8,7 +8,9 @@ The picture shows the routed block: the forward and backward window banks in two
 
 ## Release 1.5
 
-This is release 1.5: release 1.4's layout, with the kit's whole rule deck run on it, metal fill added to its GDS, and its power measured with glitches. The database, the netlist and every view but the GDS are release 1.4's. The fill is a scripted stage after the GDS is written (`make metal-fill`), in the GDS's top cell on the kit's filler datatype, and it takes every metal layer over the kit's global and window density minimums (Metal1 35.08%, Metal2 to Metal5 36.93% to 40.77%, TopMetal1 and TopMetal2 46.23% and 42.02%). The base layers of the delivered GDS equal release 1.3's, cell by cell (`make base-layers-check`). The kit's extra DRC rules, which no release run had made, found no marker on release 1.4 (R37) or on the filled GDS (R38). Activ stays at 32.56% against the kit's 35%, a base layer that a metal-only release must not change, so the chip's fill must make it up ([integration notes](doc/integration.rst), Metal density and fill). The closing run R38 ended in SIGNOFF PASS with 31 checks on the filled GDS, the extra rules included. With grounded fill on every wire the slack stays positive everywhere (setup +0.435 ns, hold +0.025 ns, R39). A timed simulation of the final netlist puts glitches at 18.6% of the virus window's standard-cell power and 20.2% of a sustained MB's, and the drop at 1.25 times the timed virus power is 1.440% on VDD and 1.369% on VSS (R40).
+This is release 1.5: release 1.4's layout, with the kit's whole rule deck run on it, metal fill added to its GDS, and its power measured with glitches. The database, the netlist and every view but the GDS are release 1.4's. The fill is a scripted stage after the GDS is written (`make metal-fill`), in the GDS's top cell on the kit's filler datatype, and it takes every metal layer over the kit's global and window density minimums (Metal1 35.08%, Metal2 to Metal5 36.93% to 40.77%, TopMetal1 and TopMetal2 46.23% and 42.02%). The base layers of the delivered GDS equal release 1.3's, cell by cell (`make base-layers-check`). The kit's extra DRC rules, which no earlier run had checked, found no marker on release 1.4 (R37) or on the filled GDS (R38). Activ stays at 32.56% against the kit's 35%, a base layer that a metal-only release must not change, so the chip's fill must make it up ([integration notes](doc/integration.rst), Metal density and fill). The closing run R38 ended in SIGNOFF PASS with 31 checks on the filled GDS, the extra rules included. With grounded fill on every wire the slack stays positive everywhere (setup +0.435 ns, hold +0.025 ns, R39). A timed simulation of the final netlist puts glitches at 18.6% of the virus window's standard-cell power and 20.2% of a sustained MB's, and the drop at 1.25 times the timed virus power is 1.440% on VDD and 1.369% on VSS (R40).
+
+The release run R41, from a clean clone of commit `dfc94a1`, rebuilt release 1.3's routed database exactly and the same changed layout and fill as R38. `make signoff` ended 42 passed and 5 failed: the two pending rows of overflow and virus activity, and the changed layout's hand-off, the timed power and its bad cases, which stopped at once on a clash between the timed power's make rules and the hand-off's. Commit `bafaa28` mends the clash in `tools/timed_power.mk` alone. A clone at that commit, on the same build folder, ran those three steps again with the steps that `bafaa28` adds after them (the fill picture, the pulse case and the hot spots of the timed drop map), and all passed. `signoff run signoff/abakan_fme_eco.toml --release` and `signoff run signoff/abakan_fme.toml --release` ended in SIGNOFF PASS with 31 and 29 checks. Release 1.5 is commit `bafaa28`, whose layout inputs are those of `dfc94a1`.
 
 ![Metal fill](doc/images/abakan_fme_fill.png)
 
@@ -30,7 +32,7 @@ Forty clusters of 16 spare cells (640 cells: inverters and buffers of two streng
 
 ## Targets and results
 
-Layout figures of releases 1.4 and 1.5 come from run R35, the whole sign-off run with `--record` on the changed layout, and run R38, the same on release 1.5's filled GDS, which gave the same figures; those of release 1.3 come from run R33 on its final layout (flow inputs of commit `71a568f`). The release runs R36 (commit `9485abe`) and R34 (commit `13395be`) rebuilt both layouts exactly and reproduced the figures. Each run is recorded in [runs/runs.rst](runs/runs.rst).
+Layout figures of releases 1.4 and 1.5 come from run R35, the whole sign-off run with `--record` on the changed layout, and run R38, the same on release 1.5's filled GDS, which gave the same figures; those of release 1.3 come from run R33 on its final layout (flow inputs of commit `71a568f`). The release runs R41 (commit `dfc94a1`, with `bafaa28` for the hand-off and the timed power), R36 (commit `9485abe`) and R34 (commit `13395be`) rebuilt the layouts exactly and reproduced the figures. Each run is recorded in [runs/runs.rst](runs/runs.rst).
 
 | target | limit | releases 1.4 and 1.5 | release 1.3 | run |
 |---|---|---|---|---|
@@ -52,8 +54,8 @@ Layout figures of releases 1.4 and 1.5 come from run R35, the whole sign-off run
 | global-route overflow | 0 | 4 edges of one track (release 1.3's global route; the change reroutes incrementally) | 4 edges | R32 |
 | routing on Metal1 to Metal5, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers, LVS, antennas and routing pass | the same | R35, R33 |
 | the kit's extra DRC rules | clean | 0 markers on release 1.4 and on the filled GDS of release 1.5 | not run | R37, R38 |
-| metal density, global and in 800 um windows | the kit's rules | release 1.5 with fill: every metal layer met (Metal1 35.08%, the lowest window 26.67% on Metal4); release 1.4 missed every layer | not met (no fill) | R38, R37 |
-| Activ and GatPoly density | the kit's rules | Activ 32.56% against 35% (left to the chip), GatPoly 20.66% met | the same | R38 |
+| metal density, global and in 800 um windows | the kit's rules | release 1.5 with fill: every metal layer met (Metal1 35.08%, the lowest window 26.67% on Metal4); release 1.4 missed every layer | not measured (no fill) | R38, R37 |
+| Activ and GatPoly density | the kit's rules | Activ 32.56% against 35% (left to the chip), GatPoly 20.66% met | the same base layers | R38, `make base-layers-check` |
 | timing with the fill as grounded metal | 0 | setup +0.435 ns slow, hold +0.025 ns (shift, fast), no slew or load violation | - | R39 |
 | static IR drop at 1.25 times the virus power with glitches | 2% per rail | 1.440% on VDD, 1.369% on VSS (timed virus window 155.1 mW) | not run | R40 |
 | glitch share of standard-cell power | stated | virus 18.6% (96.3 to 118.3 mW), sustained MB 20.2%; virus over sustained 1.10 with glitches, 1.12 without | not run | R40 |
@@ -64,7 +66,7 @@ Layout figures of releases 1.4 and 1.5 come from run R35, the whole sign-off run
 
 ## What is closed and what is open
 
-Sign-off passes on every release: the closing runs R33 (release 1.3, 29 checks), R35 (release 1.4, 31 checks, frozen and the planted fault among them) and R38 (release 1.5, 31 checks, the kit's extra DRC rules included) and the release runs R34 and R36 end in SIGNOFF PASS in both modes at every corner. A release run over 10,000 cells leaves the extra rules out, so they are judged in the change's verdict of `make signoff`. Three items still fail, so the block is not signed off as a whole; each stands in `signoff/pending`:
+Sign-off passes on every release: the closing runs R33 (release 1.3, 29 checks), R35 (release 1.4, 31 checks, frozen and the planted fault among them) and R38 (release 1.5, 31 checks, the kit's extra DRC rules included) and the release runs R34, R36 and R41 end in SIGNOFF PASS in both modes at every corner. A release run over 10,000 cells leaves the extra rules out, so they are judged in the change's verdict of `make signoff`. Three items still fail, so the block is not signed off as a whole; each stands in `signoff/pending`:
 
 - Global-route overflow: 4 gcell edges one track over the adjusted capacity, each with a free track, three where vertical nets pass the current-MB SRAMs' ends and centre gap and one at the east stack's halo beside a channel mouth. Three approaches are recorded in the specification with what limits each. The detailed route is clean.
 - Virus activity: the cost arrays take new data in 128 of the 148 cycles of the virus window, a bound that the slot schedule sets (R13). The interpolators and the averager switch in every cycle.
