@@ -49,4 +49,4 @@ The release runs, on the layouts of ``make signoff`` at ``dfc94a1``:
    PASS  record       22 of 22 items passed
    SIGNOFF PASS abakan_fme_eco: 31 passed; not applicable: lock, rebuilt, levels
 
-Each record check found every figure within its bound of ``runs/signoff.csv``. The extra rules were judged in the change's verdict of ``make signoff`` above, on the same filled GDS. The clones have no ``../shared/lock``, so the lock check was not applicable there; it passed in the closing run R38.
+Each record check found every figure within its bound of ``runs/signoff.csv``. The extra rules were judged in the change's verdict of ``make signoff`` above, on the same filled GDS. The lock check was not applicable in the clones; it passed in the closing run R38.
