@@ -76,7 +76,7 @@ Hot spots: of the 36 tiles that the finder marks on the final layout, 33 have no
 
 Closed: the specification, interface, design review (R1 to R61) and integration notes; the reference model, the RTL at full size and the self-checking testbench, with the change's bench and mutants; equivalence of both final netlists with their RTL; constraints in both modes; floorplan, pins, power grid, spare cells, scan, clock tree, routing, the ECO stages, metal fill and GDS; timing, loads and port buffers in both modes at every corner, and with the fill as grounded metal; static IR drop on the virus with two rounds of hot-spot work, on the gate-level trace of the virus window and at the timed virus power with glitches; decap cells; DRC with the kit's extra rules, metal density, LVS and antennas; the hand-off views of every release; the project's own checks.
 
-Open besides the three rows above: the instance count is 1.8 times the planned 32,000, because the two interpolators take about 15,700 cells each after synthesis (R01). The fill's effect on timing and power is bounded with grounded fill (R39), not computed for floating fill, and the delivered SPEF leaves the fill out. The glitch figures are at the typical corner without crosstalk, the SRAMs' models have no internal timing, and the power with both glitches and fill was not run (the fill adds 1.1% to the zero-delay figure). On the timed drop map the hot-spot rules mark 37 tiles, 22 of them not on sign-off's list, and no round was made for them, since the drop stays 5.4 mV under the limit. The block's dynamic supply noise is not analysed.
+Open besides the three rows above: the instance count is 1.8 times the planned 32,000, because the two interpolators take about 15,700 cells each after synthesis (R01). The fill's effect on timing and power is bounded with grounded fill (R39), not computed for floating fill, and the delivered SPEF leaves the fill out. The glitch figures are at the typical corner without crosstalk, the SRAMs' models have no internal timing, and the power with both glitches and fill was not run (the fill adds 1.1% to the zero-delay figure). On the timed drop map the hot-spot rules mark 37 tiles, 22 of them not on sign-off's list, and no round was made for them, since the drop stays 5.4 mV under the limit. The block's dynamic supply noise is not analysed. `make signoff` has not yet run whole from a clean clone of `bafaa28`: the release run made it at `dfc94a1` and reran the three steps that the make rule clash had stopped, with the steps added after them, at `bafaa28` (R41).
 
 ## Build and test
 
