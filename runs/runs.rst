@@ -389,12 +389,12 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - `r36_release_14`_
    * - R37 the kit's whole rule deck on release 1.4
      - fcffd8e + eco patch (flow at 9485abe)
-     - DRC with the extra rules and the density rules, no marker but density
+     - DRC with the extra rules and the density rules: main and extra rules clean, 12 density rules failed
      - -
      - -
      - -
      - 4 (base)
-     - 0 (12 density rules)
+     - main and extra 0; density 74 items in 12 rules
      - 1.216
      - `r37_full_rule_deck`_
    * - R38 closing run of release 1.5, with metal fill
@@ -404,7 +404,7 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0
      - +0.069
      - 4 (base)
-     - 0 (Activ density)
+     - main and extra 0; density 1 (AFil.g)
      - 1.216
      - `r38_closing_15`_
    * - R39 bound of the metal fill
@@ -434,7 +434,7 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0
      - +0.069
      - 4 (base)
-     - 0 (Activ density)
+     - main and extra 0; density 1 (AFil.g)
      - 1.216
      - `r41_release_15`_
 

@@ -1,0 +1,319 @@
+Release notes
+=============
+
+Every release of Abakan-FME is built from the frozen RTL of commit ``fcffd8e`` at a filter width of 8 and on the locked outline, and each one can still be rebuilt from its own commit with ``make signoff``. Release 1.3 is the base for metal-only changes, so releases 1.4 and 1.5 keep its base layers and add the patch of release 1.4 to the frozen RTL. The runs named below are listed in Runs, each with its record.
+
+Two rows of ``signoff/pending`` stay open in every release. The global router leaves an overflow (``route_overflow``), while the detailed route is clean. The cost arrays take new data in 128 of the 148 cycles of the virus window (``virus_activity``), because each candidate slot opens with three filter rows that give them nothing (R13). In every release the instance count is also 1.8 times the planned 32,000, because each interpolator takes about 15,700 cells after synthesis (R01).
+
+Release 1.5
+-----------
+
+Commit ``bafaa28``, whose layout inputs are those of ``dfc94a1``. The closing run is R38 and the release run R41.
+
+Release 1.5 is release 1.4's layout with the kit's whole rule deck run on it, metal fill added to its GDS and its power measured with glitches. The database, the netlist and every view but the GDS are release 1.4's.
+
+Run R37 checked release 1.4 with the kit's whole rule deck. No run before it had checked the extra rules, which a release run of over 10,000 cells leaves out. The main rules and the six parts of the extra rules found no marker. The density rules fired on every metal layer, since the flow places no metal fill, and on Activ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - failed items on release 1.4 (R37)
+   * - ``AFil.g``, global Activ density
+     - 1
+   * - ``M1.j`` to ``M5.j``, global Metal1 to Metal5 density
+     - 1 each
+   * - ``M2Fil.h``, ``M3Fil.h``, ``M4Fil.h``, ``M5Fil.h``, 800 um windows
+     - 18, 15, 15 and 18 of the 18 windows
+   * - ``TM1.c``, ``TM2.c``, global TopMetal1 and TopMetal2 density
+     - 1 each
+
+The fill is a scripted stage after the GDS is written (``make metal-fill``). It lies in the GDS's top cell on the kit's filler datatype and takes every metal layer over the kit's global and window minimums. ``make base-layers-check`` finds the base layers of the delivered GDS equal to release 1.3's, cell by cell. Activ stays at 32.56% against the kit's 35%. It is a base layer, which a metal-only release must not change, so the chip's fill must make it up (see the integration notes, Metal density and fill). The density rules therefore run in a sign-off configuration of their own, and of the 12 rules that failed in R37 only ``AFil.g`` is left.
+
+.. image:: images/abakan_fme_fill.png
+   :width: 640
+
+The picture shows the fill (orange) beside the drawn metal (blue). On the left, Metal2 over 160 by 100 um of the datapath at (1,000, 300) um, where the fill takes the room above the densely routed rows. On the right, TopMetal1 over 480 by 300 um, where fill rectangles stand between the grid's straps and the hot-spot pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - run
+   * - main and extra DRC rules on the filled GDS
+     - no marker, SIGNOFF PASS with 31 checks
+     - R38
+   * - density rules on the filled GDS
+     - SIGNOFF PARTIAL, ``AFil.g`` open
+     - R38
+   * - metal density with fill
+     - Metal1 35.08%, Metal2 to Metal5 36.93% to 40.77%, TopMetal1 46.23%, TopMetal2 42.02%, lowest window 26.67% on Metal4
+     - R38
+   * - Activ and GatPoly density
+     - 32.56% against 35%, 20.66% against 15%
+     - R38
+   * - timing with grounded fill on every wire
+     - setup +0.435 ns at the slow corner, hold +0.025 ns (shift, fast), no slew or load violation
+     - R39
+   * - net capacitance and virus power with grounded fill
+     - +8.1% and +1.1%
+     - R39
+   * - glitch share of standard-cell power
+     - 18.6% of the virus window's (96.3 mW without, 118.3 mW with glitches), 20.2% of a sustained MB's
+     - R40
+   * - virus over sustained standard-cell power
+     - 1.10 with glitches, 1.12 without
+     - R40
+   * - static IR drop at 1.25 times the timed virus power (155.1 mW)
+     - 1.440% on VDD, 1.369% on VSS
+     - R40
+   * - hot spots of the timed drop map (``make timed-hotspots``)
+     - 37 tiles, 15 of them on sign-off's list and 14 of the 22 new ones in one group around ``u_cost_0``, worst drop 13.82 mV, 5.4 mV under the limit
+     - R40, R41
+
+Every other figure equals release 1.4's (R35), which R38 reproduced on the filled GDS.
+
+The release run R41, from a clean clone of ``dfc94a1``, rebuilt release 1.3's routed database exactly and the same changed layout and fill as R38. ``make signoff`` ended 42 passed and 5 failed. Two failures are the pending rows of overflow and virus activity. The other three, the changed layout's hand-off, the timed power and its bad cases, stopped at once on a clash between the timed power's make rules and the hand-off's. Commit ``bafaa28`` mends the clash in the timed power's make rules alone. A clone at that commit, on the same build folder, ran those three steps again with the steps that the commits after ``dfc94a1`` add after them (the fill picture, the pulse case and the hot spots of the timed drop map), and all passed. Both release runs ended in SIGNOFF PASS, the change's with 31 checks and the base's with 29.
+
+Open: the overflow, the virus activity and Activ's global density in ``signoff/pending``. The fill's effect is bounded with grounded fill, not computed for floating fill, and the delivered SPEF leaves the fill out. The glitch figures are estimates at the typical corner without crosstalk, with SRAM models that have no internal timing, and power with both glitches and fill was not run. No hot-spot round was made for the 22 new tiles of the timed drop map. The block's dynamic supply noise is not analysed. ``make signoff`` has not run whole from a clean clone of ``bafaa28``.
+
+Release 1.4
+-----------
+
+Commit ``9485abe``. The closing run is R35 and the release run R36.
+
+Release 1.4 is a metal-only revision of release 1.3. It adds ``DIRECT_OFF``, bit 16 of the ``FRACTION`` register. An MB that starts with it set never chooses the direct mode, while the direct cost, the unavailable flag and ``DIRECT_ERRORS`` report as before (see the interface, Registers). The change is a patch to the frozen RTL and bench in ``eco/``, and a scripted stage maps it onto 28 of the spare cells of release 1.3 and reroutes 78 nets on release 1.3's routed database, with every base-layer cell in its place (see the specification, Metal-only changes). The hand-off views of the changed layout are built into ``build/handoff_direct_off/``.
+
+.. image:: images/abakan_fme_spares.png
+   :width: 640
+
+The picture shows the spare cells, the free ones blue and the 28 that the change took red: the two APB flops and the port buffer at the west edge, the register file's bits, the read decode, and the candidate unit's bits and OR gates along the south band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - run
+   * - sign-off of the changed layout
+     - SIGNOFF PASS with 31 checks, the frozen check and the planted fault among them
+     - R35
+   * - frozen check
+     - cells added 0, resized 0, moved 0, removed 1 (the tie cell of ``apb_prdata[16]``, which keeps its place with its output open), nets rerouted 78
+     - R35
+   * - equivalence
+     - the changed layout proved against the synthesis of the changed RTL (57,703 cells)
+     - R35
+   * - ``DIRECT_OFF``
+     - bench ``test=directoff`` and the whole bench pass on the RTL and the changed netlist, 6 of 6 mutants of the new logic caught
+     - R35
+   * - spare cells
+     - 28 used, 612 left (74 flip-flops, 2 of them on the APB clock)
+     - R35
+   * - setup, func, slow / typical / fast
+     - +0.532 / +2.018 / +2.513 ns
+     - R35
+   * - hold, func and shift, slow / typical / fast
+     - +0.348 / +0.220 / +0.119 ns and +0.324 / +0.168 / +0.069 ns
+     - R35
+   * - scan shift setup, slow corner
+     - +25.91 ns
+     - R35
+   * - static IR drop at 1.25 times virus power
+     - 1.230% on VDD, 1.152% on VSS
+     - R35
+   * - the same at the gate-level virus trace's power (133.5 mW)
+     - 1.231% on VDD, 1.152% on VSS
+     - R35, ``make virus-trace-ir``
+
+The gate-level trace now holds the nets with synthesized names. The trace of release 1.1 (171 mW) had left out every net whose name starts with an underscore, so the timer guessed the activity of 64% of the pins. With those nets traced, the trace's power agrees with sign-off's within 0.04% (R35).
+
+The release run R36, from a clean clone of ``9485abe``, rebuilt release 1.3's routed database exactly (the same final DEF, by its committed digest) and then the change (the same changed DEF as R35). ``make signoff`` ended 36 passed and 2 failed, the two pending rows. Both release runs ended in SIGNOFF PASS, the change's with 31 checks and the base's with 29.
+
+Open: the overflow of 4 edges and the virus activity. The release runs left the kit's extra rules out and metal density was not checked. R37 later found no marker of the main or extra rules on this GDS, while the density rules fired on every metal layer and on Activ. The fill of release 1.5 clears the metal layers.
+
+Release 1.3
+-----------
+
+Commit ``13395be``, flow inputs of commit ``71a568f``. The closing run is R33 and the release run R34.
+
+Release 1.3 is the base for metal-only changes. It adds spare cells to the base layers and changes nothing else. The RTL stays frozen, the outline, pins and floorplan are those of release 1.2, and the two hot-spot rounds are made again on the layouts with spares.
+
+Forty clusters of 16 spare cells (640 cells) lie on a 300 by 200 um grid over the standard-cell area and at the registers of the register file, sequencer, candidate unit, result path and APB slave, with 160 tie cells besides. Each cluster holds inverters and buffers of two strengths, NAND, NOR, AND and OR gates of two and three inputs, a multiplexer, an XOR and two scan flip-flops with reset. Their inputs are tied low and their outputs are open, and the spare flip-flops sit on the clock tree, the reset tree and the scan chains like every other flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - run
+   * - sign-off
+     - SIGNOFF PASS with 29 checks
+     - R33
+   * - setup, func, slow / typical / fast
+     - +0.532 / +2.019 / +2.513 ns
+     - R33
+   * - hold, func and shift, slow / typical / fast
+     - +0.348 / +0.220 / +0.117 ns and +0.325 / +0.169 / +0.069 ns
+     - R33
+   * - scan shift setup, slow corner
+     - +26.23 ns
+     - R33
+   * - insertion delay and skew, slow corner; port registers
+     - 1.58 and 0.28 ns; 0.134 ns
+     - R33, ``make clock-check``
+   * - static IR drop at 1.25 times virus power
+     - 1.230% on VDD, 1.152% on VSS (0.984% and 0.922% at 133.4 mW)
+     - R33
+   * - instances after synthesis and placed
+     - 57,860 and 74,006, of them 800 spare and tie cells
+     - R33
+   * - spare cells
+     - 640 in 40 clusters, 11,684 um2 (1.1% of the standard-cell area), 0.27 mW of clock power
+     - R30, R33
+   * - hot spots
+     - two rounds, 11 pairs, 36 tiles marked, 33 with no local fix and 3 that a third round would take
+     - R32, R32a
+   * - global-route overflow
+     - 4 edges of one track (a third round's trial raised it to 10)
+     - R32, R32a
+   * - scan chains
+     - 8 of 1,160 or 1,161 flops
+     - R33, ``make scan-shift``
+
+The release run R34, from a clean clone of ``13395be``, rebuilt the same final DEF. ``make signoff`` ended 35 passed and 2 failed, the two pending rows, and the release run ended in SIGNOFF PASS with 29 checks, every figure equal to R33's.
+
+Open: the overflow of 4 edges and the virus activity. The kit's extra rules were left out, metal density was not measured and no fill was added. The drop at the gate-level trace's power was not run.
+
+Release 1.2
+-----------
+
+Commit ``e1f2e00``. The closing run is R28 and the release run R29.
+
+Release 1.2 changes the floorplan, the rail via stacks, the flow's bound on the reset and the hot-spot rules. Each bank's pin edge has a channel of its own. The four banks of a stack face south (R0 in the west stack, MY in the east), and three 60 um channels lie between them with only the 20 um of rows next to each pin edge open to the placer. Each rail crossing has 16 cuts on Via1 to Via4 and 11 on TopVia1, derived from the channel crossings' current. The flow bounds ``rst_n`` past its synchronizer as the shift mode does, because that path exists only through the test-mode bypass. Hot-spot pairs keep off the stacks' sides and out of the current-MB row, where the buses run, and ``make signoff`` regenerates the two rounds of fixes from committed files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - run
+   * - sign-off
+     - SIGNOFF PASS with 29 checks
+     - R28, R29
+   * - setup, func, slow / typical / fast; shift, slow
+     - +0.658 / +2.083 / +2.556 ns; +26.496 ns
+     - R28
+   * - hold, func and shift, slow / typical / fast
+     - +0.379 / +0.216 / +0.104 ns
+     - R28
+   * - insertion delay and skew, slow corner; port registers
+     - 1.738 and 0.228 ns; within 0.064 ns of the mean arrival
+     - R29, ``make clock-check``
+   * - virus power; drop at virus power
+     - 132.2 mW; 0.997% on VDD (12 mV), 0.963% on VSS (11.6 mV)
+     - R28
+   * - virus over sustained standard-cell power
+     - 1.131 (95.042 over 84.012 mW)
+     - R29
+   * - hot tiles, round 0, round 1 and final
+     - 27, 25 and 4
+     - R29, ``make round-summary``
+   * - global-route overflow; standard-cell area
+     - 6 edges; 1.195 mm2
+     - R28
+   * - coverage; mutants
+     - 99.242% of lines, 97.633% of branches; 28 of 30, 17 of 20
+     - R28
+
+The release run R29, from a clean clone of ``e1f2e00``, rebuilt the layout of R28. ``make signoff`` ended 21 passed and 2 failed, the two pending rows, and the release run ended in SIGNOFF PASS with 29 checks.
+
+Open: the overflow of 6 edges and the virus activity. The kit's extra rules were left out, metal density was not checked and no fill was added.
+
+Release 1.1
+-----------
+
+Commit ``7d2758f``. The closing run is R21 and the release run R22.
+
+Release 1.1 changes the power grid, the fill and the hot-spot fixes, and gives each input port its buffer back after the repair behind the clock tree. Each rail via stack has 10 cuts a level in place of 24, sized to the current of the densest rail crossing at virus power. The core grid has no Metal5 straps, and each stack corridor has straps of both rails, so no supply metal is cut off from its net. The rows are filled with decap cells, and three rounds of hot-spot fixes are built in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - run
+   * - sign-off
+     - SIGNOFF PASS with 29 checks
+     - R21, R22
+   * - setup, func, slow / typical / fast; shift, slow
+     - +0.424 / +1.826 / +2.423 ns; +25.94 ns
+     - R21
+   * - hold, func and shift, slow / typical / fast
+     - +0.319 / +0.213 / +0.120 ns and +0.217 / +0.119 / +0.065 ns
+     - R21
+   * - insertion delay and skew, slow corner; port registers
+     - 2.09 and 0.23 ns; within 0.15 ns of each other
+     - R21
+   * - virus power; worst drop at virus power
+     - 130.3 mW; 9.66 mV (0.805%) on VDD, 8.94 mV (0.745%) on VSS
+     - R21
+   * - virus over sustained standard-cell power
+     - 1.138 (93.152 over 81.825 mW)
+     - R22
+   * - decap cells
+     - 13,187 (about 0.29 nF)
+     - R21
+   * - global-route overflow; standard-cell area
+     - 181 tracks; 1.213 mm2
+     - R21
+   * - mutants
+     - 29 of 30 in the release run (28 in R21), 17 of 20 in control logic
+     - R22
+
+The release run R22, from a clean clone of ``7d2758f``, rebuilt the layout of R21. ``make signoff`` ended 18 passed and 2 failed, the two pending rows, and the release run ended in SIGNOFF PASS with 29 checks.
+
+Open: the overflow of 181 tracks, 159 of them at the spine mouths of the east stack's channels, and the virus activity. Two clock-buffer tiles under the west stack would take a short pair in a fourth round, which was not made. Metal density was not checked and no fill was added.
+
+Release 1.0
+-----------
+
+Commit ``d0af52c``. The closing run is R12 and the release run R14.
+
+Release 1.0 is the first release. It holds the floorplan with both window-bank stacks 70 um in from the side edges, so that both ends of every bank channel are open, and one round of hot-spot fixes (three TopMetal1 pairs and padding around 15 clock buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - run
+   * - sign-off
+     - SIGNOFF PASS with 29 checks
+     - R12, R14
+   * - setup, func, slow / typical / fast; shift, slow
+     - +0.632 / +1.896 / +2.465 ns; +25.99 ns
+     - R12
+   * - hold, func and shift, slow / typical / fast
+     - +0.344 / +0.237 / +0.114 ns and +0.191 / +0.089 / +0.036 ns
+     - R12
+   * - insertion delay, skew and port skew, slow corner
+     - 2.00, 0.23 and 0.16 ns
+     - R12
+   * - virus power; worst drop at virus power
+     - 129.6 mW; 11.96 mV (0.997%) on VDD, 10.98 mV (0.915%) on VSS
+     - R12
+   * - static IR drop at 1.25 times virus power
+     - 1.25% on VDD, 1.14% on VSS
+     - R12
+   * - virus over sustained standard-cell power
+     - 1.136
+     - R14
+   * - global-route overflow; standard-cell area
+     - 8 tracks; 1.190 mm2
+     - R12
+
+The release run R14, from a clean clone of ``d0af52c``, rebuilt the layout of R12 exactly. ``make signoff`` ended 14 passed and 2 failed, the two pending rows, and the release run ended in SIGNOFF PASS with 29 checks. Its hand-off left out the drop maps, which commit ``2e8e4c3`` hands off.
+
+Open: the overflow of 8 tracks at the east stack's lower channel mouth and the virus activity. Metal density was not checked and no fill was added.
