@@ -248,6 +248,7 @@ base-layers-check-case: $(FILL_GDS)
 	@echo "base-layers: the bad case failed as it must"
 
 include $(wildcard scripts/fill_bound.mk)
+include $(wildcard scripts/glitch_causes.mk)
 
 # Density of every layer of the delivered GDS against the kit's rules, with fill and without
 .PHONY: density-table
