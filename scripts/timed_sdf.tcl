@@ -34,6 +34,8 @@ puts "sdf: constrained by $::env(TIMED_SDC), clocks [lmap clock [all_clocks] {ge
 report_parasitic_annotation
 
 # Write the delays
-write_sdf -divider . -digits 4 -include_typ -no_timestamp $output/abakan_fme.sdf.part
-file rename -force $output/abakan_fme.sdf.part $output/abakan_fme.sdf
-puts "sdf: wrote $output/abakan_fme.sdf"
+# The SRAM checks come out one per bus bit, while the SRAM models check whole buses, so this file
+# is rewritten with one check per bus before the run reads it.
+write_sdf -divider . -digits 4 -include_typ -no_timestamp $output/abakan_fme_bits.sdf.part
+file rename -force $output/abakan_fme_bits.sdf.part $output/abakan_fme_bits.sdf
+puts "sdf: wrote $output/abakan_fme_bits.sdf"
