@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from timed_sdf_checks import Failure, model_checks, sdf_port, sdf_tokens, sdf_tree
+
 SRAM_PREFIX = "RM_IHPSG13_"
 TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 
@@ -57,18 +59,34 @@ def timed_models(paths):
     return seen, timed
 
 
+# Read an SRAM's timing checks as (check, data event, reference event), each event with its condition
+def sram_entries(instance, body):
+    entries = []
+    for line in re.findall(r"^\s*\((?:SETUP|HOLD|SETUPHOLD|WIDTH|PERIOD|RECOVERY|REMOVAL|RECREM)\s.*$", body, re.M):
+        try:
+            entry = sdf_tree(sdf_tokens(line))[0]
+            if entry[0] in ("WIDTH", "PERIOD"):
+                events = (None, sdf_port(entry[1]))
+            else:
+                events = (sdf_port(entry[1]), sdf_port(entry[2]))
+        except (Failure, IndexError) as error:
+            fail(f"cannot read the check of {instance}: {line.strip()} ({error})")
+        entries.append((entry[0], *events))
+    return entries
+
+
 # Read the SDF's cells, the delays that are empty by design and the checks on the SRAMs
 def read_sdf(path):
     text = read(path)
     cells = {}
-    sram_checks = 0
+    sram_checks = {}
     tie_wires = 0
     for match in re.finditer(r"\(CELL\s*\(CELLTYPE\s+\"(\w+)\"\)\s*\(INSTANCE\s*([^)]*)\)(.*?)(?=\(CELL\s*\(CELLTYPE|\Z)",
                              text, re.S):
         cell, instance, body = match.group(1), match.group(2).strip(), match.group(3)
         cells[instance.replace("\\", "")] = cell
         if cell.startswith(SRAM_PREFIX):
-            sram_checks += len(re.findall(r"\((?:SETUP|HOLD|SETUPHOLD|WIDTH|PERIOD|RECOVERY|REMOVAL|RECREM)\s", body))
+            sram_checks[instance.replace("\\", "")] = sram_entries(instance, body)
             if re.search(r"\(IOPATH\s+\(?\w*\s*A_BIST_CLK", body):
                 fail(f"{path}: {instance} has a path from A_BIST_CLK, which the SRAM's Liberty is taken to lack")
         if instance == "":
@@ -78,6 +96,58 @@ def read_sdf(path):
     if not cells:
         fail(f"{path} holds no CELL")
     return cells, empty, sram_checks, tie_wires
+
+
+def event_text(event):
+    edge, port, bit, condition = event
+    text = f"{edge} {port}" + (f"[{bit}]" if bit is not None else "")
+    return text + (f" if {condition}" if condition else "")
+
+
+def event_matches(entry, model):
+    if entry is None or model is None:
+        return entry is None and model is None
+    edge, port, bit, condition = entry
+    return (edge, port) == model[:2] and bit is None and condition in (None, model[2])
+
+
+# Hold the SRAMs' checks in the SDF to their models' checks
+# The simulator applies an SDF check only to a model check on the same port, bus bit or whole bus,
+# whose conditions equal the SDF's, where the SDF gives any, and leaves every model check that no
+# entry reaches at its default limit.
+def sram_coverage(instances, sram_checks, model_paths):
+    try:
+        models = model_checks(model_paths)
+    except Failure as error:
+        fail(str(error))
+    missing, extra, srams = [], [], 0
+    for instance, cell in sorted(instances.items()):
+        if not cell.startswith(SRAM_PREFIX):
+            continue
+        if cell not in models:
+            fail(f"no model with the checks of {cell}")
+        srams += 1
+        limits = [(kind, check) for check in models[cell].values() for kind in check["kinds"]]
+        entries = sram_checks.get(instance, [])
+        reached = set()
+        for kind, data, reference in entries:
+            matches = [index for index, (limit_kind, check) in enumerate(limits)
+                       if kind in (limit_kind, "SETUPHOLD") and event_matches(data, check["data"])
+                       and event_matches(reference, check["reference"])]
+            if not matches:
+                extra.append(f"{instance}: {kind} {event_text(data) + ' at ' if data else ''}{event_text(reference)}")
+            reached.update(matches)
+        for index, (kind, check) in enumerate(limits):
+            if index not in reached:
+                data = f"{' '.join(check['data'][:2])} at " if check["data"] else ""
+                missing.append(f"{instance}: {kind} {data}{' '.join(check['reference'][:2])}")
+    problems = []
+    if missing:
+        problems.append(f"{len(missing)} of the SRAM models' checks on {srams} SRAMs have no SDF entry and keep the"
+                        f" models' default limits, such as {missing[0]}")
+    if extra:
+        problems.append(f"{len(extra)} of the SDF checks on the SRAMs reach no check of their models, such as {extra[0]}")
+    return problems
 
 
 def check_annotation(args):
@@ -121,9 +191,10 @@ def check_annotation(args):
     if figures["wires_unresolved"] or figures["wires"] - figures["wires_applied"] > tie_wires:
         problems.append(f"{figures['wires'] - figures['wires_applied']} INTERCONNECT entries not applied and"
                         f" {figures['wires_unresolved']} unresolved, at most {tie_wires} wires from tie cells allowed")
-    if figures["checks"] - figures["checks_applied"] > sram_checks:
-        problems.append(f"{figures['checks'] - figures['checks_applied']} timing checks not applied, more than the"
-                        f" {sram_checks} on the SRAMs")
+    if figures["checks"] != figures["checks_applied"]:
+        problems.append(f"{figures['checks'] - figures['checks_applied']} of the {figures['checks']} timing checks not"
+                        f" applied")
+    problems += sram_coverage(instances, sram_checks, args.models)
     if figures["empty"] != empty:
         problems.append(f"{figures['empty']} selected delay fields are empty, the SDF has {empty} empty ones")
     if figures["parse_errors"] or figures["skipped"]:
@@ -140,10 +211,12 @@ def check_annotation(args):
                         f" {len(srams)} SRAMs allowed")
     if problems:
         fail("; ".join(problems))
+    sram_total = sum(len(entries) for entries in sram_checks.values())
     print(f"timed-check: every one of the {len(annotatable)} instances with timing paths takes its delays from"
           f" {args.sdf} ({figures['full']} fully, {figures['partial']} SRAMs without their BIST clock path);"
-          f" {figures['checks'] - figures['checks_applied']} SRAM timing checks and"
           f" {figures['wires'] - figures['wires_applied']} tie-cell wires not applied")
+    print(f"timed-check: all {figures['checks']} timing checks applied, among them the {sram_total} on the"
+          f" {len(srams)} SRAMs, which give every check of the SRAM models its value")
 
 
 def figure(log, name):

@@ -16,7 +16,8 @@ TIMED_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 TIMED_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 TIMED_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 TIMED_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-TIMED_MODELS = $(TIMED_CELL_MODELS)/sg13g2_stdcell.v $(foreach sram,$(TIMED_SRAMS),$(TIMED_SRAM_MODELS)/$(sram).v)
+TIMED_SRAM_FILES = $(foreach sram,$(TIMED_SRAMS),$(TIMED_SRAM_MODELS)/$(sram).v)
+TIMED_MODELS = $(TIMED_CELL_MODELS)/sg13g2_stdcell.v $(TIMED_SRAM_FILES)
 TIMED_SCOPE = abakan_fme_tb.dut
 
 # Sustained window: one MB from the result that opens sign-off's sustained window
@@ -79,13 +80,21 @@ endif
 timed_need = @for file in $(1); do test -f $$file || { echo "timed-power: $$file is missing"; exit 1; }; done
 
 # Delays at the power corner
-$(TIMED_DIR)/sdf/abakan_fme.sdf: $(TIMED_NETLIST) $(TIMED_SPEF) scripts/timed_sdf.tcl
+# The timing tool writes each SRAM check once per bus bit, and the simulator applies none of those
+# to the SRAM models' checks on whole buses, which then keep their 1 ns defaults. It also applies
+# no entry whose conditions differ from the model's, as the Liberty's A_RW_ACCESS on A_BM and its
+# condition on the data pin of A_REN and A_WEN do. The checks are therefore rewritten per bus,
+# with the worst bit's value and the model's own condition.
+$(TIMED_DIR)/sdf/abakan_fme.sdf: $(TIMED_NETLIST) $(TIMED_SPEF) scripts/timed_sdf.tcl tools/timed_sdf_checks.py
 	$(call timed_need,$(TIMED_LAYOUT)/6_final.sdc)
 	$(call timed_step,sdf,$(TIMED_DIR)/sdf/sdf.log,TIMED_OUTPUT=$(abspath $(TIMED_DIR))/sdf TIMED_CORNER=$(TIMED_CORNER) \
 	  TIMED_PLATFORM=$(TIMED_PLATFORM) TIMED_MACROS="$(TIMED_SRAMS)" TIMED_NETLIST=$(TIMED_NETLIST) TIMED_TOP=abakan_fme \
 	  TIMED_SPEF=$(TIMED_SPEF) TIMED_SDC=$(TIMED_LAYOUT)/6_final.sdc \
 	  sta -no_init -no_splash -threads $(TIMED_STA_THREADS) -exit scripts/timed_sdf.tcl)
 	@grep -E '^sdf:|unannotated' $(TIMED_DIR)/sdf/sdf.log
+	$(call timed_step,SRAM checks per bus,$(TIMED_DIR)/sdf/sram_checks.log,python3 tools/timed_sdf_checks.py \
+	  --sdf $(TIMED_DIR)/sdf/abakan_fme_bits.sdf --models $(TIMED_SRAM_FILES) --output $@ --table $(TIMED_DIR)/sdf/sram_checks.tsv)
+	@grep -v ': reading' $(TIMED_DIR)/sdf/sram_checks.log
 
 timed-sdf: $(TIMED_DIR)/sdf/abakan_fme.sdf
 
@@ -107,7 +116,7 @@ define timed_run
 	@grep -E '^(trace:|BENCH|Summary|\[tchk\])' $(1)/timed.log
 endef
 
-# Annotation and outcome checks of a timed run
+# Annotation, outcome and violation checks of a timed run
 # The trace is used only through the record of these checks, so a failed check stops every step
 # after it, and is repeated without a new run.
 # Words: the run's folder, window start, window end, the SDF, the run check's options.
@@ -117,9 +126,13 @@ define timed_checks
 	  --models $(TIMED_MODELS) --scope $(TIMED_SCOPE) > $@.part || { cat $@.part; exit 1; }
 	@python3 tools/timed_check.py run --log $(1)/timed.log --start-ns $(2) --end-ns $(3) --period-ns $(TIMED_PERIOD) \
 	  $(5) >> $@.part || { cat $@.part; exit 1; }
+	@python3 tools/timed_violations.py --violations $(1)/violations.tsv --log $(1)/timed.log --scope $(TIMED_SCOPE) \
+	  >> $@.part || { cat $@.part; exit 1; }
 	@mv $@.part $@
 	@cat $@
 endef
+
+TIMED_CHECK_TOOLS = tools/timed_check.py tools/timed_sdf_checks.py tools/timed_violations.py
 
 # Virus window of the zero-delay trace, which sign-off's power reads
 TIMED_VIRUS_WINDOW = $(shell sed -n 's/^scope [^,]*, window \([-0-9.]*\) to \([-0-9.]*\) ns.*/\1 \2/p' $(TIMED_VIRUS_NOTE) 2>/dev/null)
@@ -131,7 +144,7 @@ $(TIMED_DIR)/virus/timed.vcd: $(TIMED_DIR)/sdf/abakan_fme.sdf $(TIMED_DIR)/files
 	@rm -f $@
 	$(call timed_run,$(TIMED_DIR)/virus,+test=virus,$(TIMED_VIRUS_FROM),$(TIMED_VIRUS_TO),$<)
 
-$(TIMED_DIR)/virus/timed.checked: $(TIMED_DIR)/virus/timed.vcd tools/timed_check.py
+$(TIMED_DIR)/virus/timed.checked: $(TIMED_DIR)/virus/timed.vcd $(TIMED_CHECK_TOOLS)
 	$(call timed_checks,$(TIMED_DIR)/virus,$(TIMED_VIRUS_FROM),$(TIMED_VIRUS_TO),$(TIMED_DIR)/sdf/abakan_fme.sdf,--phase virus_half)
 
 $(TIMED_DIR)/sustained/timed.vcd: $(TIMED_DIR)/sdf/abakan_fme.sdf $(TIMED_DIR)/files.f scripts/timed_trace.sv
@@ -139,7 +152,7 @@ $(TIMED_DIR)/sustained/timed.vcd: $(TIMED_DIR)/sdf/abakan_fme.sdf $(TIMED_DIR)/f
 	@rm -f $@
 	$(call timed_run,$(TIMED_DIR)/sustained,+test=workload,$(TIMED_SUSTAINED_FROM),$(TIMED_SUSTAINED_TO),$<)
 
-$(TIMED_DIR)/sustained/timed.checked: $(TIMED_DIR)/sustained/timed.vcd tools/timed_check.py
+$(TIMED_DIR)/sustained/timed.checked: $(TIMED_DIR)/sustained/timed.vcd $(TIMED_CHECK_TOOLS)
 	$(call timed_checks,$(TIMED_DIR)/sustained,$(TIMED_SUSTAINED_FROM),$(TIMED_SUSTAINED_TO),$(TIMED_DIR)/sdf/abakan_fme.sdf,\
 	  --result $(TIMED_SUSTAINED_RESULT))
 
@@ -262,7 +275,8 @@ TIMED_CASE_STOP_NS = 25000
 timed-power-cases: $(TIMED_DIR)/sdf/abakan_fme.sdf $(TIMED_DIR)/files.f
 	@rm -rf $(TIMED_DIR)/cases
 	@mkdir -p $(TIMED_DIR)/cases
-	@echo "timed-power-cases: a missing SDF, a run without one, an SDF without some cells and a run stopped inside the window"
+	@echo "timed-power-cases: a missing SDF, a run without one, an SDF without some cells, SRAM checks per bit, an SRAM"\
+	  "check on a pin without one, one SRAM check left out, and a run stopped inside the window"
 	$(call timed_case,sdf_missing,$(TIMED_SIM) $(call timed_sdf_option,$(abspath $(TIMED_DIR))/cases/missing.sdf) \
 	  -timeout 1000000 +test=virus)
 	@$(TIMED_SIM) -timeout 1000000 +test=virus > $(TIMED_DIR)/cases/sdf_not_given_run.log 2>&1 || true
@@ -275,6 +289,19 @@ timed-power-cases: $(TIMED_DIR)/sdf/abakan_fme.sdf $(TIMED_DIR)/files.f
 	  > $(TIMED_DIR)/cases/sdf_partial_run.log 2>&1 || true
 	$(call timed_case,sdf_partial,python3 tools/timed_check.py annotation --log $(TIMED_DIR)/cases/sdf_partial_run.log \
 	  --sdf $(TIMED_DIR)/cases/partial.sdf --netlist $(TIMED_NETLIST) --models $(TIMED_MODELS) --scope $(TIMED_SCOPE))
+	@$(TIMED_SIM) $(call timed_sdf_option,$(abspath $(TIMED_DIR))/sdf/abakan_fme_bits.sdf) -timeout 1000000 +test=virus \
+	  > $(TIMED_DIR)/cases/sram_per_bit_run.log 2>&1 || true
+	$(call timed_case,sram_per_bit,python3 tools/timed_check.py annotation --log $(TIMED_DIR)/cases/sram_per_bit_run.log \
+	  --sdf $(TIMED_DIR)/sdf/abakan_fme_bits.sdf --netlist $(TIMED_NETLIST) --models $(TIMED_MODELS) --scope $(TIMED_SCOPE))
+	@awk '!done && sub(/\(posedge A_DIN\[0\]\)\)/, "(posedge A_DOUT[0]))") {done = 1} {print}' \
+	  $(TIMED_DIR)/sdf/abakan_fme_bits.sdf > $(TIMED_DIR)/cases/sram_unmatched_bits.sdf
+	$(call timed_case,sram_bus_unmatched,python3 tools/timed_sdf_checks.py --sdf $(TIMED_DIR)/cases/sram_unmatched_bits.sdf \
+	  --models $(TIMED_SRAM_FILES) --output $(TIMED_DIR)/cases/sram_unmatched.sdf --table $(TIMED_DIR)/cases/sram_unmatched.tsv)
+	@awk '!done && /\(HOLD \(posedge A_DIN\)/ {done = 1; next} {print}' $< > $(TIMED_DIR)/cases/sram_missing.sdf
+	@$(TIMED_SIM) $(call timed_sdf_option,$(abspath $(TIMED_DIR))/cases/sram_missing.sdf) -timeout 1000000 +test=virus \
+	  > $(TIMED_DIR)/cases/sram_missing_run.log 2>&1 || true
+	$(call timed_case,sram_check_missing,python3 tools/timed_check.py annotation --log $(TIMED_DIR)/cases/sram_missing_run.log \
+	  --sdf $(TIMED_DIR)/cases/sram_missing.sdf --netlist $(TIMED_NETLIST) --models $(TIMED_MODELS) --scope $(TIMED_SCOPE))
 	@$(TIMED_SIM) $(call timed_sdf_option,$(abspath $<)) -timeout $(TIMED_CASE_STOP_NS)000 +test=virus \
 	  +period_ns=$(TIMED_PERIOD) +trace_from_ns=$(TIMED_VIRUS_FROM) +trace_to_ns=$(TIMED_VIRUS_TO) \
 	  +trace_file=$(abspath $(TIMED_DIR))/cases/stopped.vcd > $(TIMED_DIR)/cases/stopped_run.log 2>&1 || true
@@ -282,7 +309,22 @@ timed-power-cases: $(TIMED_DIR)/sdf/abakan_fme.sdf $(TIMED_DIR)/files.f
 	  --start-ns $(TIMED_VIRUS_FROM) --end-ns $(TIMED_VIRUS_TO) --phase virus_half)
 	$(call timed_case,trace_stopped,python3 scripts/vcd_activity.py --vcd $(TIMED_DIR)/cases/stopped.vcd \
 	  --scope $(TIMED_SCOPE) --start-ns $(TIMED_VIRUS_FROM) --end-ns $(TIMED_VIRUS_TO) --output $(TIMED_DIR)/cases/stopped.tsv)
+	@$(MAKE) --no-print-directory timed-violations-case
 	@echo "timed-power-cases: every bad case failed"
+
+# Violation report with one row of no explained cause
+# The case's last row is that row, so the report without it must pass.
+TIMED_VIOLATIONS_CASE = tests/cases/timed_violations_unexplained.tsv
+.PHONY: timed-violations-case
+timed-violations-case:
+	@mkdir -p $(TIMED_DIR)/cases
+	@sed '$$d' $(TIMED_VIOLATIONS_CASE) > $(TIMED_DIR)/cases/violations_explained.tsv
+	@python3 tools/timed_violations.py --violations $(TIMED_DIR)/cases/violations_explained.tsv --unit 1ps \
+	  > $(TIMED_DIR)/cases/violations_explained.log 2>&1 || { cat $(TIMED_DIR)/cases/violations_explained.log; \
+	  echo "timed-violations-case: FAIL, the report without its unexplained row did not pass"; exit 1; }
+	@tail -n 1 $(TIMED_DIR)/cases/violations_explained.log
+	$(call timed_case,violations_unexplained,python3 tools/timed_violations.py --violations $(TIMED_VIOLATIONS_CASE) --unit 1ps)
+	@echo "timed-violations-case: the report with one unexplained row failed"
 
 # Pulse handling on one buffer annotated with a 50 ps path delay
 # Pulses of 20 and 40 ps must die in the cell and pulses of 60 and 100 ps pass, as inertial delay
