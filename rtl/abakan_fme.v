@@ -94,6 +94,7 @@ module abakan_fme #(
   ) u_src_skid (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(src_valid),
     .in_ready(src_ready),
     .in_data(src_data),
@@ -107,6 +108,7 @@ module abakan_fme #(
   ) u_cand_skid (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(cand_valid),
     .in_ready(cand_ready),
     .in_data(cand_data),
@@ -120,6 +122,7 @@ module abakan_fme #(
   ) u_refill_fwd_skid (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(refill_fwd_valid),
     .in_ready(refill_fwd_ready),
     .in_data(refill_fwd_data),
@@ -133,6 +136,7 @@ module abakan_fme #(
   ) u_refill_bwd_skid (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(refill_bwd_valid),
     .in_ready(refill_bwd_ready),
     .in_data(refill_bwd_data),
@@ -239,7 +243,8 @@ module abakan_fme #(
   wire read_valid;
   wire [4:0] read_row;
   wire interp_shift;
-  wire interp_half;
+  wire [FILTER_WIDTH+2:0] interp_half_fwd;
+  wire [FILTER_WIDTH+2:0] interp_half_bwd;
   wire interp_rnd;
   wire [1:0] fwd_fx;
   wire [1:0] fwd_fy;
@@ -295,7 +300,8 @@ module abakan_fme #(
     .valid(read_valid),
     .row(read_row),
     .interp_shift(interp_shift),
-    .interp_half(interp_half),
+    .interp_half_fwd(interp_half_fwd),
+    .interp_half_bwd(interp_half_bwd),
     .interp_rnd(interp_rnd),
     .fwd_fx(fwd_fx),
     .fwd_fy(fwd_fy),
@@ -403,10 +409,12 @@ module abakan_fme #(
 
   // Hold the reference windows
   wire fwd_window_valid;
+  wire fwd_window_new;
   wire [1:0] fwd_first_bank;
   wire [2:0] fwd_offset;
   wire [255:0] fwd_window_data;
   wire bwd_window_valid;
+  wire bwd_window_new;
   wire [1:0] bwd_first_bank;
   wire [2:0] bwd_offset;
   wire [255:0] bwd_window_data;
@@ -429,6 +437,7 @@ module abakan_fme #(
     .vector_x(slot_fwd_x),
     .vector_y(slot_fwd_y),
     .out_valid(fwd_window_valid),
+    .out_new(fwd_window_new),
     .out_first_bank(fwd_first_bank),
     .out_offset(fwd_offset),
     .out_data(fwd_window_data)
@@ -452,6 +461,7 @@ module abakan_fme #(
     .vector_x(slot_bwd_x),
     .vector_y(slot_bwd_y),
     .out_valid(bwd_window_valid),
+    .out_new(bwd_window_new),
     .out_first_bank(bwd_first_bank),
     .out_offset(bwd_offset),
     .out_data(bwd_window_data)
@@ -468,6 +478,7 @@ module abakan_fme #(
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .in_valid(fwd_window_valid),
+    .in_new(fwd_window_new),
     .in_first_bank(fwd_first_bank),
     .in_offset(fwd_offset),
     .in_data(fwd_window_data),
@@ -480,6 +491,7 @@ module abakan_fme #(
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .in_valid(bwd_window_valid),
+    .in_new(bwd_window_new),
     .in_first_bank(bwd_first_bank),
     .in_offset(bwd_offset),
     .in_data(bwd_window_data),
@@ -501,7 +513,7 @@ module abakan_fme #(
     .scan_en(scan_en),
     .in_valid(fwd_row_valid),
     .in_shift(interp_shift),
-    .in_half(interp_half),
+    .in_half(interp_half_fwd),
     .in_fx(fwd_fx),
     .in_fy(fwd_fy),
     .in_rnd(interp_rnd),
@@ -518,7 +530,7 @@ module abakan_fme #(
     .scan_en(scan_en),
     .in_valid(bwd_row_valid),
     .in_shift(interp_shift),
-    .in_half(interp_half),
+    .in_half(interp_half_bwd),
     .in_fx(bwd_fx),
     .in_fy(bwd_fy),
     .in_rnd(interp_rnd),

@@ -58,7 +58,9 @@ module fme_hadamard #(
     endgenerate
 
     // Carry the control along the stages
-    reg [11*FILTER_WIDTH-1:0] row_1;
+    reg [11*FILTER_WIDTH-1:0] row_even_1;
+    reg [11*FILTER_WIDTH-1:0] row_odd_1;
+    reg [FILTER_WIDTH-1:0] column_half_1;
     reg [1:0] phase_1;
     reg half_1;
     reg first_1;
@@ -105,10 +107,15 @@ module fme_hadamard #(
     assign out_valid = cost_valid;
 
     // Gate the stage clocks
+    wire even_enable;
+    wire odd_enable;
+    wire even_clk;
+    wire odd_clk;
     wire stage_1_clk;
     wire stage_2_clk;
     wire stage_3_clk;
     wire stage_4_clk;
+    wire sum_enable;
     wire mvcost_enable;
     wire mvcost_clk;
 
@@ -117,6 +124,26 @@ module fme_hadamard #(
         .enable(in_valid),
         .test_enable(scan_en),
         .gated_clk(stage_1_clk)
+    );
+
+    // Split the transformed rows by row parity
+    // The column stage reads only the odd rows and the kept even rows. Each parity has its own
+    // register, so that the column stage's operands change only in the cycles of odd rows.
+    assign even_enable = in_valid & ~in_row[0];
+    assign odd_enable = in_valid & in_row[0];
+
+    fme_clock_gate u_even_gate (
+        .clk(clk),
+        .enable(even_enable),
+        .test_enable(scan_en),
+        .gated_clk(even_clk)
+    );
+
+    fme_clock_gate u_odd_gate (
+        .clk(clk),
+        .enable(odd_enable),
+        .test_enable(scan_en),
+        .gated_clk(odd_clk)
     );
 
     fme_clock_gate u_stage_2_gate (
@@ -133,9 +160,12 @@ module fme_hadamard #(
         .gated_clk(stage_3_clk)
     );
 
+    // Load the sum only when it changes: at a block's end, a slot's first row or its last
+    assign sum_enable = valid_3 & (block_3 | first_3 | last_3);
+
     fme_clock_gate u_stage_4_gate (
         .clk(clk),
-        .enable(valid_3),
+        .enable(sum_enable),
         .test_enable(scan_en),
         .gated_clk(stage_4_clk)
     );
@@ -149,15 +179,31 @@ module fme_hadamard #(
         .gated_clk(mvcost_clk)
     );
 
+    always @(posedge even_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_even_1 <= {11*FILTER_WIDTH{1'b0}};
+        end else begin
+            row_even_1 <= row_transform;
+        end
+    end
+
+    always @(posedge odd_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_odd_1 <= {11*FILTER_WIDTH{1'b0}};
+            column_half_1 <= {FILTER_WIDTH{1'b0}};
+        end else begin
+            row_odd_1 <= row_transform;
+            column_half_1 <= {FILTER_WIDTH{in_half}};
+        end
+    end
+
     always @(posedge stage_1_clk or negedge rst_n) begin
         if (!rst_n) begin
-            row_1 <= {11*FILTER_WIDTH{1'b0}};
             phase_1 <= 2'd0;
             half_1 <= 1'b0;
             first_1 <= 1'b0;
             last_1 <= 1'b0;
         end else begin
-            row_1 <= row_transform;
             phase_1 <= in_row[1:0];
             half_1 <= in_half;
             first_1 <= in_first;
@@ -224,7 +270,7 @@ module fme_hadamard #(
                 if (!rst_n) begin
                     row <= {11*FILTER_WIDTH{1'b0}};
                 end else begin
-                    row <= row_1;
+                    row <= row_even_1;
                 end
             end
 
@@ -243,15 +289,19 @@ module fme_hadamard #(
             assign kept_difference_all[11*FILTER_WIDTH*half +: 11*FILTER_WIDTH] = difference;
         end
 
-        // Select the kept columns of this half
+        // Select the kept columns of the last odd row's half
+        // That half equals half_1 in every cycle whose column results are stored. Each column has
+        // its own copy of the select, so that it arrives with the kept values.
         if (HALVES == 1) begin : kept_whole
             assign kept_row = kept_row_all;
             assign kept_sum = kept_sum_all;
             assign kept_difference = kept_difference_all;
         end else begin : kept_split
-            assign kept_row = half_1 ? kept_row_all[175:88] : kept_row_all[87:0];
-            assign kept_sum = half_1 ? kept_sum_all[175:88] : kept_sum_all[87:0];
-            assign kept_difference = half_1 ? kept_difference_all[175:88] : kept_difference_all[87:0];
+            for (column = 0; column < FILTER_WIDTH; column = column + 1) begin : column_selects
+                assign kept_row[11*column +: 11] = column_half_1[column] ? kept_row_all[88+11*column +: 11] : kept_row_all[11*column +: 11];
+                assign kept_sum[11*column +: 11] = column_half_1[column] ? kept_sum_all[88+11*column +: 11] : kept_sum_all[11*column +: 11];
+                assign kept_difference[11*column +: 11] = column_half_1[column] ? kept_difference_all[88+11*column +: 11] : kept_difference_all[11*column +: 11];
+            end
         end
     endgenerate
 
@@ -276,7 +326,7 @@ module fme_hadamard #(
             wire [10:0] kept_difference_value;
 
             assign kept_value = kept_row[11*column +: 11];
-            assign new_value = row_1[11*column +: 11];
+            assign new_value = row_odd_1[11*column +: 11];
             assign pair_sum = {kept_value[10], kept_value} + {new_value[10], new_value};
             assign pair_difference = {kept_value[10], kept_value} - {new_value[10], new_value};
 

@@ -8,7 +8,7 @@ module fme_interp #(
     input scan_en,
     input in_valid,
     input in_shift,
-    input in_half,
+    input [FILTER_WIDTH+2:0] in_half,
     input [1:0] in_fx,
     input [1:0] in_fy,
     input in_rnd,
@@ -113,10 +113,13 @@ module fme_interp #(
 
     generate
         if (FILTER_WIDTH == 8) begin : half_columns
-            assign tap_0 = in_half ? line_2[151:64] : line_2[87:0];
-            assign tap_1 = in_half ? line_1[151:64] : line_1[87:0];
-            assign tap_2 = in_half ? line_0[151:64] : line_0[87:0];
-            assign tap_3 = in_half ? in_row[151:64] : in_row[87:0];
+            // Each column has a select of its own
+            for (column = 0; column < COLUMNS; column = column + 1) begin : column_selects
+                assign tap_0[8*column +: 8] = in_half[column] ? line_2[64+8*column +: 8] : line_2[8*column +: 8];
+                assign tap_1[8*column +: 8] = in_half[column] ? line_1[64+8*column +: 8] : line_1[8*column +: 8];
+                assign tap_2[8*column +: 8] = in_half[column] ? line_0[64+8*column +: 8] : line_0[8*column +: 8];
+                assign tap_3[8*column +: 8] = in_half[column] ? in_row[64+8*column +: 8] : in_row[8*column +: 8];
+            end
         end else begin : full_columns
             assign tap_0 = line_2;
             assign tap_1 = line_1;

@@ -5,6 +5,7 @@ module fme_rotator (
     input rst_n,
     input scan_en,
     input in_valid,
+    input in_new,
     input [1:0] in_first_bank,
     input [2:0] in_offset,
     input [255:0] in_data,
@@ -17,36 +18,43 @@ module fme_rotator (
 
     genvar index;
 
-    // Delay the valid
+    // Delay the valid and the new-row flag
     reg valid_1;
     reg valid_2;
+    reg new_1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_1 <= 1'b0;
             valid_2 <= 1'b0;
+            new_1 <= 1'b0;
         end else begin
             valid_1 <= in_valid;
             valid_2 <= valid_1;
+            new_1 <= in_valid & in_new;
         end
     end
 
     assign out_valid = valid_2;
 
     // Gate the stage clocks
+    // A row held for a second cycle is already in both stages, so they load only with a new row.
+    wire stage_1_enable;
     wire stage_1_clk;
     wire stage_2_clk;
 
+    assign stage_1_enable = in_valid & in_new;
+
     fme_clock_gate u_stage_1_gate (
         .clk(clk),
-        .enable(in_valid),
+        .enable(stage_1_enable),
         .test_enable(scan_en),
         .gated_clk(stage_1_clk)
     );
 
     fme_clock_gate u_stage_2_gate (
         .clk(clk),
-        .enable(valid_1),
+        .enable(new_1),
         .test_enable(scan_en),
         .gated_clk(stage_2_clk)
     );

@@ -35,7 +35,8 @@ module fme_sequencer #(
   output [4:0] row,
 
   output interp_shift,
-  output interp_half,
+  output [FILTER_WIDTH+2:0] interp_half_fwd,
+  output [FILTER_WIDTH+2:0] interp_half_bwd,
   output interp_rnd,
   output [1:0] fwd_fx,
   output [1:0] fwd_fy,
@@ -317,9 +318,26 @@ module fme_sequencer #(
     end
   end
 
+  // Copy the half of stage 6 for each interpolator column
+  // Each copy drives the tap selects of one column only, so that the selects arrive with the tap
+  // data rather than through one deep buffer tree, which let glitches into the vertical adders.
+  reg [FILTER_WIDTH+2:0] half_fwd_6;
+  reg [FILTER_WIDTH+2:0] half_bwd_6;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_fwd_6 <= {(FILTER_WIDTH+3){1'b0}};
+      half_bwd_6 <= {(FILTER_WIDTH+3){1'b0}};
+    end else begin
+      half_fwd_6 <= {(FILTER_WIDTH+3){early_5[TAG_HALF]}};
+      half_bwd_6 <= {(FILTER_WIDTH+3){early_5[TAG_HALF]}};
+    end
+  end
+
   // Drive the interpolators
   assign interp_shift = early_6[TAG_VALID] & (early_6[TAG_HALF] | (HALVES == 0));
-  assign interp_half = early_6[TAG_HALF];
+  assign interp_half_fwd = half_fwd_6;
+  assign interp_half_bwd = half_bwd_6;
   assign interp_rnd = early_6[TAG_RND];
   assign fwd_fx = early_6[TAG_FWD_FX +: 2];
   assign fwd_fy = early_6[TAG_FWD_FY +: 2];

@@ -4,6 +4,7 @@ module fme_skid #(
 ) (
   input clk,
   input rst_n,
+  input scan_en,
   input in_valid,
   output in_ready,
   input [WIDTH-1:0] in_data,
@@ -31,21 +32,45 @@ module fme_skid #(
   // Spare entry fills when a beat arrives and the head cannot move
   assign spare_next = head_free ? 1'b0 : (spare_valid | take);
 
+  // Gate the entry clocks
+  // The data registers load only with a beat, which comes in few cycles of an MB, so each entry
+  // has a clock gate of its own and holds its data without a feedback mux.
+  wire head_load;
+  wire spare_load;
+  wire head_clk;
+  wire spare_clk;
+
+  assign head_load = head_free & (spare_valid | take);
+  assign spare_load = take & ~head_free;
+
+  fme_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  fme_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(spare_load),
+    .test_enable(scan_en),
+    .gated_clk(spare_clk)
+  );
+
   // Output entry
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head_data <= {WIDTH{1'b0}};
     end else if (head_free) begin
-      if (spare_valid) begin
-        head_valid <= 1'b1;
-        head_data <= spare_data;
-      end else begin
-        head_valid <= take;
-        if (take) begin
-          head_data <= in_data;
-        end
-      end
+      head_valid <= spare_valid | take;
+    end
+  end
+
+  always @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data <= {WIDTH{1'b0}};
+    end else begin
+      head_data <= spare_valid ? spare_data : in_data;
     end
   end
 
@@ -53,12 +78,16 @@ module fme_skid #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spare_valid <= 1'b0;
-      spare_data <= {WIDTH{1'b0}};
     end else begin
       spare_valid <= spare_next;
-      if (take & ~head_free) begin
-        spare_data <= in_data;
-      end
+    end
+  end
+
+  always @(posedge spare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_data <= {WIDTH{1'b0}};
+    end else begin
+      spare_data <= in_data;
     end
   end
 

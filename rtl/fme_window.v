@@ -21,6 +21,7 @@ module fme_window (
   input [7:0] vector_y,
 
   output out_valid,
+  output out_new,
   output [1:0] out_first_bank,
   output [2:0] out_offset,
   output [255:0] out_data
@@ -159,6 +160,8 @@ module fme_window (
   reg bank_write;
   reg read_1;
   reg read_2;
+  reg read_3;
+  reg read_4;
   reg valid_1;
   reg valid_2;
   reg valid_3;
@@ -170,6 +173,8 @@ module fme_window (
       bank_write <= 1'b0;
       read_1 <= 1'b0;
       read_2 <= 1'b0;
+      read_3 <= 1'b0;
+      read_4 <= 1'b0;
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
@@ -182,6 +187,8 @@ module fme_window (
       bank_write <= write_now;
       read_1 <= read;
       read_2 <= read_1;
+      read_3 <= read_2;
+      read_4 <= read_3;
       valid_1 <= valid;
       valid_2 <= valid_1;
       valid_3 <= valid_2;
@@ -325,14 +332,16 @@ module fme_window (
     end
   end
 
-  // Send toward the rotator, twice per read when a row is held
+  // Send toward the rotator once per read
+  // A held row stays in the transport register for its second cycle, so the register loads only
+  // in the cycle after a capture.
   wire transport_clk;
   reg [255:0] transport_data;
   reg [6:0] transport_column;
 
   fme_clock_gate u_transport_gate (
     .clk(clk),
-    .enable(valid_3),
+    .enable(read_3),
     .test_enable(scan_en),
     .gated_clk(transport_clk)
   );
@@ -348,6 +357,7 @@ module fme_window (
   end
 
   assign out_valid = valid_4;
+  assign out_new = read_4;
   assign out_first_bank = transport_column[4:3];
   assign out_offset = transport_column[2:0];
   assign out_data = transport_data;

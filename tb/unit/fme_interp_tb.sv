@@ -28,7 +28,7 @@ module fme_interp_tb;
         .scan_en(1'b0),
         .in_valid(in_valid),
         .in_shift(in_shift),
-        .in_half(in_half),
+        .in_half({(FILTER_WIDTH+3){in_half}}),
         .in_fx(in_fx),
         .in_fy(in_fy),
         .in_rnd(in_rnd),

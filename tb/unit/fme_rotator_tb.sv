@@ -12,6 +12,7 @@ module fme_rotator_tb;
     logic clk = 1'b0;
     logic rst_n = 1'b0;
     logic in_valid = 1'b0;
+    logic in_new = 1'b0;
     logic [1:0] in_first_bank = 2'd0;
     logic [2:0] in_offset = 3'd0;
     logic [255:0] in_data = 256'd0;
@@ -23,6 +24,7 @@ module fme_rotator_tb;
         .rst_n(rst_n),
         .scan_en(1'b0),
         .in_valid(in_valid),
+        .in_new(in_new),
         .in_first_bank(in_first_bank),
         .in_offset(in_offset),
         .in_data(in_data),
@@ -47,6 +49,8 @@ module fme_rotator_tb;
     } expect_t;
 
     expect_t expected [$];
+
+    expect_t last_entry;
 
     int passed = 0;
     int failed = 0;
@@ -97,6 +101,7 @@ module fme_rotator_tb;
             for (int s = 0; s < 8; s++) in_data[64*bank + 8*s +: 8] = window_row[8*stored + s];
         end
         in_valid = 1'b1;
+        in_new = 1'b1;
         in_first_bank = 2'(group % 4);
         in_offset = 3'(offset);
         entry.cycle = cycle;
@@ -107,11 +112,27 @@ module fme_rotator_tb;
             entry.samples[8*i +: 8] = window_row[column];
         end
         expected.push_back(entry);
+        last_entry = entry;
+        @(negedge clk);
+    endtask
+
+    // Hold the last row for a second cycle, as at W = 8, with other data on the bank inputs
+    task automatic hold();
+        expect_t entry;
+        in_valid = 1'b1;
+        in_new = 1'b0;
+        in_first_bank = 2'($urandom_range(0, 3));
+        in_offset = 3'($urandom_range(0, 7));
+        for (int w = 0; w < 8; w++) in_data[32*w +: 32] = $urandom();
+        entry = last_entry;
+        entry.cycle = cycle;
+        expected.push_back(entry);
         @(negedge clk);
     endtask
 
     task automatic idle();
         in_valid = 1'b0;
+        in_new = 1'($urandom_range(0, 1));
         in_first_bank = 2'($urandom_range(0, 3));
         in_offset = 3'($urandom_range(0, 7));
         for (int w = 0; w < 8; w++) in_data[32*w +: 32] = $urandom();
@@ -136,6 +157,9 @@ module fme_rotator_tb;
                 drive(read / 8, read % 8);
             end else begin
                 drive($urandom_range(0, 15), $urandom_range(0, 7));
+            end
+            if ($urandom_range(0, 1) == 0) begin
+                hold();
             end
             if ((read + 1) % 5000 == 0) begin
                 $display("read %0d: %0d passed, %0d failed", read + 1, passed, failed);
