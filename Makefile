@@ -274,3 +274,28 @@ timed-hotspots:
 	  --power $(BUILD)/timed_power/virus/timed_power/instances.tsv --def $(TIMED_HOTSPOT_RUN)/layout/final.def \
 	  --tsv $(BUILD)/timed_power/hotspots/hotspots.tsv > $(BUILD)/timed_power/hotspots/hotspots.txt
 	@tail -n 3 $(BUILD)/timed_power/hotspots/hotspots.txt
+
+# Timed standard-cell power of the sustained MB against the target of release 2.0
+# The target is 10% under the 107.43 mW of release 1.5 (run R40), 96.687 mW, rounded down. The
+# power at the encoder's rate
+# adds the idle cycles of an MB at 560 cycles to the sustained MB's own.
+POWER_TARGET_MW = 96.68
+POWER_MB_CYCLES = 560
+.PHONY: power-target power-target-case trace-match-case
+power-target:
+	@python3 scripts/power_target.py --timed $(TIMED_DIR)/units/timed.json --zero $(TIMED_DIR)/units/zero.json \
+	  --idle $(TIMED_DIR)/units/idle.json --busy-cycles $(TIMED_MB_CYCLES) --mb-cycles $(POWER_MB_CYCLES) \
+	  --limit-mw $(POWER_TARGET_MW) > $(TIMED_DIR)/power_target.txt; status=$$?; cat $(TIMED_DIR)/power_target.txt; exit $$status
+
+# Release 1.5's own figures must miss the target
+power-target-case:
+	@if python3 scripts/power_target.py --timed tests/cases/power_target_release15_timed.json \
+	  --zero tests/cases/power_target_release15_zero.json --limit-mw $(POWER_TARGET_MW); then \
+	  echo "power-target: release 1.5's figures passed"; exit 1; fi
+	@echo "power-target: release 1.5's figures failed as they must"
+
+# Traces of different data must fail the match
+trace-match-case:
+	@if python3 scripts/trace_match.py --timed tests/cases/trace_match_timed.tsv --zero tests/cases/trace_match_zero.tsv \
+	  --window-ns 0 1000; then echo "trace-match: the bad case passed"; exit 1; fi
+	@echo "trace-match: the bad case failed as it must"
