@@ -96,7 +96,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb tools/routed_repair.tcl
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/abakan_fme/eco
 FLOW_ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/abakan_fme/eco
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-FLOW_FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+FLOW_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS *= *//p' $(FLOW_CONFIG))
 $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl $(FLOW_MAX_RULES) $(FLOW_SRAM_VIEWS)
 	@mkdir -p $(FLOW_ECO_RESULTS) $(FLOW_ECO_LOGS) $(FLOW_WORK)/reports/ihp-sg13g2/abakan_fme/eco
 	rm -f $(FLOW_ECO_RESULTS)/*

@@ -63,3 +63,55 @@ xcheck-case:
 	  echo "xcheck: the bad case passed"; exit 1; fi
 	@grep -q 'is unknown' $(XCHECK_DIR)/case/rtl/sim.log || { echo "xcheck: the bad case failed without an unknown output"; exit 1; }
 	@echo "xcheck: the bad case failed as it must"
+
+# Unit testbenches with poppy
+# Each bench runs on the whole RTL at both filter widths where it has the parameter, with the
+# kit's cell and SRAM models for the wrappers.
+UNIT_DIR := $(BUILD)/unit
+UNIT_BENCHES := $(sort $(wildcard tb/unit/*_tb.sv))
+UNIT_WIDTHS := 8 16
+UNIT_RTL := $(sort $(wildcard rtl/*.v))
+UNIT_CASE := tests/cases/unit_hadamard_odd_row.patch
+
+.PHONY: unit-benches unit-bench-case
+
+# Run one bench
+# Words: the run's folder, the bench, the width or nothing, the RTL folder.
+define unit_run
+	@mkdir -p $(1)
+	@printf '%s\n' -nospecify +define+FUNCTIONAL +incdir+$(4) $(XCHECK_MODELS) $(sort $(wildcard $(4)/*.v)) $(2) > $(1)/files.f
+	@echo "unit: $(notdir $(2))$(if $(3), at width $(3))"
+	@poppy sim -f $(1)/files.f --top $(basename $(notdir $(2))) $(if $(3),-G FILTER_WIDTH=$(3)) --timescale 1ns/1ps \
+	  > $(1)/sim.log 2>&1; status=$$?; tail -n 1 $(1)/sim.log; \
+	  if [ $$status -ne 0 ] || ! tail -n 1 $(1)/sim.log | grep -q ' passed, 0 failed$$'; then \
+	    grep -m 5 FAIL $(1)/sim.log; echo "unit: $(notdir $(2)) failed"; exit 1; fi
+endef
+
+# One target per bench and width
+unit_name = $(basename $(notdir $(1)))
+unit_widths = $(if $(shell grep -l 'parameter FILTER_WIDTH' $(1)),$(UNIT_WIDTHS),any)
+UNIT_TARGETS := $(foreach bench,$(UNIT_BENCHES),$(foreach width,$(call unit_widths,$(bench)),unit-$(call unit_name,$(bench))-$(width)))
+
+define unit_target
+.PHONY: unit-$(call unit_name,$(1))-$(2)
+unit-$(call unit_name,$(1))-$(2):
+	$$(call unit_run,$(UNIT_DIR)/rtl/$(call unit_name,$(1))_$(2),$(1),$(filter-out any,$(2)),rtl)
+endef
+$(foreach bench,$(UNIT_BENCHES),$(foreach width,$(call unit_widths,$(bench)),$(eval $(call unit_target,$(bench),$(width)))))
+
+unit-benches: $(UNIT_TARGETS)
+	@echo "unit: $(words $(UNIT_TARGETS)) bench runs passed"
+
+# Show that a bad cost array fails its bench
+# The case feeds the column stage from the even-row register, so that it pairs each kept row with itself.
+unit-bench-case:
+	@rm -rf $(UNIT_DIR)/case
+	@mkdir -p $(UNIT_DIR)/case/rtl
+	@cp $(UNIT_RTL) $(wildcard rtl/*.vh) $(UNIT_DIR)/case/rtl/
+	@patch --quiet -d $(UNIT_DIR)/case -p1 < $(UNIT_CASE) || { echo "unit: $(UNIT_CASE) does not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory unit-case-run UNIT_CASE_DIR=$(UNIT_DIR)/case; then \
+	  echo "unit: the bad case passed"; exit 1; fi
+	@echo "unit: the bad case failed as it must"
+
+unit-case-run:
+	$(call unit_run,$(UNIT_CASE_DIR)/run,tb/unit/fme_hadamard_tb.sv,8,$(UNIT_CASE_DIR)/rtl)

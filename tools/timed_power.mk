@@ -50,10 +50,6 @@ TIMED_POWER_SETTINGS = $(TIMED_VIRUS_SETTINGS) VIRUS_CORNER=$(TIMED_CORNER) \
 TIMED_IR_SETTINGS = $(TIMED_VIRUS_SETTINGS) VIRUS_SUPPLY_V=1.2 VIRUS_NETS="VDD VSS" VIRUS_TAPS=5 VIRUS_TAP_LAYER=TopMetal2
 TIMED_MARGIN = 1.25
 
-# Zero-delay bench of the hand-off rules, built in this folder
-TIMED_ZERO_BUILD = $(TIMED_DIR)/zero_delay
-TIMED_ZERO_BENCH = $(TIMED_ZERO_BUILD)/handoff-work/activity/obj/bench
-TIMED_ZERO_ARGS = +period_ns=$(TIMED_PERIOD) +verilator+rand+reset+2 +verilator+seed+1
 
 .PHONY: timed-power timed-power-cases timed-sdf timed-virus timed-sustained timed-report
 
@@ -116,6 +112,11 @@ define timed_run
 	@grep -E '^(trace:|BENCH|Summary|\[tchk\])' $(1)/timed.log
 endef
 
+# Violation classes, with the scan crossings read from the netlist
+TIMED_VIOLATIONS_CLASSES = python3 tools/timed_violations.py --liberty $(TIMED_PLATFORM)/lib/sg13g2_stdcell_$(TIMED_CORNER).lib \
+  $(foreach sram,$(TIMED_SRAMS),--liberty $(TIMED_PLATFORM)/lib/$(sram)_$(TIMED_CORNER).lib)
+TIMED_VIOLATIONS = $(TIMED_VIOLATIONS_CLASSES) --netlist $(TIMED_NETLIST)
+
 # Annotation, outcome and violation checks of a timed run
 # The trace is used only through the record of these checks, so a failed check stops every step
 # after it, and is repeated without a new run.
@@ -126,13 +127,13 @@ define timed_checks
 	  --models $(TIMED_MODELS) --scope $(TIMED_SCOPE) > $@.part || { cat $@.part; exit 1; }
 	@python3 tools/timed_check.py run --log $(1)/timed.log --start-ns $(2) --end-ns $(3) --period-ns $(TIMED_PERIOD) \
 	  $(5) >> $@.part || { cat $@.part; exit 1; }
-	@python3 tools/timed_violations.py --violations $(1)/violations.tsv --log $(1)/timed.log --scope $(TIMED_SCOPE) \
+	@$(TIMED_VIOLATIONS) --violations $(1)/violations.tsv --log $(1)/timed.log --scope $(TIMED_SCOPE) \
 	  >> $@.part || { cat $@.part; exit 1; }
 	@mv $@.part $@
 	@cat $@
 endef
 
-TIMED_CHECK_TOOLS = tools/timed_check.py tools/timed_sdf_checks.py tools/timed_violations.py
+TIMED_CHECK_TOOLS = tools/timed_check.py tools/timed_sdf_checks.py tools/timed_violations.py scripts/unit_power.py
 
 # Virus window of the zero-delay trace, which sign-off's power reads
 TIMED_VIRUS_WINDOW = $(shell sed -n 's/^scope [^,]*, window \([-0-9.]*\) to \([-0-9.]*\) ns.*/\1 \2/p' $(TIMED_VIRUS_NOTE) 2>/dev/null)
@@ -156,19 +157,48 @@ $(TIMED_DIR)/sustained/timed.checked: $(TIMED_DIR)/sustained/timed.vcd $(TIMED_C
 	$(call timed_checks,$(TIMED_DIR)/sustained,$(TIMED_SUSTAINED_FROM),$(TIMED_SUSTAINED_TO),$(TIMED_DIR)/sdf/abakan_fme.sdf,\
 	  --result $(TIMED_SUSTAINED_RESULT))
 
-# Zero-delay trace of the sustained window
-$(TIMED_ZERO_BENCH):
-	$(call timed_need,$(TIMED_LAYOUT)/6_final.odb)
-	@echo "timed-power: zero-delay bench in $(TIMED_ZERO_BUILD)"
-	@$(MAKE) --no-print-directory BUILD=$(TIMED_ZERO_BUILD) HANDOFF_RESULTS=$(abspath $(TIMED_LAYOUT)) HANDOFF_THREADS=$(TIMED_STA_THREADS) $@
+# Zero-delay traces of the sustained window and of idle cycles
+# The zero-delay run uses the same simulator, bench and seed as the timed run, with every specify
+# block off, so that both traces carry the same data. The idle window lies in the 200 cycles that
+# the bench waits after the row's last result, with no beat and no slot, from 20 to 180 cycles
+# after that result.
+TIMED_ZERO_SIM = $(TIMED_SIM) -nospecify +define+FUNCTIONAL
+TIMED_LAST_RESULT = 120
+TIMED_IDLE_FROM_CYCLES = 20
+TIMED_IDLE_TO_CYCLES = 180
 
-$(TIMED_DIR)/sustained/zero.vcd: $(TIMED_ZERO_BENCH)
+$(TIMED_DIR)/sustained/zero.vcd: $(TIMED_DIR)/files.f scripts/timed_trace.sv
 	@rm -f $@
-	$(call timed_step,sustained zero-delay run,$(TIMED_DIR)/sustained/zero.log,$< +test=workload $(TIMED_ZERO_ARGS) \
-	  +trace_from_ns=$(TIMED_SUSTAINED_FROM) +trace_to_ns=$(TIMED_SUSTAINED_TO) +trace_file=$(abspath $@))
-	@grep '^trace:' $(TIMED_DIR)/sustained/zero.log
-	@grep -q '^trace: window ends' $(TIMED_DIR)/sustained/zero.log \
-	  || { rm -f $@; echo "timed-power: the zero-delay run ended before the window's end"; exit 1; }
+	$(call timed_step,sustained zero-delay run,$(TIMED_DIR)/sustained/zero.log,$(TIMED_ZERO_SIM) +test=workload \
+	  +period_ns=$(TIMED_PERIOD) +trace_from_ns=$(TIMED_SUSTAINED_FROM) +trace_to_ns=$(TIMED_SUSTAINED_TO) +trace_file=$(abspath $@))
+	@grep -E '^(trace:|BENCH)' $(TIMED_DIR)/sustained/zero.log
+	@grep -q '^BENCH PASS' $(TIMED_DIR)/sustained/zero.log && grep -q '^trace: window ends' $(TIMED_DIR)/sustained/zero.log \
+	  || { rm -f $@; echo "timed-power: the zero-delay run did not pass or ended before the window's end"; exit 1; }
+
+$(TIMED_DIR)/idle/window.txt: $(TIMED_DIR)/sustained/zero.vcd
+	@mkdir -p $(dir $@)
+	@last=$$(sed -n 's/^FIGURE result_ns $(TIMED_LAST_RESULT) \([0-9.]*\)$$/\1/p' $(TIMED_DIR)/sustained/zero.log); \
+	  test -n "$$last" || { echo "timed-power: no result $(TIMED_LAST_RESULT) in $(TIMED_DIR)/sustained/zero.log"; exit 1; }; \
+	  python3 -c "print(round($$last + $(TIMED_IDLE_FROM_CYCLES) * $(TIMED_PERIOD), 3), round($$last + $(TIMED_IDLE_TO_CYCLES) * $(TIMED_PERIOD), 3))" > $@
+	@echo "timed-power: idle window $$(cat $@) ns, after result $(TIMED_LAST_RESULT)"
+
+TIMED_IDLE_FROM = $(word 1,$(shell cat $(TIMED_DIR)/idle/window.txt 2>/dev/null))
+TIMED_IDLE_TO = $(word 2,$(shell cat $(TIMED_DIR)/idle/window.txt 2>/dev/null))
+
+$(TIMED_DIR)/idle/zero.vcd: $(TIMED_DIR)/idle/window.txt
+	@rm -f $@
+	$(call timed_step,idle zero-delay run,$(TIMED_DIR)/idle/zero.log,$(TIMED_ZERO_SIM) +test=workload \
+	  +period_ns=$(TIMED_PERIOD) +trace_from_ns=$(TIMED_IDLE_FROM) +trace_to_ns=$(TIMED_IDLE_TO) +trace_file=$(abspath $@))
+	@grep -E '^(trace:|BENCH)' $(TIMED_DIR)/idle/zero.log
+	@grep -q '^BENCH PASS' $(TIMED_DIR)/idle/zero.log && grep -q '^trace: window ends' $(TIMED_DIR)/idle/zero.log \
+	  || { rm -f $@; echo "timed-power: the idle run did not pass or ended before the window's end"; exit 1; }
+
+# Both sustained traces must carry the same data
+$(TIMED_DIR)/sustained/match.txt: $(TIMED_DIR)/sustained/timed_activity.tsv $(TIMED_DIR)/sustained/zero_activity.tsv scripts/trace_match.py
+	python3 scripts/trace_match.py --timed $(word 1,$^) --zero $(word 2,$^) --window-ns $(TIMED_SUSTAINED_FROM) $(TIMED_SUSTAINED_TO) > $@.part \
+	  || { cat $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@
 
 # Activity, power and drop of each trace
 # Words: the run's folder, the trace's name (timed or zero), window start, window end.
@@ -195,6 +225,13 @@ $(TIMED_DIR)/sustained/timed_activity.tsv: $(TIMED_DIR)/sustained/timed.checked 
 
 $(TIMED_DIR)/sustained/zero_activity.tsv: $(TIMED_DIR)/sustained/zero.vcd scripts/vcd_activity.py
 	$(call timed_activity,$(TIMED_DIR)/sustained,zero,$(TIMED_SUSTAINED_FROM),$(TIMED_SUSTAINED_TO))
+
+$(TIMED_DIR)/idle/zero_activity.tsv: $(TIMED_DIR)/idle/zero.vcd scripts/vcd_activity.py
+	$(call timed_activity,$(TIMED_DIR)/idle,zero,$(TIMED_IDLE_FROM),$(TIMED_IDLE_TO))
+
+$(TIMED_DIR)/idle/zero_power/instances.tsv: $(TIMED_DIR)/idle/zero_activity.tsv scripts/virus_trace_power.tcl
+	$(call timed_need,$(TIMED_LAYOUT)/6_final.def)
+	$(call timed_power,$(TIMED_DIR)/idle,zero)
 
 $(TIMED_DIR)/virus/timed_power/instances.tsv: $(TIMED_DIR)/virus/timed_activity.tsv scripts/virus_trace_power.tcl
 	$(call timed_need,$(TIMED_LAYOUT)/6_final.def)
@@ -230,6 +267,10 @@ $(TIMED_DIR)/units/timed.json: $(TIMED_DIR)/virus/timed_power/instances.tsv $(TI
 	$(call timed_step,units with glitches,$(TIMED_DIR)/units/timed.log,$(TIMED_UNIT_POWER) --virus $(word 1,$^) \
 	  --sustained $(word 2,$^) --json $@)
 
+$(TIMED_DIR)/units/idle.json: $(TIMED_DIR)/idle/zero_power/instances.tsv scripts/unit_power.py
+	$(call timed_step,units of the idle cycles,$(TIMED_DIR)/units/idle.log,$(TIMED_UNIT_POWER) \
+	  --virus $< --sustained $< --json $@)
+
 $(TIMED_DIR)/units/zero.json: $(TIMED_DIR)/sustained/zero_power/instances.tsv scripts/unit_power.py
 	$(call timed_need,$(TIMED_ZERO_VIRUS)/power/instances.tsv $(TIMED_ZERO_VIRUS)/power/power.json $(TIMED_ZERO_VIRUS)/activity.tsv)
 	$(call timed_step,units of the zero-delay traces,$(TIMED_DIR)/units/zero.log,$(TIMED_UNIT_POWER) \
@@ -258,9 +299,10 @@ timed-power:
 	@echo "timed-power: layout $(TIMED_LAYOUT), virus window $(TIMED_VIRUS_FROM) to $(TIMED_VIRUS_TO) ns,\
 	  sustained window $(TIMED_SUSTAINED_FROM) to $(TIMED_SUSTAINED_TO) ns"
 	@$(MAKE) --no-print-directory timed-sdf
-	@$(MAKE) --no-print-directory -j 2 $(TIMED_DIR)/virus/timed.checked $(TIMED_DIR)/sustained/timed.checked
-	@$(MAKE) --no-print-directory $(TIMED_DIR)/sustained/zero.vcd
-	@$(MAKE) --no-print-directory timed-virus timed-sustained
+	@$(MAKE) --no-print-directory -j 3 $(TIMED_DIR)/virus/timed.checked $(TIMED_DIR)/sustained/timed.checked $(TIMED_DIR)/sustained/zero.vcd
+	@$(MAKE) --no-print-directory $(TIMED_DIR)/idle/zero.vcd
+	@$(MAKE) --no-print-directory timed-virus timed-sustained $(TIMED_DIR)/units/idle.json
+	@$(MAKE) --no-print-directory $(TIMED_DIR)/sustained/match.txt
 	@$(MAKE) --no-print-directory timed-report
 
 # Each bad input must stop the timed run or its checks
@@ -312,19 +354,35 @@ timed-power-cases: $(TIMED_DIR)/sdf/abakan_fme.sdf $(TIMED_DIR)/files.f
 	@$(MAKE) --no-print-directory timed-violations-case
 	@echo "timed-power-cases: every bad case failed"
 
-# Violation report with one row of no explained cause
-# The case's last row is that row, so the report without it must pass.
+# Violation report with one row of no explained cause, and netlists that break the scan walk
+# The case's last row is that row, so the report without it must pass. Its u_apb.write_hold row is
+# explained only where that flop takes scan data from the other clock, as in release 1.5's netlist.
+# The edited netlists give u_apb.write_hold a CLK from a port that is no clock, and an SCD that no
+# cell drives, and each must stop the check.
 TIMED_VIOLATIONS_CASE = tests/cases/timed_violations_unexplained.tsv
+TIMED_VIOLATIONS_UNCLOCKED = tests/cases/timed_violations_unclocked.sed
+TIMED_VIOLATIONS_UNDRIVEN = tests/cases/timed_violations_scan_undriven.sed
+TIMED_VIOLATIONS_EXPLAINED = $(TIMED_DIR)/cases/violations_explained.tsv
 .PHONY: timed-violations-case
 timed-violations-case:
 	@mkdir -p $(TIMED_DIR)/cases
-	@sed '$$d' $(TIMED_VIOLATIONS_CASE) > $(TIMED_DIR)/cases/violations_explained.tsv
-	@python3 tools/timed_violations.py --violations $(TIMED_DIR)/cases/violations_explained.tsv --unit 1ps \
+	@sed '$$d' $(TIMED_VIOLATIONS_CASE) > $(TIMED_VIOLATIONS_EXPLAINED)
+	@$(TIMED_VIOLATIONS) --violations $(TIMED_VIOLATIONS_EXPLAINED) --unit 1ps \
 	  > $(TIMED_DIR)/cases/violations_explained.log 2>&1 || { cat $(TIMED_DIR)/cases/violations_explained.log; \
 	  echo "timed-violations-case: FAIL, the report without its unexplained row did not pass"; exit 1; }
 	@tail -n 1 $(TIMED_DIR)/cases/violations_explained.log
-	$(call timed_case,violations_unexplained,python3 tools/timed_violations.py --violations $(TIMED_VIOLATIONS_CASE) --unit 1ps)
+	$(call timed_case,violations_unexplained,$(TIMED_VIOLATIONS) --violations $(TIMED_VIOLATIONS_CASE) --unit 1ps)
 	@echo "timed-violations-case: the report with one unexplained row failed"
+	@sed -f $(TIMED_VIOLATIONS_UNCLOCKED) $(TIMED_NETLIST) > $(TIMED_DIR)/cases/unclocked.v
+	@! cmp -s $(TIMED_NETLIST) $(TIMED_DIR)/cases/unclocked.v || { echo "timed-violations-case: FAIL, $(TIMED_VIOLATIONS_UNCLOCKED) changed nothing"; exit 1; }
+	$(call timed_case,violations_unclocked,$(TIMED_VIOLATIONS_CLASSES) --netlist $(TIMED_DIR)/cases/unclocked.v \
+	  --violations $(TIMED_VIOLATIONS_EXPLAINED) --unit 1ps)
+	@sed -f $(TIMED_VIOLATIONS_UNDRIVEN) $(TIMED_NETLIST) > $(TIMED_DIR)/cases/scan_undriven.v
+	@! cmp -s $(TIMED_NETLIST) $(TIMED_DIR)/cases/scan_undriven.v || { echo "timed-violations-case: FAIL, $(TIMED_VIOLATIONS_UNDRIVEN) changed nothing"; exit 1; }
+	$(call timed_case,violations_scan_undriven,$(TIMED_VIOLATIONS_CLASSES) --netlist $(TIMED_DIR)/cases/scan_undriven.v \
+	  --violations $(TIMED_VIOLATIONS_EXPLAINED) --unit 1ps)
+	@echo "timed-violations-case: the netlists with an unclocked flop and an undriven SCD failed"
+	@rm -f $(TIMED_DIR)/cases/unclocked.v $(TIMED_DIR)/cases/scan_undriven.v
 
 # Pulse handling on one buffer annotated with a 50 ps path delay
 # Pulses of 20 and 40 ps must die in the cell and pulses of 60 and 100 ps pass, as inertial delay

@@ -3,8 +3,12 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from unit_power import read_liberty, read_netlist  # noqa: E402
 
 # Explained classes, tried in order
 # Times are of the check's reference edge, in ns. The testbench asserts both resets at 2 ns and
@@ -40,12 +44,10 @@ CLASSES = [
         "name": "scan data from the other clock",
         "checks": ("$setup", "$hold"),
         "cells": r"sg13g2_sdfrbpq_\d+",
-        # The scan chains of the final layout pass between the two clocks at these flops. Each takes
-        # its SCD from a flop of the other clock, directly or through a hold buffer.
-        "instances": r"(u_apb\.address_hold\[(0|4|9)\]|u_apb\.write_hold|u_apb\.read_reg\[4\]|u_apb_reset_sync\.stage_1"
-                     r"|u_apb\.u_acknowledge_sync\.stage_1|spare_apb_0_flop_1|spare_apb_1_flop_[01]"
-                     r"|u_interp_fwd\.line_0\[(34|37|49|97|113|115)\]|u_interp_fwd\.line_1\[(36|113)\]"
-                     r"|u_interp_fwd\.main_1\[94\]|u_registers\.running)(\$\w+)?",
+        # Filled from the netlist, since the chains are stitched by placement and cross between the
+        # clocks at other flops in each layout. A flop is listed where its SCD comes from a flop of
+        # the other clock, directly or through buffers and hold delay cells.
+        "instances": None,
         "from_ns": 0.0,
         "to_ns": None,
         "cause": "The cell model checks SCD against CLK whatever SCE is. In the functional mode scan_en is low, so SCD"
@@ -54,6 +56,15 @@ CLASSES = [
                  " clock edge at random. Q is not affected.",
     },
 ]
+
+SCAN_FLOP = r"sg13g2_sdfrbpq_\d+"
+CLOCK_PORTS = ("clk", "apb_pclk")
+TIE_CELL = r"sg13g2_tie(hi|lo)"
+BUFFER_CELL = r"sg13g2_(buf|inv)_\d+"
+DELAY_CELL = r"sg13g2_dlygate4sd\d_\d+"
+GATE_CELL = r"sg13g2_slgcp_\d+"
+MUX_CELL = r"sg13g2_mux2_\d+"
+SELECT_PORT = "test_mode"
 
 COLUMNS = ["t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"]
 UNITS = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0}
@@ -113,11 +124,117 @@ def read_violations(path, unit, scope):
     return rows
 
 
+def input_ports(path):
+    with open(path) as handle:
+        text = handle.read()
+    return set(re.findall(r"^\s*input\s+(?:\[[^\]]*\]\s*)?\\?(\S+)\s*;", text, re.M))
+
+
+class Netlist:
+    def __init__(self, path, liberty):
+        library = read_liberty(liberty)
+        self.instances = read_netlist(path, library)
+        self.ports = input_ports(path)
+        self.drivers = {}
+        for name, (cell, pins) in self.instances.items():
+            for pin, net in pins.items():
+                if pin in library[cell]["outputs"]:
+                    self.drivers[net] = (name, pin)
+
+    def port_of(self, net):
+        base = net.split("[")[0]
+        return base if base in self.ports else None
+
+    # Walk back from a net through cells of one input to the first other driver
+    def source(self, net, through):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            if net not in self.drivers:
+                return None, net
+            name, _ = self.drivers[net]
+            cell, pins = self.instances[name]
+            if not re.fullmatch(through, cell):
+                return name, net
+            net = pins.get("A")
+            if net is None:
+                fail(f"{name} ({cell}) has no input A")
+        fail(f"loop of buffers through {net}")
+
+    # Find the clock port that reaches a flop's CLK in the functional mode
+    def domain(self, flop):
+        net = self.instances[flop][1].get("CLK")
+        path = [flop]
+        while net is not None:
+            driver, net = self.source(net, BUFFER_CELL)
+            if driver is None:
+                port = self.port_of(net)
+                if port in CLOCK_PORTS:
+                    return port
+                break
+            cell, pins = self.instances[driver]
+            path.append(driver)
+            if re.fullmatch(GATE_CELL, cell):
+                net = pins.get("CLK")
+            elif re.fullmatch(MUX_CELL, cell):
+                # Take A0, the input selected while test_mode is low. A mux with any other select is
+                # no clock mux of this design, so it fails the check.
+                select, select_net = self.source(pins.get("S"), BUFFER_CELL)
+                if select is not None or self.port_of(select_net) != SELECT_PORT:
+                    fail(f"clock mux {driver} is not selected by {SELECT_PORT}")
+                net = pins.get("A0")
+            else:
+                break
+        fail(f"no clock port found for {flop}, walk ended at {net} ({' <- '.join(path)})")
+
+    # Find the flop that drives a flop's SCD, or None for a port or a tie
+    def scan_driver(self, flop):
+        net = self.instances[flop][1].get("SCD")
+        if net is None:
+            fail(f"{flop} has no SCD")
+        driver, net = self.source(net, f"{BUFFER_CELL}|{DELAY_CELL}")
+        if driver is None:
+            if self.port_of(net) is None:
+                fail(f"SCD of {flop} comes from {net}, which has no driver")
+            return None
+        cell = self.instances[driver][0]
+        if re.fullmatch(TIE_CELL, cell):
+            return None
+        if not re.fullmatch(SCAN_FLOP, cell):
+            fail(f"SCD of {flop} comes from {driver} ({cell}), not from a flop, port or tie")
+        return driver
+
+
+# List the scan flops whose SCD follows a flop of the other clock
+def crossing_flops(netlist):
+    flops = sorted(name for name, (cell, _) in netlist.instances.items() if re.fullmatch(SCAN_FLOP, cell))
+    if not flops:
+        fail("the netlist holds no scan flops")
+    domains = {flop: netlist.domain(flop) for flop in flops}
+    counts = collections.Counter(domains.values())
+    print(f"timed-violations: {len(flops)} scan flops, "
+          + ", ".join(f"{counts[port]} on {port}" for port in CLOCK_PORTS))
+    crossing = set()
+    for flop in flops:
+        driver = netlist.scan_driver(flop)
+        if driver is not None and domains[driver] != domains[flop]:
+            crossing.add(flop)
+            print(f"timed-violations:   scan data crossing: {flop} ({domains[flop]}) from {driver}"
+                  f" ({domains[driver]})")
+    print(f"timed-violations: {len(crossing)} flops take scan data from the other clock")
+    return crossing
+
+
 def explain(row):
     for number, entry in enumerate(CLASSES):
         if row["check"] not in entry["checks"]:
             continue
-        if not re.fullmatch(entry["cells"], row["cell"]) or not re.fullmatch(entry["instances"], row["name"]):
+        if not re.fullmatch(entry["cells"], row["cell"]):
+            continue
+        if isinstance(entry["instances"], set):
+            if row["name"] not in entry["instances"]:
+                continue
+        elif not re.fullmatch(entry["instances"], row["name"]):
             continue
         if row["t_ref"] < entry["from_ns"] or (entry["to_ns"] is not None and row["t_ref"] >= entry["to_ns"]):
             continue
@@ -134,8 +251,16 @@ def main():
     parser.add_argument("--violations", required=True, help="the run's violation report")
     parser.add_argument("--log", help="the run's log, for the time unit and the count of violations")
     parser.add_argument("--unit", help="time unit of the report where no log is given, such as 1ps")
+    parser.add_argument("--netlist", required=True, help="the flat netlist of the timed run")
+    parser.add_argument("--liberty", action="append", required=True,
+                        help="a Liberty file of the netlist's cells, once a file")
     parser.add_argument("--scope", default="abakan_fme_tb.dut")
     args = parser.parse_args()
+
+    netlist = Netlist(args.netlist, args.liberty)
+    for entry in CLASSES:
+        if entry["instances"] is None:
+            entry["instances"] = crossing_flops(netlist)
 
     if args.log:
         unit, count = read_log(args.log)
