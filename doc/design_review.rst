@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before the RTL was written, and a second set of cases was worked through the plan afterwards. Each finding below is a fault that a concrete case showed. The table gives the case, its severity, what the specification now says, and the bench run or flow run that covers it. Findings R23 to R28 come from a review of the grid change of release 1.1, findings R29 to R37 from a review of the floorplan change of release 1.2, findings R38 to R49 from a review of the spare cells of release 1.3 and the metal-only change of release 1.4, and findings R50 to R61 from a review of the method of release 1.5 (the full rule deck, metal density and fill, and timed power), each made from the specification and the change alone. Bench runs are named by their plusargs (``test=edge`` is the run started with ``+test=edge``).
+The plan was reviewed against the requirements before the RTL was written, and a second set of cases was worked through the plan afterwards. Each finding below is a fault that a concrete case showed. The table gives the case, its severity, what the specification now says, and the bench run or flow run that covers it. Findings R23 to R28 come from a review of the grid change of release 1.1, findings R29 to R37 from a review of the floorplan change of release 1.2, findings R38 to R49 from a review of the spare cells of release 1.3 and the metal-only change of release 1.4, findings R50 to R61 from a review of the method of release 1.5 (the full rule deck, metal density and fill, and timed power), findings R62 to R67 from a reading of release 1.5 as it was delivered, and findings R68 to R76 from a review of the power revision of release 2.0, each made from the specification and the change alone. Bench runs are named by their plusargs (``test=edge`` is the run started with ``+test=edge``).
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +318,78 @@ The plan was reviewed against the requirements before the RTL was written, and a
      - moderate
      - The release changes the metal and via masks only (Metal1 to TopMetal2, Via1 to TopVia2). ``make base-layers-check`` compares every other layer of the delivered GDS with release 1.3's GDS, cell by cell and instance by instance.
      - ``make base-layers-check`` and its bad case (one Activ square added), in ``make signoff``
+   * - R62
+     - Release 1.5: glitches are 18.6% of the virus window's and 20.2% of a sustained MB's standard-cell power, and the cost arrays' timed power is twice their zero-delay power (run R40). Neither the layout nor the grid can recover it.
+     - serious
+     - Release 2.0 changes the RTL where the cause analysis places the glitches and the idle clock pulses (Power revision), with a target of 96.68 mW for the sustained MB with glitches.
+     - ``make glitch-causes`` (run R42); routed trials per change (run R43); ``make power-target`` on the delivered layout and its bad case (release 1.5's figures fail)
+   * - R63
+     - Release 1.5: the timed virus run reported 20,038 hold violations on the SRAMs' bus pins at the models' default limit, because the SDF gives the checks bit by bit and the models check whole buses, so a real violation could not be told from a default one. The other 378 were explained in one sentence.
+     - moderate
+     - The SRAM checks are rewritten as the models name them, each with the worst of its bits' values and the model's condition, and every check left at a default fails the run. Every remaining violation must fall in a class with a cause; the scan-crossing class is derived from the netlist.
+     - ``make timed-power`` (release 1.5's netlist: 159,064 of 159,064 checks applied, 378 violations in three classes); ``make timed-power-cases``: the bit-wise SDF, an SRAM check left out, an unexplained row, an unclocked flop and an undriven scan input each fail
+   * - R64
+     - Release 1.5: Activ stood at 32.56% against 35% because a metal-only release may not change the base layers, while the rows held 61,368 eight-site filler cells where decap cells could stand.
+     - moderate
+     - The new base fills every gap of four sites or more with decap cells, and the density rules join the change's configuration.
+     - Routed trial (run R43): 35.86%; the density rules in the change's verdict and ``make density-table`` on the delivered GDS
+   * - R65
+     - Release 1.5: the README held five release sections ahead of the targets table and three pictures, 21,900 characters.
+     - minor
+     - The README keeps what the block is, one picture, the targets table and the status; the release history moved to the release notes.
+     - README and ``doc/release_notes.rst``
+   * - R66
+     - Release 1.5: ``make signoff`` was not run whole from a clean clone of the release commit.
+     - moderate
+     - Release 2.0 is released only after ``make signoff`` runs whole from a clean clone of its commit.
+     - The release run of release 2.0
+   * - R67
+     - Release 1.5: the README said the extra rules found no marker on release 1.4, while the density rules fired on every metal layer of it (run R37).
+     - minor
+     - The main and extra rules are kept apart from the density rules in the README, the release notes and the runs table.
+     - README, release notes, runs table rows R37, R38 and R41
+   * - R68
+     - Power revision: ``make base-layers-check`` and the density setup still describe a metal-only release of release 1.3, so on a new base the check fails on every base layer, and the Activ pending row and RTL freeze figures are stale.
+     - moderate
+     - The check compares the change with the GDS of the base it was made on, the density rules run in the change's configuration, the pending row is dropped and the freeze names the new commit.
+     - ``make base-layers-check`` and its bad case on the delivered GDS; the change's verdict with the density rules
+   * - R69
+     - Power revision: the timed power uses parasitics without the metal fill, so the absolute figures given to the chip are low by the fill's load.
+     - moderate
+     - The 10% comparison stays like for like (neither release's parasitics hold fill), and the grounded-fill bound is given beside it.
+     - ``make fill-bound`` on the delivered layout
+   * - R70
+     - Power revision: the Activ figure with decap cells was not worked out, and a count from the cell areas alone puts it near 35.07%.
+     - moderate
+     - The figure is measured on a routed trial of the new RTL (35.86%, windows 30.59% to 40.71%) and on the delivered GDS.
+     - Run R43; ``make density-table`` and the density rules on the delivered GDS
+   * - R71
+     - Power revision: the sustained workload gives results back to back, so no named run has idle cycles for the power at one MB per 560 cycles, and a standard-cell figure leaves out the SRAMs.
+     - moderate
+     - The idle cycles are measured 20 to 180 cycles after the row's last result of the workload test, where the bench waits 200 cycles, and the figure is given with and without the SRAMs.
+     - ``make timed-power`` (idle run) and ``make power-target``
+   * - R72
+     - Power revision: the per-column select copies are equal from reset on, and a synthesis that joins equal registers would keep one per group and rebuild the old tree.
+     - moderate
+     - Synthesis keeps every register of the RTL (register policy keep), and the copies are counted in the netlist.
+     - Synthesis of the release: 9,425 registers against 9,383, the 42 added registers being the copies, the new-row flags and the window's read stages
+   * - R73
+     - Power revision: each select copy still drives 32 or 33 inputs, over the fanout limit of 8, so the repair adds a buffer level and the select lags the data by 0.1 to 0.15 ns.
+     - minor
+     - The specification states the buffer level; the lag is a tenth of the old tree's.
+     - Routed trial (run R43): interpolator power with glitches 19.30 to 18.37 mW and 18.95 to 17.93 mW
+   * - R74
+     - Power revision: the plan did not say what steers the kept-row loads; with ``column_half_1`` both halves of row 2 would land in one half's register.
+     - minor
+     - The kept rows load under ``half_1``, which changes every cycle; only the column stage's multiplexers take ``column_half_1``.
+     - ``make unit-benches`` (cost array at W = 8 and 16) and the locked bench, ``test=edge`` stripe rows included
+   * - R75
+     - Power revision: 96.7 mW is 9.99% under 107.43 mW, not 10%.
+     - minor
+     - The limit is 96.68 mW.
+     - ``make power-target``
+   * - R76
+     - Power revision: the spare-cell clusters are placed partly at the medians of their units' registers, which move on a new placement.
+     - minor
+     - The clusters are laid by the same rules, 29 on the fixed grid and 11 at their units' medians, 40 clusters and 640 cells as before, and the change stage takes its spares by query.
+     - The change stage's report on the new base

@@ -623,7 +623,7 @@ Fill is added after the GDS is written, by a stage of its own (``make metal-fill
 
 Metal1 to Metal3 need the kit's minimum spaces (MFil.b and MFil.c) to reach 35%. Metal4 and Metal5 reach it with 1.0 um, the platform's fill rule, which keeps the fill further from their long wires. TopMetal1 and TopMetal2 take rectangles of 5 by 10 um, the kit's fill shape, and their fill keeps 3.05 um from the die edge, so a chip wire of the same layer along the edge keeps the 3 um of TM1Fil.c and TM2Fil.c. No fill is placed over an SRAM on Metal1 to Metal4, where the macro's own layout lies, on a layer's no-fill or slit shapes, on the kit's NoMetFiller marker, or within 1.0 um (4.9 um on the top metals) of its TRANS marker.
 
-Activ and GatPoly are base layers, which a metal-only release must not change. GatPoly meets its rule (20.7%), but Activ stands at 32.6% against 35%, so its fill is left to the chip and the integration notes give what the chip must add. Because of that miss, the density rules run in a sign-off configuration of their own (``signoff/abakan_fme_density.toml``) and the Activ rule stands in the pending list. The release changes the metal and via masks only (Metal1 to TopMetal2, Via1 to TopVia2). ``make base-layers-check`` compares every other layer of the delivered GDS with the GDS of release 1.3, cell by cell and instance by instance, and must find them equal.
+Activ and GatPoly are base layers, which the metal-only change must not touch. In release 1.5 Activ stood at 32.6% against 35%, with the rows full of eight-site filler cells. Release 2.0 is a new base whose rows take decap cells in those gaps (Power revision), so Activ meets its rule inside the block and the density rules run in the change's own configuration beside the main and extra rules. The change alters the metal and via masks only (Metal1 to TopMetal2, Via1 to TopVia2), and ``make base-layers-check`` compares every other layer of the delivered GDS with the GDS of the base it was made on, cell by cell and instance by instance, and must find them equal.
 
 The fill is floating and no via touches it, so it can make no connection. Sign-off's drc (main and extra rules) and lvs read the filled GDS and must stay clean. The fill carries no current of its own, but every wire beside it charges it, so it adds capacitance, which slows late paths and raises switching power. Extraction reads the database, which holds no fill, so its effect is bounded by extracting a copy of the DEF in which every fill shape is a wire of a grounded net. A grounded square loads a wire at least as much as a floating one, so the late parasitics with grounded fill and the early parasitics without fill bound every net from both sides. Both modes are timed at the slow and fast corners with late paths on the grounded-fill parasitics and early paths on those without fill, with slew, capacitance, skew and insertion delay, and the virus power and the drop at 1.25 times that power are solved with the grounded-fill parasitics (``make fill-bound``).
 
@@ -644,7 +644,42 @@ The cell models' path delays are inertial, so a pulse narrower than a cell's del
 
 With glitches the virus window draws 118.27 mW of standard-cell power against 96.27 mW without (18.6% of the timed figure), and the sustained MB 107.43 mW against 85.71 mW (20.2%). The cost arrays' adder trees nearly double (48% to 52% of their timed power) and the interpolators rise by a third (25% to 27%), while the rotators, the windows and the clock tree change by under 5% (run R40). The virus still draws more than the sustained workload, by 1.10 times with glitches and 1.12 times without. At 1.25 times the timed virus power (155.07 mW with the SRAMs) the drop is 1.440% on VDD and 1.369% on VSS, under the limit of 2%. The hot-spot rules on the timed drop map (``make timed-hotspots``) mark 37 tiles, 15 of them on sign-off's list and 14 of the rest in one group around the cost array ``u_cost_0`` (x 1,750 to 2,350 um, y 600 to 800 um); the hot-spot rounds stay on sign-off's map, which the limit is judged on.
 
+Power revision
+--------------
+
+Release 2.0 is a full-layer revision of release 1.5 with lower power and the same outline, pins, floorplan, grid, spare-cell clusters, constraints, limits, function and latencies. Its target is a timed standard-cell power of at most 96.68 mW over the steady-state MB of the sustained workload, 10% under the 107.43 mW of release 1.5 (run R40) and rounded down, and ``make power-target`` fails above it. The cause analysis of run R42 (``make glitch-causes``) ranks every unit's nets and cells by the toggles and power that the delays add, finds where the extra toggles start and how they grow through each stage, and counts the clock gates that open without new data and the registers clocked on every cycle. Each change below answers one of its findings, and each was first built as a routed trial and judged by the timed power of one sustained MB per unit (run R43). A trial that wrote the interpolators' weighted sums in carry-save form raised their power and was dropped.
+
+Cost array
+~~~~~~~~~~
+
+The column stage pairs each kept even row with the odd row after it, and its results are stored only in the cycles of odd rows. In release 1.5 it read the row register, which takes every row, so it worked through every even row too, and its carry chains toggled into the magnitude and maximum registers in every cycle. The transformed row now goes to one of two registers by the row's parity (``row_even_1``, ``row_odd_1``), the kept rows load from the even one, and the column stage reads the odd one. The kept rows of each half still load under ``half_1``, the half of the row in stage 1, which changes every cycle. Only the column stage's multiplexers take the half of the last odd row (``column_half_1``), with one copy of that register per column, so that each select drives the 33 multiplexer inputs of its own column. The column stage's operands then change together, once in each odd-row cycle, and stay still in the even-row cycles. The SATD register loads only when its value changes, at a block's end and at a slot's first and last row. The stored values, and so the latency of four cycles, are as before.
+
+Interpolator
+~~~~~~~~~~~~
+
+At W = 8 each vertical tap passes a multiplexer that picks the half of the row. Its select came from one sequencer register through a buffer tree 11 cells deep to 1,411 loads, up to 1 ns after the tap data, so every tap of a column changed twice and the adders behind it carried both changes. The sequencer now holds a copy of the half for each of the 11 columns of each interpolator (``half_fwd_6``, ``half_bwd_6``), loaded from the stage before, so every copy equals the old select in every cycle and drives the 32 select inputs of one column. The interpolator's ``in_half`` port is a vector of one select per column. Its stages and latency are unchanged. Synthesis keeps every register of the RTL (its register policy is set to keep), so the copies stay apart. A copy drives 32 or 33 select inputs, over the fanout limit of 8, so the repair puts one level of buffers under each copy, about 0.1 to 0.15 ns, against up to 1 ns through the old tree.
+
+Window and rotator
+~~~~~~~~~~~~~~~~~~
+
+At W = 8 a row is read once and held for two cycles. The window's transport register and both rotator stages loaded again in the second cycle with the data they held. The transport register now loads only in the cycle after a capture, and the window tells the rotator which valid cycles bring a new row (``out_new``, ``in_new``), so that both rotator stages load once per row and hold it for the second cycle. Their outputs are as before in every valid cycle.
+
+Skid buffers
+~~~~~~~~~~~~
+
+The two data entries of each skid buffer (``head_data``, ``spare_data``) were clocked in every cycle and held their value through a feedback multiplexer. A source beat comes 16 times in an MB, a descriptor beat twice and a refill beat 256 times over both streams, so these 640 registers took new data in few of the MB's 455 cycles. Each entry now has its own clock gate, enabled when the entry loads, and its multiplexer is gone. The valid, ready and spare-state registers stay on the free clock. The entries are the port registers of their inputs, so the tree must still hold them within 300 ps of the mean clock arrival.
+
+New base
+~~~~~~~~
+
+The RTL change makes a new base: synthesis, layout, the hot-spot rounds by the committed rules, sign-off, then the ``DIRECT_OFF`` change of release 1.4 made again by the same change stage on the new base's spares, the metal fill and the kit's whole deck. The rows are filled with decap cells in every gap of four sites or more, and with one- and two-site filler cells in the rest. The filler placement picks among cells of one width in no set order, and in release 1.5 it took the eight-site filler for 61,368 gaps, so Activ reached only 32.56%. The eight-site decap cell holds 6.36 um2 of Activ against the filler's 5.33 um2, and a routed trial of the new RTL with decap cells in those gaps has 35.86% of Activ (windows 30.59% to 40.71%), 21.63% of GatPoly and 37.05% of Metal1 before any fill, so Activ meets its rule inside the block and no maximum is near. The decap cells leak about 0.05 mW at the typical corner. The spare-cell clusters are laid by the same rules: 29 on the fixed grid and 11 at the medians of their units' registers, which move with the new placement, 40 clusters and 640 cells in all.
+
+Power runs
+~~~~~~~~~~
+
+``make timed-power`` is run on the delivered layout at the corner and windows of run R40, per unit, with and without delays. The zero-delay runs of the sustained MB and of the idle cycles use the same simulator, bench and seed as the timed run with every specify block off. In run R40 the zero-delay sustained trace came from the other simulator, whose random stimulus differs, so its flops toggled differently in 16% of their toggles (run R42). ``make timed-power`` now checks that both sustained traces carry the same register data. The parasitics hold no metal fill, as in run R40, so the 10% comparison is like for like. With the fill as grounded metal the zero-delay virus power rose by 1.1% in run R39, and ``make fill-bound`` gives that bound again for the delivered layout. The Liberty values of the SRAMs' setup and hold checks are applied in the timed runs, and every timing-check violation that remains must fall in a class with a stated cause. Besides the target, the report gives the virus-to-sustained ratio with glitches, which must stay above 1, the drop per rail at 1.25 times the timed virus power against 2%, and the power at the encoder's rate of one MB per 560 cycles. That figure takes the sustained MB's energy over its 455 cycles and adds 105 idle cycles. The idle cycles are measured in the workload test, whose bench waits 200 cycles after the row's last result before it reads the counters: the window runs from 20 to 180 cycles after that result, with no beat, slot or APB access in it, and the clocks and the gates' enables as they are between MBs. The figure is given for the standard cells and for the block with its SRAMs, and the integration notes give the latter as the block's power.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``fcffd8e``, built at a filter width of 8. The synthesized netlist holds 0.916 mm2 of standard cells, which with the SRAMs' 0.846 mm2 fills 52.3% of the core, and the scan netlist at the floorplan holds 1.061 mm2 (56.6% with the SRAMs). The outline is fixed from here on: a core of 2,400.48 by 1,406.16 um (1.707:1) inside a die of 2,440.77 by 1,452.14 um (3.54 mm2). A later change to the RTL needs a reason from a report, a review or a failing test, given in its commit.
+The RTL was first frozen at commit ``fcffd8e``, built at a filter width of 8. The synthesized netlist held 0.916 mm2 of standard cells, which with the SRAMs' 0.846 mm2 fills 52.3% of the core, and the outline was fixed there: a core of 2,400.48 by 1,406.16 um (1.707:1) inside a die of 2,440.77 by 1,452.14 um (3.54 mm2). Release 2.0 freezes its RTL at commit ``ec68c01``, with the changes of the power revision, the same outline and the same width. A later change to the RTL needs a reason from a report, a review or a failing test, given in its commit.

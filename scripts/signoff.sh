@@ -78,6 +78,8 @@ step xcheck make xcheck
 step xcheck-netlist make xcheck-netlist
 step equiv make equiv
 step virus-activity make virus-activity
+step unit-benches make unit-benches
+step unit-bench-case make unit-bench-case
 
 # Hot-spot rounds: each round's layout rebuilt from the committed lists before it, its drop maps
 # and list, every committed list found again, the final layout's maps and list, and each listed
@@ -99,25 +101,22 @@ step round-summary make round-summary
 # Hand-off views
 step handoff make handoff
 
-# Release 1.4: the metal-only change on the final layout above
-# The base must be release 1.3's routed database exactly, then the change is made on it and
-# judged with its own configuration, and the project's own checks are run on the changed layout.
+# The metal-only change DIRECT_OFF on the final layout above
+# The base must be the release's base exactly, then the change is made on it and judged with its
+# own configuration, and the project's own checks are run on the changed layout.
 CHANGE=$BUILD/flow/results/ihp-sg13g2/abakan_fme/direct_off
 step base-def make base-def-check
 step eco-src make eco-src
 step eco-synth make eco-synth
 step change make change-gds
 
-# Release 1.5: metal fill in the changed layout's GDS, whose base layers must stay release 1.3's;
-# the change's verdict reads the filled GDS with the kit's extra rules, and the density rules
-# run in a configuration of their own
+# Metal fill in the changed layout's GDS, whose base layers must stay the base's; the change's
+# verdict reads the filled GDS with the kit's extra and density rules
 step metal-fill make metal-fill
 step base-layers make base-layers-check
 step base-layers-case make base-layers-check-case
 step change-verdict signoff run signoff/abakan_fme_eco.toml --out "$BUILD/signoff/abakan_fme_eco"
 grep -E '^SIGNOFF' "$LOG/change-verdict.log"
-step change-density signoff run signoff/abakan_fme_density.toml --only drc --out "$BUILD/signoff/abakan_fme_density"
-grep -E '^SIGNOFF' "$LOG/change-density.log"
 step density-table make density-table
 
 # Power of the gate-level virus trace on the changed layout, and the static drop at it
@@ -144,6 +143,11 @@ step base-def-case make base-def-check-case
 step change-picture make spare-picture
 step fill-picture make fill-picture
 wait_steps
+step power-target make power-target
+step power-target-case make power-target-case
+step trace-match-case make trace-match-case
+step glitch-causes make glitch-causes
+step glitch-causes-case make glitch-causes-case
 step timed-power-cases make timed-power-cases
 step timed-pulse make timed-pulse-case
 step timed-hotspots make timed-hotspots

@@ -1,10 +1,10 @@
-# Abakan-FME releases 1.4 and 1.5: the metal-only change on the routed database of release 1.3,
-# with the metal fill of release 1.5 in its GDS
+# Abakan-FME release 2.0: the metal-only change DIRECT_OFF on the routed database of the new
+# base, with the metal fill in its GDS
 
 include = "signoff/abakan_fme.block.toml"
 design = "eco/design.json"
 
-# The change's flow variant, and the final layout of release 1.3 that it starts from
+# The change's flow variant, and the final layout of the base that it starts from
 [vars]
 layout = "build/flow/results/ihp-sg13g2/abakan_fme/direct_off"
 base = "build/flow/results/ihp-sg13g2/abakan_fme/eco"
@@ -14,11 +14,10 @@ synth = "build/eco/synth/abakan_fme.v"
 def = "$layout/6_final.def"
 gds = "build/fill/abakan_fme_filled.gds"
 
-# The kit's main and extra rules on the delivered GDS, with its metal fill
-# The density rules run in a configuration of their own (abakan_fme_density.toml), because the
-# block alone can't meet the global Activ rule, which a metal-only release may not change.
+# The kit's main, extra and density rules on the delivered GDS, with its metal fill
 [decks]
 extra_rules = true
+density = true
 
 # Power over the half-sample phase of one steady-state MB of the virus run
 [power]
@@ -37,11 +36,11 @@ what = "constant_output"
 names = ["apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
 reason = "no register field reaches above bit 16, and unused bits read as 0"
 
-# The change keeps the base layers of release 1.3
+# The change keeps the base layers of the base
 [frozen]
 start = "$base/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 is a metal-only revision of release 1.3: the spare cells take the change, and only wires and vias may differ"
+reason = "the change DIRECT_OFF is a metal-only revision of the base: the spare cells take it, and only wires and vias may differ"
 
 # A change that moves one base cell must fail the frozen check
 [[fault]]
