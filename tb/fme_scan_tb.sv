@@ -6,8 +6,9 @@ module fme_scan_tb;
   localparam int CHAINS = 8;
   localparam real CLK_PERIOD = 40.0;
   localparam real APB_PERIOD = 20.0;
-  localparam int LENGTH_MIN = 1160;
-  localparam int LENGTH_MAX = 1161;
+  // The 9,505 scan flops of release 2.0 (9,425 registers and 80 spare flops) over eight chains
+  localparam int LENGTH_MIN = 1188;
+  localparam int LENGTH_MAX = 1189;
   localparam int FLUSH_CYCLES = LENGTH_MAX + 50;
   localparam int WALK_BITS = 1200;
   localparam int RANDOM_BITS = 1200;
