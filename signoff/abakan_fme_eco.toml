@@ -51,7 +51,7 @@ needs = ["build/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.odb", "build/flow
 
 # Held APB access and response
 # The change's held bit and its read-back bit are spare flops, named as the change stage's report
-# gives them: spare_apb_0_flop_1 holds DIRECT_OFF from the write, and spare_grid_0_flop_1 is bit 16
+# gives them: spare_apb_0_flop_1 holds DIRECT_OFF from the write, and spare_grid_1_flop_1 is bit 16
 # of the response.
 [[crossing]]
 scheme = "qualified"
@@ -60,5 +60,5 @@ reason = "held APB address, direction and write data (DIRECT_OFF included), stab
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.response_data_reg", "u_registers.response_error_reg", "spare_grid_0_flop_1"]
+from = ["u_registers.response_data_reg", "u_registers.response_error_reg", "spare_grid_1_flop_1"]
 reason = "held read data (bit 16 included) and error, stable from before the acknowledge rises until the next request is accepted, and captured only when the synchronized acknowledge is seen"
