@@ -17,7 +17,7 @@ CLASSES = [
     {
         "name": "first clock edge during reset",
         "checks": ("$setup", "$hold"),
-        "cells": r"sg13g2_sdfrbpq_\d+",
+        "cells": r"sg13g2_(sdfrbpq|slgcp)_\d+",
         "instances": r".+",
         "from_ns": 2.0,
         "to_ns": 10.935,
@@ -25,7 +25,7 @@ CLASSES = [
                  " asserted at 2 ns, is still spreading through its synchronizer and tree (RESET_B falls from 3.7 to"
                  " 5.3 ns). The flops' outputs go from X to their reset values, so the D or SCD of the next flop"
                  " moves inside its setup window, and the clock gates, whose enables are still X, pass an edge from 0"
-                 " to X. Each flop is in reset at that edge or enters it at most 0.25 ns later, but for one without"
+                 " to X. A clock gate's enable comes from such flops, so its setup check at that edge can fire too. Each flop is in reset at that edge or enters it at most 0.25 ns later, but for one without"
                  " a reset (u_registers.response_data_reg[9]), which is loaded before it is read.",
     },
     {
