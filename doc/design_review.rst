@@ -329,7 +329,7 @@ The plan was reviewed against the requirements before the RTL was written, and a
      - The SRAM checks are rewritten as the models name them, each with the worst of its bits' values and the model's condition, and every check left at a default fails the run. Every remaining violation must fall in a class with a cause; the scan-crossing class is derived from the netlist.
      - ``make timed-power`` (release 1.5's netlist: 159,064 of 159,064 checks applied, 378 violations in three classes); ``make timed-power-cases``: the bit-wise SDF, an SRAM check left out, an unexplained row, an unclocked flop and an undriven scan input each fail
    * - R64
-     - Release 1.5: Activ stood at 32.56% against 35% because a metal-only release may not change the base layers, while the rows held 61,368 eight-site filler cells where decap cells could stand.
+     - Release 1.5: Activ stood at 32.56% against 35% because a metal-only release may not change the base layers, while the rows held 61,368 eight-site filler cells where decap cells could stand (the filler placement takes the widest cell first, and the decap cell is seven sites wide).
      - moderate
      - The new base fills every gap of four sites or more with decap cells, and the density rules join the change's configuration.
      - Routed trial (run R43): 35.86%; the density rules in the change's verdict and ``make density-table`` on the delivered GDS

@@ -672,7 +672,7 @@ The two data entries of each skid buffer (``head_data``, ``spare_data``) were cl
 New base
 ~~~~~~~~
 
-The RTL change makes a new base: synthesis, layout, the hot-spot rounds by the committed rules, sign-off, then the ``DIRECT_OFF`` change of release 1.4 made again by the same change stage on the new base's spares, the metal fill and the kit's whole deck. The rows are filled with decap cells in every gap of four sites or more, and with one- and two-site filler cells in the rest. The filler placement picks among cells of one width in no set order, and in release 1.5 it took the eight-site filler for 61,368 gaps, so Activ reached only 32.56%. The eight-site decap cell holds 6.36 um2 of Activ against the filler's 5.33 um2, and a routed trial of the new RTL with decap cells in those gaps has 35.86% of Activ (windows 30.59% to 40.71%), 21.63% of GatPoly and 37.05% of Metal1 before any fill, so Activ meets its rule inside the block and no maximum is near. The decap cells leak about 0.05 mW at the typical corner. The spare-cell clusters are laid by the same rules: 29 on the fixed grid and 11 at the medians of their units' registers, which move with the new placement, 40 clusters and 640 cells in all.
+The RTL change makes a new base: synthesis, layout, the hot-spot rounds by the committed rules, sign-off, then the ``DIRECT_OFF`` change of release 1.4 made again by the same change stage on the new base's spares, the metal fill and the kit's whole deck. The rows are filled with decap cells in every gap of four sites or more, and with one- and two-site filler cells in the rest. The filler placement takes the widest cell first, so in release 1.5 the eight-site filler beat the seven-site decap cell in 61,368 gaps, and Activ reached only 32.56%. The seven-site decap cell holds 6.36 um2 of Activ against the eight-site filler's 5.33 um2, and a routed trial of the new RTL with decap cells in those gaps has 35.86% of Activ (windows 30.59% to 40.71%), 21.63% of GatPoly and 37.05% of Metal1 before any fill, so Activ meets its rule inside the block and no maximum is near. The decap cells leak about 0.05 mW at the typical corner. The spare-cell clusters are laid by the same rules: 29 on the fixed grid and 11 at the medians of their units' registers, which move with the new placement, 40 clusters and 640 cells in all.
 
 Power runs
 ~~~~~~~~~~

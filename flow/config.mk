@@ -95,9 +95,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 # Detailed routing and fill
 # Fill every gap of four sites or more with decap cells, and the rest with filler cells of one
 # and two sites. The decap cells pass the kit's DRC here, rule M1.b included (run R19). The
-# fillers of four and eight sites are left out: the filler placement picks among cells of one
-# width in no set order, and took the eight-site filler for 61,368 gaps of release 1.5, which
-# holds less Activ than the decap cell of the same width.
+# fillers of four and eight sites are left out: the filler placement takes the widest cell first,
+# and the eight-site filler beat the seven-site sg13g2_decap_8 in 61,368 gaps of release 1.5,
+# with less Activ than a decap cell and a one-site filler together.
 export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 
 export NUM_CORES ?= 8
