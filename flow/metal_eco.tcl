@@ -243,8 +243,20 @@ foreach name [dict keys $::eco_touched] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_REPORTS)/metal_eco_drc.rpt -verbose 0
+
+# Route in detail, with the router's own settings for a change that adds no cell
+# An antenna cure must use metal alone here, because a diode is a base-layer cell.
+set route_args {}
+if {[info exists ::env(ECO_ROUTE_ARGS)]} {
+  set route_args $::env(ECO_ROUTE_ARGS)
+}
+set cells_before [llength [$block getInsts]]
+detailed_route -output_drc $::env(ECO_REPORTS)/metal_eco_drc.rpt -verbose 0 {*}$route_args
 check_antennas
+set cells_after [llength [$block getInsts]]
+if {$cells_after != $cells_before} {
+  utl::error FLW 946 "eco: the detailed route added [expr {$cells_after - $cells_before}] cells to a metal-only change"
+}
 global_connect
 
 # Report the change
