@@ -226,7 +226,7 @@ $(FLOW_CHANGE_RESULTS)/6_1_fill.odb: $(FLOW_ECO_RESULTS)/6_final.gds flow/metal_
 	rm -f $(FLOW_CHANGE_RESULTS)/*
 	ECO_INPUT_ODB=$(FLOW_ECO_RESULTS)/6_final.odb ECO_OUTPUT_ODB=$(FLOW_CHANGE_RESULTS)/6_1_fill.tmp.odb \
 	ECO_CHANGE=$(FLOW_CHANGE_SCRIPT) ECO_ROUTE_SETTINGS=flow/global_route.tcl ECO_REPORTS=$(FLOW_CHANGE_REPORTS) \
-	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 ECO_ROUTE_ARGS=-bridge_antennas \
 	  $(FLOW_PNR) -threads $(or $(NUM_CORES),8) -exit flow/metal_eco.tcl > $(FLOW_CHANGE_LOGS)/6_0_change.log 2>&1 \
 	  || { grep -E '^eco:|ERROR' $(FLOW_CHANGE_LOGS)/6_0_change.log | tail -n 30; exit 1; }
 	grep -E '^eco:' $(FLOW_CHANGE_LOGS)/6_0_change.log | tail -n 60
