@@ -253,7 +253,7 @@ def main():
             label, _, path = item.partition("=")
             if not path:
                 raise AnalysisError(f"--power {item} is not LABEL=FILE")
-            powers[label] = unit_power.read_power(path, label)
+            powers[label] = unit_power.read_power(path, label)[0]
         if not powers:
             raise AnalysisError("no power table given")
         say(f"reading {args.vcd}")

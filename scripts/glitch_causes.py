@@ -145,8 +145,8 @@ class Analysis:
         missing = [net for net in design.driver if net not in timed or net not in zero]
         if missing:
             raise AnalysisError(f"{label}: {len(missing)} driven nets are not in the traces, such as {missing[0]}")
-        power_timed = unit_power.read_power(timed_power, f"{label} timed")
-        power_zero = unit_power.read_power(zero_power, f"{label} zero-delay")
+        power_timed = unit_power.read_power(timed_power, f"{label} timed")[0]
+        power_zero = unit_power.read_power(zero_power, f"{label} zero-delay")[0]
         absent = [name for name in design.instances if name not in power_timed or name not in power_zero]
         if len(absent) > 0.001 * len(design.instances):
             raise AnalysisError(f"{label}: {len(absent)} instances have no power, such as {absent[0]}")

@@ -25,6 +25,7 @@ UNITS = [
 ]
 CLOCK_NAMES = ("clkbuf", "clkload")
 SRAM_PREFIX = "RM_IHPSG13_"
+PHYSICAL_CELLS = re.compile(r"sg13g2_(decap|fill|antennanp)_?\w*$")
 METHOD = ("Registers, macros and tie cells keep hierarchical names and belong to the unit in their name. Clock"
           " buffers (clkbuf*, clkload*), clock gates, and every buffer, inverter or mux on the way from a clock pin"
           " back to the clock port form the clock tree. Each other cell belongs to the unit that owns most of the"
@@ -119,6 +120,7 @@ def read_netlist(path, library):
 # Read one run's instance power in W
 def read_power(path, label):
     power = {}
+    cells = {}
     try:
         with open(path, newline="") as handle:
             reader = csv.DictReader(handle, delimiter="\t")
@@ -127,6 +129,7 @@ def read_power(path, label):
             for line, row in enumerate(reader, start=2):
                 try:
                     power[row["instance"].replace("\\", "")] = float(row["total_w"])
+                    cells[row["instance"].replace("\\", "")] = row.get("cell") or ""
                 except (TypeError, ValueError):
                     fail(f"{label}: {path} line {line} has no power: {row}")
     except OSError as error:
@@ -134,7 +137,7 @@ def read_power(path, label):
     if not power:
         fail(f"{label}: {path} holds no instances")
     print(f"unit_power: {label}: {path}: {len(power)} instances, {1000 * sum(power.values()):.3f} mW")
-    return power
+    return power, cells
 
 
 def unit_of_name(name):
@@ -270,14 +273,19 @@ def main():
     # Sum each run by unit
     runs = {}
     for label, path in (("virus", args.virus), ("sustained", args.sustained)):
-        power = read_power(path, label)
+        power, power_cells = read_power(path, label)
         totals = Counter()
         srams = 0.0
         missing = 0.0
+        physical = 0.0
         for name, watts in power.items():
             cell = instances.get(name, (None,))[0]
             if cell is None:
-                missing += watts
+                # The netlist leaves out the cells without a signal output (decap, filler and antenna cells)
+                if PHYSICAL_CELLS.match(power_cells.get(name, "")):
+                    physical += watts
+                else:
+                    missing += watts
                 continue
             if cell.startswith(SRAM_PREFIX):
                 srams += watts
@@ -294,7 +302,8 @@ def main():
         if len(unknown) > 0.001 * len(instances):
             fail(f"{label}: {len(unknown)} netlist instances have no power in {path}")
         print(f"unit_power: {label}: standard cells {1000 * sum(totals.values()):.3f} mW, SRAMs {1000 * srams:.3f} mW,"
-              f" {1000 * missing:.4f} mW on instances outside the netlist (physical cells)")
+              f" {1000 * physical:.4f} mW on decap, filler and antenna cells outside the netlist,"
+              f" {1000 * missing:.4f} mW on other instances outside it")
         print(f"unit_power: {label}: the rest holds "
               + ", ".join(f"{unit} {1000 * watts:.3f}" for unit, watts in sorted(others.items(), key=lambda item: -item[1]))
               + " mW")
