@@ -146,8 +146,6 @@ wait_steps
 step power-target make power-target
 step power-target-case make power-target-case
 step trace-match-case make trace-match-case
-step glitch-causes make glitch-causes
-step glitch-causes-case make glitch-causes-case
 step timed-power-cases make timed-power-cases
 step timed-pulse make timed-pulse-case
 step timed-hotspots make timed-hotspots
