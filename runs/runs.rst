@@ -437,6 +437,36 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - main and extra 0; density 1 (AFil.g)
      - 1.216
      - `r41_release_15`_
+   * - R42 causes of the glitch and clock power
+     - fcffd8e + eco patch (R40's runs)
+     - trace comparison, arrival windows, clock-gate pulses and tree split
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.216
+     - `r42_glitch_causes`_
+   * - R43 routed trials of the power revision
+     - fcffd8e to ec68c01, trial by trial
+     - six routed trials, timed power of one sustained MB
+     - +0.19 to +0.70 (flow estimate)
+     - -
+     - +0.34 to +0.38 (flow estimate)
+     - 4 (T2, T3, T5)
+     - -
+     - 1.199 to 1.219
+     - `r43_power_trials`_
+   * - R44 new base and closing runs of release 2.0
+     - ec68c01 (flow at 90ae65a)
+     - hot-spot rounds, final base, change and fill, closing runs with --record, SIGNOFF PASS on the base
+     - +0.235
+     - 0
+     - +0.133
+     - 4 tracks on 3 edges
+     - 0
+     - 1.219
+     - `r44_closing_20`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -477,3 +507,6 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r39_fill_bound: r39_fill_bound.rst
 .. _r40_timed_power: r40_timed_power.rst
 .. _r41_release_15: r41_release_15.rst
+.. _r42_glitch_causes: r42_glitch_causes.rst
+.. _r43_power_trials: r43_power_trials.rst
+.. _r44_closing_20: r44_closing_20.rst
