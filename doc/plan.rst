@@ -614,14 +614,17 @@ Fill is added after the GDS is written, by a stage of its own (``make metal-fill
    * - Metal1 to Metal3
      - 0.42 um
      - 0.42 um
-   * - Metal4, Metal5
+   * - Metal4
+     - 0.42 um
+     - 0.8 um
+   * - Metal5
      - 0.42 um
      - 1.0 um
    * - TopMetal1, TopMetal2
      - 3.05 um
      - 3.05 um
 
-Metal1 to Metal3 need the kit's minimum spaces (MFil.b and MFil.c) to reach 35%. Metal4 and Metal5 reach it with 1.0 um, the platform's fill rule, which keeps the fill further from their long wires. TopMetal1 and TopMetal2 take rectangles of 5 by 10 um, the kit's fill shape, and their fill keeps 3.05 um from the die edge, so a chip wire of the same layer along the edge keeps the 3 um of TM1Fil.c and TM2Fil.c. No fill is placed over an SRAM on Metal1 to Metal4, where the macro's own layout lies, on a layer's no-fill or slit shapes, on the kit's NoMetFiller marker, or within 1.0 um (4.9 um on the top metals) of its TRANS marker.
+Metal1 to Metal3 need the kit's minimum spaces (MFil.b and MFil.c) to reach 35%. Metal4 and Metal5 keep further from their long wires: Metal5 1.0 um, the platform's fill rule, and Metal4 0.8 um, because with 1.0 um one window of release 2.0 over the east stack's foot and the spine held 23.6% of Metal4, under the 25% of M4Fil.h (run R44). TopMetal1 and TopMetal2 take rectangles of 5 by 10 um, the kit's fill shape, and their fill keeps 3.05 um from the die edge, so a chip wire of the same layer along the edge keeps the 3 um of TM1Fil.c and TM2Fil.c. No fill is placed over an SRAM on Metal1 to Metal4, where the macro's own layout lies, on a layer's no-fill or slit shapes, on the kit's NoMetFiller marker, or within 1.0 um (4.9 um on the top metals) of its TRANS marker.
 
 Activ and GatPoly are base layers, which the metal-only change must not touch. In release 1.5 Activ stood at 32.6% against 35%, with the rows full of eight-site filler cells. Release 2.0 is a new base whose rows take decap cells in those gaps (Power revision), so Activ meets its rule inside the block and the density rules run in the change's own configuration beside the main and extra rules. The change alters the metal and via masks only (Metal1 to TopMetal2, Via1 to TopVia2), and ``make base-layers-check`` compares every other layer of the delivered GDS with the GDS of the base it was made on, cell by cell and instance by instance, and must find them equal.
 

@@ -9,17 +9,19 @@ import klayout.db as db
 
 # Fill shapes and spacings per layer
 # Metal1 to Metal3 need the kit's minimum spaces (0.42 um to metal and between fill) to reach the
-# global density of 35%. Metal4 and Metal5 have room to spare and keep 1.0 um off their metal, the
-# platform's fill rule, to keep the coupling to the long wires there lower. Squares of 5 um, the
-# kit's widest fill, go first and smaller ones take the room left between them. Metal1 to Metal4
-# get no fill over an SRAM, where the macro's own layout lies.
+# global density of 35%. Metal4 and Metal5 have room to spare and keep further off their metal, to
+# keep the coupling to the long wires there lower: Metal5 1.0 um, the platform's fill rule, and
+# Metal4 0.8 um, because at 1.0 um the window over the east stack's foot and the spine held 23.6%
+# on release 2.0's base, under the kit's 25%. Squares of 5 um, the kit's widest fill, go first and
+# smaller ones take the room left between them. Metal1 to Metal4 get no fill over an SRAM, where
+# the macro's own layout lies.
 SQUARES = [(5.0, 5.0), (3.5, 3.5), (2.0, 2.0), (1.5, 1.5), (1.0, 1.0)]
 LAYERS = [
     # name, GDS layer, fill sizes (um), space between fill, space to metal, off SRAMs
     ("Metal1", 8, SQUARES, 0.42, 0.42, True),
     ("Metal2", 10, SQUARES, 0.42, 0.42, True),
     ("Metal3", 30, SQUARES, 0.42, 0.42, True),
-    ("Metal4", 50, SQUARES, 0.42, 1.0, True),
+    ("Metal4", 50, SQUARES, 0.42, 0.8, True),
     ("Metal5", 67, SQUARES, 0.42, 1.0, False),
     ("TopMetal1", 126, [(10.0, 5.0)], 3.05, 3.05, False),
     ("TopMetal2", 134, [(5.0, 10.0)], 3.05, 3.05, False),
