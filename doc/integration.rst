@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Abakan-FME is hardened as one flat macro, ``abakan_fme``, with its ten SRAMs inside. This page describes release 1.5, which is release 1.4's layout with metal fill added to its GDS. Release 1.4 is the metal-only revision of release 1.3 that adds ``DIRECT_OFF`` (``FRACTION`` bit 16). All three releases have the same outline, pins, base layers and supply taps, so you can swap one for the other without a change to the chip's floorplan or grid. You place it beside the integer-search and fetch neighbour, with its long south edge toward that neighbour, and feed its supply from the chip trunk along its north edge. This page lists what the chip has to provide and what it gets.
+Abakan-FME is hardened as one flat macro, ``abakan_fme``, with its ten SRAMs inside. This page describes release 2.0, a new base with lower power from the same outline, pins and supply taps as releases 1.3 to 1.5, with the metal-only change ``DIRECT_OFF`` (``FRACTION`` bit 16) of release 1.4 made again on it and metal fill in its GDS. You can swap it for release 1.5 without a change to the chip's floorplan or grid. You place it beside the integer-search and fetch neighbour, with its long south edge toward that neighbour, and feed its supply from the chip trunk along its north edge. This page lists what the chip has to provide and what it gets.
 
 Build configuration
 -------------------
@@ -33,7 +33,7 @@ Signals use Metal1 to Metal5; Metal1 carries only the cells' own wiring and the 
 Metal density and fill
 ----------------------
 
-The GDS of release 1.5 carries floating metal fill on every metal layer, on the kit's filler datatype (22) and in the block's top cell. The database, the DEF, the abstract and the SPEF hold no fill. The fill squares keep 0.42 um from the layer's own metal on Metal1 to Metal3, 1.0 um on Metal4 and Metal5 and 3.05 um on TopMetal1 and TopMetal2, and the same distance from the die edge, so a chip wire of the same layer may run along the edge. Run R38 measured every layer against the kit's density rules (global density over the die, and any of the 18 windows of 800 um):
+The GDS carries floating metal fill on every metal layer, on the kit's filler datatype (22) and in the block's top cell. The database, the DEF, the abstract and the SPEF hold no fill. The fill squares keep 0.42 um from the layer's own metal on Metal1 to Metal3, 0.8 um on Metal4, 1.0 um on Metal5 and 3.05 um on TopMetal1 and TopMetal2, and the same distance from the die edge, so a chip wire of the same layer may run along the edge. Run R45 measured every layer of release 2.0 against the kit's density rules (global density over the die, and any of the 18 windows of 800 um), with ``make density-table``, and the kit's density rules in the change's verdict agree:
 
 .. list-table::
    :header-rows: 1
@@ -45,51 +45,51 @@ The GDS of release 1.5 carries floating metal fill on every metal layer, on the 
      - rule, global and window
      - result
    * - Activ
-     - 32.56%
-     - 32.56%
-     - 29.13% to 36.03%
+     - 35.86%
+     - 35.86%
+     - 30.58% to 40.68%
      - 35% to 55%, 25% to 65%
-     - global minimum missed
+     - met
    * - GatPoly
-     - 20.66%
-     - 20.66%
-     - 17.03% to 23.91%
+     - 21.59%
+     - 21.59%
+     - 17.45% to 25.10%
      - at least 15%
      - met
    * - Metal1
-     - 28.60%
-     - 35.08%
-     - 29.88% to 37.73%
+     - 37.04%
+     - 42.36%
+     - 39.55% to 44.35%
      - 35% to 60%, 25% to 75%
      - met
    * - Metal2
-     - 14.35%
-     - 37.10%
-     - 29.26% to 43.78%
+     - 14.47%
+     - 36.92%
+     - 28.75% to 44.42%
      - 35% to 60%, 25% to 75%
      - met
    * - Metal3
-     - 17.88%
-     - 36.93%
-     - 29.53% to 41.94%
+     - 17.89%
+     - 37.36%
+     - 30.17% to 43.98%
      - 35% to 60%, 25% to 75%
      - met
    * - Metal4
-     - 16.53%
-     - 38.82%
-     - 26.67% to 48.38%
+     - 16.76%
+     - 42.46%
+     - 31.58% to 50.85%
      - 35% to 60%, 25% to 75%
      - met
    * - Metal5
-     - 12.91%
-     - 40.77%
-     - 28.30% to 46.79%
+     - 13.05%
+     - 42.22%
+     - 29.46% to 48.86%
      - 35% to 60%, 25% to 75%
      - met
    * - TopMetal1
-     - 17.73%
-     - 46.23%
-     - 45.72% to 47.29%
+     - 19.31%
+     - 46.33%
+     - 45.73% to 47.68%
      - 25% to 70%
      - met
    * - TopMetal2
@@ -99,9 +99,9 @@ The GDS of release 1.5 carries floating metal fill on every metal layer, on the 
      - 25% to 70%
      - met
 
-Keep the chip's metal fill off the block. Its metal layers already meet their rules, and more fill would add capacitance that the timing below does not allow for. Activ and GatPoly are base layers, which a metal-only release doesn't change. Activ misses its global minimum by 2.44 points, so the chip's Activ fill must add 86,500 um2 of Activ for the block's 3.544 mm2, or make up that area elsewhere on the die. The block's rows are full of cells, so no Activ fill can go inside the block. Every window of the block meets the local Activ rule.
+Keep the chip's metal fill off the block. Its metal layers already meet their rules, and more fill would add capacitance that the timing below does not allow for. From release 2.0 the rows carry decap cells in every gap of four sites or more, so Activ meets its global rule inside the block and the chip's Activ fill may leave the block alone as well. The fill holds no Activ or GatPoly.
 
-The fill adds capacitance that the delivered SPEF leaves out. With every fill shape taken as grounded metal, which loads a wire more than floating fill does, the total net capacitance rises by 8.1%, setup slack at the slow corner falls from +0.532 ns to +0.435 ns, the worst hold slack (scan shift, fast corner) from +0.069 ns to +0.025 ns, and the virus power by 1.1% (run R39). Every limit is still met, so the SPEF without fill can be used for the chip's timing, with those figures as the fill's margin.
+The fill adds capacitance that the delivered SPEF leaves out. With every fill shape taken as grounded metal, which loads a wire more than floating fill does, the total net capacitance rises by 8.2%, setup slack at the slow corner falls from +0.235 ns to +0.088 ns, the worst hold slack (scan shift, fast corner) from +0.133 ns to +0.103 ns, and the virus power by 1.1% (run R45, ``make fill-bound``). Every limit is still met, so the SPEF without fill can be used for the chip's timing, with those figures as the fill's margin.
 
 Supply
 ------
@@ -126,7 +126,7 @@ The only supply pins are the ten TopMetal2 taps on the north edge, each 20 um wi
 
 The tap currents come from the sign-off IR run of run R28 (``scripts/tap_currents.py``).
 
-The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. The block takes 62% of it on VDD and 58% on VSS (run R35, release 1.4): its worst drop at virus power is 0.984% on VDD (11.8 mV) and 0.922% on VSS (11.1 mV), so 1.230% and 1.152% at 1.25 times that power. That leaves 0.770% on VDD and 0.848% on VSS of the supply (9.2 mV on VDD and 10.2 mV on VSS) at 1.25 times virus power for the chip's own grid between the trunk and the taps.
+The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. In sign-off's run without glitches the block's worst drop at virus power is 0.857% on VDD (10.3 mV) and 0.798% on VSS (9.6 mV), so 1.071% and 0.997% at 1.25 times that power (run R45, release 2.0). The timed figures of the Power section are larger and set the chip's share.
 
 The block holds about 0.27 nF of decap cells, spread over its rows (9,563 ``sg13g2_decap_4`` and 2,703 ``sg13g2_decap_8``, run R35), and no other decoupling capacitor. Its dynamic supply noise is not analysed, so plan the chip's decoupling at the north taps for the block's switching current.
 
@@ -140,18 +140,26 @@ Power
      - total
      - standard cells
      - SRAMs
-   * - power virus, half-sample window
-     - 129.6 mW
-     - 92.5 mW
+   * - one MB per 560 cycles, the encoder's rate, with glitches
+     - 95.0 mW
+     - 75.4 mW
+     - 19.6 mW
+   * - sustained workload, one MB every 455 cycles, with glitches
+     - 114.0 mW
+     - 89.8 mW
+     - 24.2 mW
+   * - power virus, half-sample window, with glitches
+     - 136.5 mW
+     - 99.9 mW
+     - 36.6 mW
+   * - power virus, half-sample window, without glitches (sign-off)
+     - 122.1 mW
+     - 84.9 mW
      - 37.2 mW
-   * - sustained workload
-     - 106.0 mW
-     - 81.4 mW
-     - 24.6 mW
 
-Both come from the sign-off power runs of run R12 at the typical corner, with activity from the bench on the final netlist run without cell delays, so glitches are not counted there. On release 1.4 the virus window draws 133.4 mW (run R35). The hand-off's gate-level trace of the same window, read back with the layout's parasitics, gives 133.5 mW on release 1.4, and the static drop at 1.25 times that power is 1.231% on VDD and 1.152% on VSS (``make virus-trace-ir``, run R35). The 171 mW once given for release 1.1 came from a trace that left out the nets with synthesized names, so the timer guessed the activity of most pins; it is withdrawn.
+Use the first row as the block's power. It comes from a timed simulation of the final netlist of release 2.0 with the layout's delays at the typical corner (1.2 V, 25 C), so glitches count (``make timed-power``, run R45): one steady-state MB of the sustained workload, 455 cycles, and 105 idle cycles at the power measured after the row's last result (12.8 mW of standard cells, the clock tree and the registers clocked every cycle). The parasitics hold no metal fill, which adds about 1.1% (``make fill-bound``). The SRAMs' figures come from their Liberty tables, without internal timing. Release 1.5 drew 107.4 mW of standard-cell power on the sustained MB with glitches (run R40), release 2.0 draws 89.8 mW.
 
-A timed simulation of the final netlist, with delays from the layout at the typical corner, counts the glitches (run R40). The virus window then draws 155.1 mW (118.3 mW of standard cells, 18.6% of it from glitches, against 96.3 mW without delays), and one sustained MB 131.7 mW (107.4 mW of standard cells, 20.2% from glitches). Most of the glitch power is in the cost arrays' adder trees, which nearly double, and in the interpolators, which rise by a third. The static drop at 1.25 times the timed virus power is 1.440% on VDD and 1.369% on VSS. Size the chip's share of the supply budget from these figures: with glitches the block takes 72% of the 2% on VDD and 68% on VSS, which leaves 0.560% (6.7 mV) and 0.631% (7.6 mV) at 1.25 times virus power for the chip's grid between the trunk and the taps.
+The static drop at 1.25 times the timed virus power is 1.225% on VDD (14.7 mV) and 1.133% on VSS (13.6 mV), and at 1.25 times sign-off's virus power without glitches 1.071% and 0.997% (run R45). Size the chip's share of the supply budget from the timed figures: the block takes 61% of the 2% on VDD and 57% on VSS, which leaves 0.775% (9.3 mV) and 0.867% (10.4 mV) at 1.25 times virus power for the chip's grid between the trunk and the taps.
 
 Clocks and timing budgets
 -------------------------
@@ -220,7 +228,7 @@ From release 1.3 the block carries 640 spare cells in 40 clusters (see the speci
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the signed-off layout into ``build/handoff/`` (release 1.3's layout), and ``make signoff`` builds the same views of the changed layout into ``build/handoff_direct_off/``, with the filled GDS of release 1.5. Each folder lists them with their sizes and checksums in ``MANIFEST.txt``:
+``make handoff`` builds the views from the signed-off base layout into ``build/handoff/``, and ``make signoff`` builds the same views of the changed layout into ``build/handoff_direct_off/``, with the filled GDS, which is the delivered layout. Each folder lists them with their sizes and checksums in ``MANIFEST.txt``:
 
 .. list-table::
    :header-rows: 1

@@ -675,12 +675,17 @@ The two data entries of each skid buffer (``head_data``, ``spare_data``) were cl
 New base
 ~~~~~~~~
 
-The RTL change makes a new base: synthesis, layout, the hot-spot rounds by the committed rules, sign-off, then the ``DIRECT_OFF`` change of release 1.4 made again by the same change stage on the new base's spares, the metal fill and the kit's whole deck. The rows are filled with decap cells in every gap of four sites or more, and with one- and two-site filler cells in the rest. The filler placement takes the widest cell first, so in release 1.5 the eight-site filler beat the seven-site decap cell in 61,368 gaps, and Activ reached only 32.56%. The seven-site decap cell holds 6.36 um2 of Activ against the eight-site filler's 5.33 um2, and a routed trial of the new RTL with decap cells in those gaps has 35.86% of Activ (windows 30.59% to 40.71%), 21.63% of GatPoly and 37.05% of Metal1 before any fill, so Activ meets its rule inside the block and no maximum is near. The decap cells leak about 0.05 mW at the typical corner. The spare-cell clusters are laid by the same rules: 29 on the fixed grid and 11 at the medians of their units' registers, which move with the new placement, 40 clusters and 640 cells in all.
+The RTL change makes a new base: synthesis, layout, the hot-spot rounds by the committed rules, sign-off, then the ``DIRECT_OFF`` change of release 1.4 made again by the same change stage on the new base's spares, the metal fill and the kit's whole deck. The rows are filled with decap cells in every gap of four sites or more, and with one- and two-site filler cells in the rest. The filler placement takes the widest cell first, so in release 1.5 the eight-site filler beat the seven-site decap cell in 61,368 gaps, and Activ reached only 32.56%. The seven-site decap cell holds 6.36 um2 of Activ against the eight-site filler's 5.33 um2, and a routed trial of the new RTL with decap cells in those gaps has 35.86% of Activ (windows 30.59% to 40.71%), 21.63% of GatPoly and 37.05% of Metal1 before any fill, so Activ meets its rule inside the block and no maximum is near. The decap cells leak about 0.05 mW at the typical corner. The spare-cell clusters are laid by the same rules: 30 on the fixed grid and 10 at the medians of their units' registers, which move with the new placement (the eleventh, a sequencer slice, falls in a keep-out and is dropped, as in release 1.3), 40 clusters and 640 cells in all.
 
 Power runs
 ~~~~~~~~~~
 
 ``make timed-power`` is run on the delivered layout at the corner and windows of run R40, per unit, with and without delays. The zero-delay runs of the sustained MB and of the idle cycles use the same simulator, bench and seed as the timed run with every specify block off. In run R40 the zero-delay sustained trace came from the other simulator, whose random stimulus differs, so its flops toggled differently in 16% of their toggles (run R42). ``make timed-power`` now checks that both sustained traces carry the same register data. The parasitics hold no metal fill, as in run R40, so the 10% comparison is like for like. With the fill as grounded metal the zero-delay virus power rose by 1.1% in run R39, and ``make fill-bound`` gives that bound again for the delivered layout. The Liberty values of the SRAMs' setup and hold checks are applied in the timed runs, and every timing-check violation that remains must fall in a class with a stated cause. Besides the target, the report gives the virus-to-sustained ratio with glitches, which must stay above 1, the drop per rail at 1.25 times the timed virus power against 2%, and the power at the encoder's rate of one MB per 560 cycles. That figure takes the sustained MB's energy over its 455 cycles and adds 105 idle cycles. The idle cycles are measured in the workload test, whose bench waits 200 cycles after the row's last result before it reads the counters: the window runs from 20 to 180 cycles after that result, with no beat, slot or APB access in it, and the clocks and the gates' enables as they are between MBs. The figure is given for the standard cells and for the block with its SRAMs, and the integration notes give the latter as the block's power.
+
+Results
+~~~~~~~
+
+On the delivered layout of release 2.0 the sustained MB draws 89.81 mW of standard-cell power with glitches, 6.87 mW under the target and 16.4% under release 1.5, and 75.06 mW without (run R45). The virus window draws 99.88 mW with glitches and 84.85 mW without, 1.112 and 1.130 times the sustained MB. At one MB per 560 cycles the block draws 95.00 mW, 75.37 mW of it in standard cells. The drop at 1.25 times the timed virus power is 1.225% on VDD and 1.133% on VSS. The hot-spot rounds made by the committed rules leave 81 tiles marked on the final drop map, 79 of them without a local fix under the rules and 2 that a further round would take, with the worst drop at 10.29 mV (0.857%), and the global route leaves 4 tracks of overflow on 3 edges.
 
 RTL freeze
 ----------

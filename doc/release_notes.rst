@@ -1,9 +1,79 @@
 Release notes
 =============
 
-Every release of Abakan-FME is built from the frozen RTL of commit ``fcffd8e`` at a filter width of 8 and on the locked outline, and each one can still be rebuilt from its own commit with ``make signoff``. Release 1.3 is the base for metal-only changes, so releases 1.4 and 1.5 keep its base layers and add the patch of release 1.4 to the frozen RTL. The runs named below are listed in Runs, each with its record.
+Releases 1.0 to 1.5 are built from the frozen RTL of commit ``fcffd8e`` at a filter width of 8 and on the locked outline. Release 1.3 is the base for their metal-only changes, so releases 1.4 and 1.5 keep its base layers and add the patch of release 1.4 to the frozen RTL. Release 2.0 is a new base from the RTL of commit ``ec68c01``, on the same outline, with the change of release 1.4 made again on it. Each release can still be rebuilt from its own commit with ``make signoff``. The runs named below are listed in Runs, each with its record.
 
 Two rows of ``signoff/pending`` stay open in every release. The global router leaves an overflow (``route_overflow``), while the detailed route is clean. The cost arrays take new data in 128 of the 148 cycles of the virus window (``virus_activity``), because each candidate slot opens with three filter rows that give them nothing (R13). In every release the instance count is also 1.8 times the planned 32,000, because each interpolator takes about 15,700 cells after synthesis (R01).
+
+Release 2.0
+-----------
+
+Commit ``d321357``. The cause analysis is run R42, the routed trials R43, the new base and closing runs R44 and the release run R45.
+
+Release 2.0 is a full-layer revision of release 1.5 with lower power, a drop-in on the same outline, pins, floorplan, grid, spare-cell rules, constraints and limits, with the same function and latencies. Run R42 found where release 1.5's glitch and clock power came from: half-select multiplexers whose selects arrived through deep buffer trees 0.5 to 1 ns after the data, a cost-array column stage that worked in every cycle though it stored only in odd-row cycles, window and rotator stages that loaded a held row twice, and 640 skid-buffer registers clocked in every cycle. The RTL changes answer those findings (specification, Power revision):
+
+- The cost arrays split the transformed rows by parity, so that the column stage works only in odd-row cycles, with a copy of its half select per column, and the SATD register loads only when it changes.
+- The sequencer holds one copy of the interpolators' half select per column.
+- The window's transport register and the rotators' stages load once per held row.
+- The skid buffers' entries have clock gates and lose their hold multiplexers.
+
+Each change was judged on a routed trial by the timed power of one sustained MB (R43): 107.44 mW with glitches on release 1.5's base, 89.65 mW with every change. A trial that wrote the interpolators' sums in carry-save form raised their power and was dropped. The bench's figures are unchanged (455 cycles per MB, a 55,515-cycle row, an 18-cycle turnaround), and synthesis gives 56,479 cells against 57,703.
+
+The rows take decap cells in every gap of four sites or more, so Activ meets its rule inside the block and the density rules join the change's own configuration. The hot-spot rounds were made again (R44), and the change of release 1.4 was made again on the new base, whose spares it takes by query. On the new base one rerouted net of the change broke an antenna rule, and the router's cure put in a diode, which the frozen check caught as a base-layer change. The change stage now cures antennas with metal alone and stops if the route adds a cell.
+
+The timed runs now apply the Liberty's values to the SRAMs' checks, which were left at the models' defaults, and every remaining violation must fall in a class with a cause. The zero-delay sustained trace comes from the same simulator as the timed one, since the other simulator's stimulus differed in R40.
+
+.. list-table:: Release 2.0 against release 1.5
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 2.0
+     - run
+   * - sustained-MB standard-cell power with glitches (target 96.68 mW)
+     - 107.43 mW
+     - 89.81 mW
+     - R40, R45
+   * - virus-window standard-cell power with glitches
+     - 118.27 mW
+     - 99.88 mW
+     - R40, R45
+   * - virus over sustained, with glitches
+     - 1.10
+     - 1.112
+     - R40, R45
+   * - power at one MB per 560 cycles, block
+     - not measured
+     - 95.00 mW
+     - R45
+   * - drop at 1.25 times the timed virus power, VDD and VSS
+     - 1.440%, 1.369%
+     - 1.225%, 1.133%
+     - R40, R45
+   * - synthesized cells
+     - 57,703
+     - 56,479
+     - R35, R45
+   * - setup, slow corner; hold, worst
+     - +0.532 ns; +0.069 ns
+     - +0.235 ns; +0.133 ns
+     - R35, R45
+   * - Activ density
+     - 32.56%
+     - 35.86%
+     - R38, R45
+   * - global-route overflow
+     - 4 tracks on 4 edges
+     - 4 tracks on 3 edges
+     - R32, R44
+   * - hot tiles left on the final drop map, worst drop
+     - 36, 11.81 mV
+     - 81, 10.29 mV
+     - R32, R45
+
+Per unit, the sustained MB with glitches went from 19.31 and 18.93 mW to 18.49 and 18.09 mW in the interpolators, from 10.05 and 10.46 mW to 6.95 and 6.82 mW in the cost arrays, from 3.07 and 2.86 mW to 2.38 and 2.13 mW in the rotators, from 4.99 and 4.85 mW to 4.49 and 4.28 mW in the windows, from 21.42 to 17.83 mW in the clock tree and from 10.02 to 6.81 mW in the rest (R40, R45). The glitch share of the sustained MB is 16.4% and of the virus window 15.0%, both against zero-delay runs in the same simulator.
+
+Still open in release 2.0: the two pending rows (overflow and virus activity); 81 tiles on the final drop map without a local fix under the committed rules, the worst 8.9 mV under the limit; the instance count; the fill bounded only as grounded metal; the glitch figures' limits (one corner, no crosstalk, SRAM models without internal timing); dynamic supply noise. The release run R45 did not end clean in one pass: the change's verdict was killed when the machine ran out of memory beside a release run, and was run again alone in the same clone (R45).
 
 Release 1.5
 -----------

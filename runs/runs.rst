@@ -467,6 +467,16 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0
      - 1.219
      - `r44_closing_20`_
+   * - R45 release 2.0, clean clone
+     - ec68c01 (flow at eab7578)
+     - make signoff (50 passed, 4 failed: two pending rows, and the change's verdict killed for memory with the step after it, both run again and passed); both release runs SIGNOFF PASS
+     - +0.235
+     - 0
+     - +0.133
+     - 4 tracks on 3 edges
+     - 0 (main, extra and density rules)
+     - 1.219
+     - `r45_release_20`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -510,3 +520,4 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r42_glitch_causes: r42_glitch_causes.rst
 .. _r43_power_trials: r43_power_trials.rst
 .. _r44_closing_20: r44_closing_20.rst
+.. _r45_release_20: r45_release_20.rst

@@ -4,71 +4,70 @@ Abakan-FME is the B-picture fractional motion estimation block of a VC-1 Blu-ray
 
 ![Routed layout of Abakan-FME](doc/images/abakan_fme_routed.png)
 
-The routed block of release 1.3, whose base layers later releases keep, with the window-bank stacks on the north edge and the current-MB SRAMs above the south pins.
+The routed base of release 2.0, with the window-bank stacks on the north edge and the current-MB SRAMs above the south pins.
 
 ## Targets and results
 
-Release 1.5 keeps release 1.4's database, so most figures are run R35's, which R38 and R41 reproduced.
+The figures are those of release 2.0 from its release run R45, a clean clone of commit `eab7578`, unless the run column names another.
 
-| target | limit | release 1.5 | run |
+| target | limit | release 2.0 | run |
 |---|---|---|---|
-| cycles per MB, steady state | 560 | 455 | R35, bench `test=workload` |
-| cycles per 120-MB row with its window load | 67,200 | 55,515 | R35 |
-| half-to-quarter turnaround | 24 cycles | 18 | R35 |
-| `DIRECT_OFF` | as specified | `test=directoff` and the whole bench pass on the RTL and the changed netlist, 6 of 6 mutants caught | R35 |
-| instances | about 32,000 | 57,703 synthesized, 74,006 placed | R35 |
-| base layers | as release 1.3 | 0 cells added, moved or resized, 1 tie output left open, 78 nets rerouted | R35 |
-| setup, 7.29 ns, OCV, 0.22 ns uncertainty | 0 | func +0.532 slow, +2.018 typical, +2.513 fast (ns) | R35 |
-| hold, every mode and corner | 0 | func +0.348 / +0.220 / +0.119, shift +0.324 / +0.168 / +0.069 (slow / typical / fast, ns) | R35 |
-| scan shift setup at 25 MHz, slow corner | 0 | +25.91 ns | R35 |
-| insertion delay and skew | 3.0 and 0.6 ns | 1.58 and 0.28 ns slow (1.00 and 0.18 typical, 0.69 and 0.12 fast) | R35, `make clock-check` |
-| port registers from mean arrival | 0.3 ns | 0.134 ns | R35, `make clock-check` |
-| load, slew, fanout, slow, maximum RC | Liberty, fanout 8 | none over, worst load 12.5 of 64 fF, fanout 8, ports buffered | R35 |
-| IR drop at 1.25 times virus power | 2% per rail | VDD 1.230%, VSS 1.152% (0.984% and 0.922% at 133.4 mW, held to 1.6%) | R35 |
-| the same, gate-level virus trace | 2% per rail | VDD 1.231%, VSS 1.152% (133.5 mW) | R35, `make virus-trace-ir` |
-| the same, virus power with glitches | 2% per rail | VDD 1.440%, VSS 1.369% (155.1 mW) | R40 |
-| glitch share of standard-cell power | stated | virus 18.6% (96.3 to 118.3 mW), sustained 20.2%, virus over sustained 1.10 (1.12 without glitches) | R40 |
-| hot spots | cleared locally | two rounds, 11 pairs, 36 tiles left, 33 without a local fix, 3 for a third round whose trial raised the overflow from 4 to 10 edges | R32, R32a |
-| global-route overflow | 0 | 4 edges of one track | R32 |
-| routing, main DRC rules, LVS, antennas | clean | 0 router violations, 0 markers, pass | R35 |
-| the kit's extra DRC rules | clean | 0 markers on release 1.4 and on the filled GDS | R37, R38 |
-| metal density, global and 800 um windows | the kit's rules | met with fill (Metal1 35.08%, lowest window 26.67% on Metal4), missed on every metal layer without it | R38, R37 |
-| Activ and GatPoly density | the kit's rules | Activ 32.56% against 35% (left to the chip), GatPoly 20.66% | R38, `make base-layers-check` |
-| timing with the fill as grounded metal | 0 | setup +0.435 ns slow, hold +0.025 ns shift fast, no slew or load violation | R39 |
-| scan chains | 8 of equal length | 8 of 1,160 or 1,161 flops, shifted bit by bit | R35, `make scan-shift` |
-| outline and pins | locked | core 2,400.48 by 1,406.16 um, die 3,544,328 um2, unchanged (frozen check) | R35 |
-| spare cells | about 1% | 640 in 40 clusters (11,684 um2), 28 used, 612 left | R30, R35 |
-| coverage, mutants | 90%, 26 of 30, 14 of 20 | 99.2% of lines, 97.6% of branches, 28 of 30, 17 of 20 | R35 |
+| cycles per MB, steady state | 560 | 455 | R45, bench `test=workload` |
+| cycles per 120-MB row with its window load | 67,200 | 55,515 | R45 |
+| half-to-quarter turnaround | 24 cycles | 18 | R45 |
+| `DIRECT_OFF` | as specified | `test=directoff` and the whole bench pass on the changed RTL and netlist, 6 of 6 mutants caught | R45 |
+| instances | about 32,000 | 56,479 synthesized (release 1.5: 57,703), 73,189 placed | R45 |
+| sustained-MB standard-cell power with glitches | 96.68 mW | 89.81 mW (release 1.5: 107.43 mW), 75.06 mW without glitches | R45, `make power-target` |
+| power at one MB per 560 cycles | stated | block 95.00 mW (standard cells 75.37 mW, SRAMs 19.62 mW), idle cycles at 12.83 mW of standard cells | R45, `make power-target` |
+| change on the base | metal only | 27 spare cells used, 76 nets rerouted, base layers unchanged (frozen check) | R45 |
+| setup, 7.29 ns, OCV, 0.22 ns uncertainty | 0 | func +0.235 slow, +2.020 typical, +2.587 fast (ns) | R45 |
+| hold, every mode and corner | 0 | func +0.402 / +0.254 / +0.133, shift +0.402 / +0.254 / +0.133 (slow / typical / fast, ns) | R45 |
+| scan shift setup at 25 MHz, slow corner | 0 | +22.20 ns | R45 |
+| insertion delay and skew | 3.0 and 0.6 ns | 1.82 and 0.28 ns slow (1.15 and 0.18 typical, 0.79 and 0.12 fast) | R45, `make clock-check` |
+| port registers from mean arrival | 0.3 ns | 0.158 ns | R45, `make clock-check` |
+| load, slew, fanout, slow, maximum RC | Liberty, fanout 8 | none over | R45 |
+| IR drop at 1.25 times virus power | 2% per rail | VDD 1.071%, VSS 0.997% (0.857% and 0.798% at 122.1 mW, held to 1.6%) | R45 |
+| the same, gate-level virus trace | 2% per rail | VDD 1.072%, VSS 0.998% (122.1 mW) | R45, `make virus-trace-ir` |
+| the same, virus power with glitches | 2% per rail | VDD 1.225%, VSS 1.133% (136.5 mW with glitches) | R45, `make timed-power` |
+| glitch share of standard-cell power | stated | virus 15.0% (84.85 to 99.88 mW), sustained 16.4%, virus over sustained 1.112 (1.130 without glitches) | R45 |
+| hot spots | cleared locally | two rounds, 16 pairs, 81 tiles left, 79 without a local fix under the rules, 2 for a further round; worst 10.29 mV | R44, R45 |
+| global-route overflow | 0 | 4 tracks on 3 edges (release 1.5: 4 on 4) | R44 |
+| routing, main DRC rules, LVS, antennas | clean | 0 router violations, 0 markers of the main rules, LVS and antennas pass | R45 |
+| the kit's extra and density rules | clean | 0 markers of the extra rules and none of the density rules on the filled GDS | R45 |
+| metal, Activ and GatPoly density | the kit's rules | met on every layer: Activ 35.86% (windows 30.58% to 40.68%), GatPoly 21.59%, Metal1 to Metal5 36.92% to 42.46% with fill (lowest window 28.75% on Metal2), TopMetal1 and TopMetal2 46.33% and 42.02% | R45, `make density-table` |
+| timing with the fill as grounded metal | 0 | setup +0.088 ns slow, hold +0.103 ns shift fast, no slew or load violation; net capacitance +8.2%, virus power +1.1% | R45, `make fill-bound` |
+| scan chains | 8 of equal length | 8 of 1,188 or 1,189 flops, shifted bit by bit | R45, `make scan-shift` |
+| outline and pins | locked | core 2,400.48 by 1,406.16 um, die 3,544,328 um2, unchanged | R45 |
+| spare cells | about 1% | 640 in 40 clusters, 27 used, 613 left | R45 |
+| coverage, mutants | 90%, 26 of 30, 14 of 20 | 99.3% of lines, 97.7% of branches, 29 of 30, 17 of 20 | R45 |
 
 ## Status
 
-The figures are those of release 1.5, commit `bafaa28`, whose layout inputs are those of `dfc94a1`, measured by runs R37 to R41. The overflow and hot spots are release 1.3's (R32).
+Release 2.0 is commit `eab7578`, a new base with lower power on release 1.5's outline, pins and targets. Its figures come from the release run R45, a clean clone of that commit, with the closing runs R44 and the cause analysis and trials R42 and R43 before it. The history of releases 1.0 to 2.0 is in the release notes.
 
-Signed off are timing, loads, IR drop, equivalence, the frozen check, the main and extra DRC rules, LVS and antennas, since the closing run R38 (31 checks) and both release runs of R41 (31 and 29 checks) end in SIGNOFF PASS in both modes at every corner. Those DRC rules found no marker on release 1.4 (R37) or the filled GDS (R38), and R41 judged the extra rules in `make signoff`, as a release run of this size leaves them out. The density rules are judged apart. On release 1.4 they fired on every metal layer and on Activ (R37), and with the fill of release 1.5 only Activ's global density is left (R38).
+Signed off are timing, loads, IR drop, equivalence, the frozen check, the kit's main, extra and density rules, LVS and antennas: the base's release run (29 checks) and the change's release run (31 checks) end in SIGNOFF PASS in both modes at every corner, and so does the change's own verdict with the extra rules (31 checks), which a release run of this size leaves out. `make signoff` from a clean clone ended with 50 steps passed and 4 failed: the two pending rows below, and the change's verdict with the step that reads its report, after the machine ran out of memory while a release run ran beside the verdict. Both were run again alone in the same clone and passed (R45).
 
-The block as a whole is not signed off, since three items fail. Each stands in `signoff/pending`:
+The block as a whole is not signed off, since two items fail. Each stands in `signoff/pending`:
 
-- `route_overflow`: 4 gcell edges one track over capacity, each with a free track, three beside the current-MB SRAMs and one at the east stack's halo. The specification records three approaches. The detailed route is clean.
+- `route_overflow`: 4 tracks of overflow on 3 gcell edges at the west end of the current-MB SRAM row, each with a free track beside it. The specification records three approaches. The detailed route is clean.
 - `virus_activity`: the cost arrays take new data in 128 of the 148 cycles of the virus window, a bound of the slot schedule (R13).
-- `abakan_fme_density:drc:rule/AFil.g`: Activ density 32.56% against 35%. Activ is a base layer, so the chip's fill must add it.
 
 Also open:
 
-- The hot tiles of the table stay, the worst at 11.81 mV, 7.4 mV under the limit.
+- 81 tiles stay marked on the final drop map, 79 of them without a local fix under the committed rules and 2 that a further round would take, the worst at 10.29 mV, 8.9 mV under the limit.
 - The instance count is 1.8 times the plan, because each interpolator takes about 15,700 cells (R01).
-- The fill is bounded as grounded metal (R39), not computed as floating fill, and the SPEF leaves it out.
-- The glitch figures are estimates at the typical corner without crosstalk, on SRAM models without internal timing. Glitches and fill together were not run (the fill adds 1.1% to the zero-delay power, R39).
-- The timed drop map has 37 hot tiles, 22 of them new, with no round made, since its drop stays 5.4 mV under the limit (R40).
+- The fill is bounded as grounded metal, not computed as floating fill, and the SPEF leaves it out.
+- The glitch figures are estimates at the typical corner without crosstalk, on SRAM models without internal timing, and glitches and fill were not run together. The SRAMs' timed power is about 1% under their zero-delay power, which is not explained.
+- The timed drop map marks 57 tiles by the same rules, the worst at 11.76 mV, with no round made for them, since the drop at 1.25 times that power stays 5.3 mV under the limit.
 - Dynamic supply noise is not analysed.
-- `make signoff` has not run whole from a clean clone of `bafaa28`. R41 ran it at `dfc94a1`, and the three steps that stopped there passed at `bafaa28` with the steps added after them.
 
 Closed are the documents, the reference model, RTL and testbench, the constraints, the layout with its change and fill, and the hand-off views.
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls on every landing. It runs sign-off's function checks on the RTL and the changed RTL, synthesis, the flow through global placement with its floorplan, pin and scan checks, equivalence, the reset and scan shift simulations and sign-off's early checks, and ends with `N passed, N failed`.
+The test command is `make ci`, which `.ci/run` calls on every landing. It runs sign-off's function checks on the RTL and the changed RTL, the unit testbenches, the bad inputs of the power checks, synthesis, the flow through global placement with its floorplan, pin and scan checks, equivalence, the reset and scan shift simulations and sign-off's early checks, and ends with `N passed, N failed`.
 
-`make signoff` runs outside CI. From a clean checkout it builds and signs off release 1.3's layout, the change of release 1.4 and the fill of release 1.5, and runs the project's own checks. Link `build/` to a folder outside the checkout first.
+`make signoff` runs outside CI. From a clean checkout it builds and signs off the base layout, the change `DIRECT_OFF` on it and the fill, and runs the project's own checks. Link `build/` to a folder outside the checkout first.
 
 | command | what it does |
 |---|---|
