@@ -54,7 +54,15 @@ Closing runs
    signoff run signoff/abakan_fme_eco.toml --record --only (every check but drc)   (19 min 11 s)
    SIGNOFF PARTIAL abakan_fme_eco (not signed off): 29 passed; not applicable: record; not run: lock, drc, rebuilt, levels
 
-The change's drc, with the kit's main, extra and density rules on the filled GDS, ran apart at eight threads, so that the record could be committed before the release run.
+The change's drc, with the kit's main, extra and density rules on the filled GDS, ran apart at eight threads (32 min), so that the record could be committed before the release run. The main and extra rules found no marker, and one density rule fired:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1911 s
+           fail rule/M4Fil.h: 1 of '5.18. M4Fil.h: Min. Metal4 and Metal4:filler coverage ratio for any 800.0 x 800.0 um2
+             chip area [%]: 25.00' at (1200.00, 800.00) in abakan_fme
+
+The window over the east stack's foot and the spine held 23.6% of Metal4 with the fill's 1.0 um keep-out. With 0.8 um the windows hold 31.6% to 50.9% (42.5% over the die), so the fill stage now keeps Metal4 fill 0.8 um from its metal (commit ``eab7578``), and the release run R45 passed the density rules.
 
 .. list-table:: Closing figures (sign-off, release 2.0 base and change, against release 1.5)
    :header-rows: 1
