@@ -250,6 +250,8 @@ base-layers-check-case: $(FILL_GDS)
 
 include $(wildcard scripts/fill_bound.mk)
 include $(wildcard scripts/glitch_causes.mk)
+include $(wildcard scripts/worst_paths.mk)
+include $(wildcard scripts/instance_classes.mk)
 
 # Density of every layer of the delivered GDS against the kit's rules, with fill and without
 .PHONY: density-table
@@ -300,3 +302,17 @@ trace-match-case:
 	@if python3 scripts/trace_match.py --timed tests/cases/trace_match_timed.tsv --zero tests/cases/trace_match_zero.tsv \
 	  --window-ns 0 1000; then echo "trace-match: the bad case passed"; exit 1; fi
 	@echo "trace-match: the bad case failed as it must"
+
+# The supply grid check must pass its good case and fail each bad one
+GRID_EM_CASES = $(sort $(wildcard tests/cases/grid_em/*/))
+.PHONY: grid-em-cases
+grid-em-cases:
+	@mkdir -p $(BUILD)
+	@status=0; for case in $(GRID_EM_CASES); do name=$$(basename $$case); \
+	  if python3 scripts/grid_em.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --run $$case --nets VDD \
+	    --power $$case/power.tsv --supply-v 1.2 --label "case $$name" > $(BUILD)/grid_em_$$name.log 2>&1; then result=pass; \
+	  else result=fail; fi; echo "$$name: $$result: $$(grep -E 'FAIL|pass,' $(BUILD)/grid_em_$$name.log | tail -n 1)"; \
+	  if [ "$$name" = good ]; then expected=pass; else expected=fail; fi; \
+	  if [ $$result != $$expected ]; then echo "$$name: must $$expected"; status=1; fi; \
+	done; test -n "$(GRID_EM_CASES)" -a $$status -eq 0 || { echo "grid-em-cases: FAIL"; exit 1; }; \
+	echo "grid-em-cases: the good case passed and every bad case failed"

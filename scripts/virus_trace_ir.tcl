@@ -90,12 +90,90 @@ foreach net [$block getNets] {
     set_pdnsim_net_voltage -net [$net getName] -voltage 0
   }
 }
+# Write each rail's shapes for the current check
+# Wires, via arrays with their cut count, the supply pins of the SRAMs and the taps, in microns.
+set em [expr {[info exists ::env(VIRUS_EM)] && $::env(VIRUS_EM)}]
+proc microns {value} {
+  format %.4f [expr {$value / 1000.0}]
+}
+if {$em} {
+  foreach name $::env(VIRUS_NETS) {
+    set net [$block findNet $name]
+    set shapes [open $output/$name.shapes.tsv w]
+    puts $shapes "kind\tlayer\tbelow\tabove\tx0\ty0\tx1\ty1\tcuts\towner"
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia]} {
+          puts $shapes [join [list wire [[$box getTechLayer] getName] - - [microns [$box xMin]] [microns [$box yMin]] \
+            [microns [$box xMax]] [microns [$box yMax]] 0 -] \t]
+          continue
+        }
+        set cut ""
+        set cuts 0
+        set metals {}
+        set pads {}
+        foreach shape [$box getViaBoxes] {
+          set layer [$shape getTechLayer]
+          if {[$layer getType] eq "CUT"} {
+            set cut [$layer getName]
+            incr cuts
+          } else {
+            if {[$layer getName] ni $metals} {
+              lappend metals [$layer getName]
+            }
+            lappend pads [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+        if {$cuts == 0 || [llength $metals] != 2} {
+          error "$name: via at ([$box xMin], [$box yMin]) has $cuts cuts and metals $metals"
+        }
+        puts $shapes [join [list via $cut {*}$metals [microns [$box xMin]] [microns [$box yMin]] \
+          [microns [$box xMax]] [microns [$box yMax]] $cuts -] \t]
+        foreach pad $pads {
+          lassign $pad layer x0 y0 x1 y1
+          puts $shapes [join [list pad $layer - - [microns $x0] [microns $y0] [microns $x1] [microns $y1] 0 -] \t]
+        }
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set transform [$inst getTransform]
+      foreach pin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$pin getGeometry] {
+          set rect [odb::Rect]
+          $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+          $transform apply $rect
+          puts $shapes [join [list pin [[$geometry getTechLayer] getName] - - [microns [$rect xMin]] [microns [$rect yMin]] \
+            [microns [$rect xMax]] [microns [$rect yMax]] 0 "[$inst getName]/[[$iterm getMTerm] getName]"] \t]
+        }
+      }
+    }
+    foreach port [$net getBTerms] {
+      foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+          puts $shapes [join [list tap [[$box getTechLayer] getName] - - [microns [$box xMin]] [microns [$box yMin]] \
+            [microns [$box xMax]] [microns [$box yMax]] 0 [$port getName]] \t]
+        }
+      }
+    }
+    close $shapes
+    puts "ir: wrote $output/$name.shapes.tsv"
+  }
+}
+
 set results [open $output/drop.tsv w]
 puts $results "net\tpower_mw\tdrop_mv\tdrop_pct\tinstance\tx_um\ty_um"
 foreach name $::env(VIRUS_NETS) {
   puts "ir: solving $name"
-  file delete $output/$name.voltage.csv
-  analyze_power_grid -net $name -voltage_file $output/$name.voltage.csv
+  file delete $output/$name.voltage.csv $output/$name.current.csv
+  if {$em} {
+    analyze_power_grid -net $name -voltage_file $output/$name.voltage.csv -enable_em -em_outfile $output/$name.current.csv
+  } else {
+    analyze_power_grid -net $name -voltage_file $output/$name.voltage.csv
+  }
 
   set ground [expr {[[$block findNet $name] getSigType] eq "GROUND"}]
   set voltages [open $output/$name.voltage.csv]
