@@ -399,3 +399,38 @@ timed-pulse-case:
 	  echo "timed-pulse-case: FAIL, the buffer without delays filtered the pulses"; exit 1; fi
 	@grep -m 1 'gave' $(TIMED_DIR)/pulse/unannotated.log
 	@echo "timed-pulse-case: pulses under the path delay die in the cell, and the bad case failed"
+
+# Supply grid currents
+# The router's grid analysis writes the current of every wire piece and via of each rail, at the
+# timed virus power with margin (the largest that the block draws) and at one MB per 560 cycles,
+# and scripts/grid_em.py holds each piece to the technology LEF's average current density.
+TIMED_ROUTER = laypnr -no_init -threads $(TIMED_STA_THREADS) -exit
+TIMED_EM_LEF = $(TIMED_PLATFORM)/lef/sg13g2_tech.lef
+.PHONY: grid-em
+.PRECIOUS: $(TIMED_DIR)/em/%/drop.tsv
+
+$(TIMED_DIR)/em/margin.tsv: $(TIMED_DIR)/ir/margin.tsv
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(TIMED_DIR)/em/rate.tsv: $(TIMED_DIR)/sustained/timed_power/instances.tsv $(TIMED_DIR)/idle/zero_power/instances.tsv \
+  scripts/rate_power.py
+	@mkdir -p $(dir $@)
+	python3 scripts/rate_power.py --busy $(word 1,$^) --idle $(word 2,$^) --busy-cycles $(TIMED_MB_CYCLES) \
+	  --cycles $(POWER_MB_CYCLES) --output $@
+
+$(TIMED_DIR)/em/%/drop.tsv: $(TIMED_DIR)/em/%.tsv scripts/virus_trace_ir.tcl
+	$(call timed_need,$(TIMED_LAYOUT)/6_final.def)
+	@rm -rf $(dir $@)
+	@mkdir -p $(dir $@)
+	$(call timed_step,grid currents at $* power,$(dir $@)ir.log,env $(TIMED_IR_SETTINGS) VIRUS_EM=1 \
+	  VIRUS_POWER=$(abspath $<) VIRUS_OUTPUT=$(abspath $(dir $@)) $(TIMED_ROUTER) scripts/virus_trace_ir.tcl)
+	@grep -E '^ir: .* worst drop' $(dir $@)ir.log
+
+$(TIMED_DIR)/em/%.rst: $(TIMED_DIR)/em/%/drop.tsv scripts/grid_em.py
+	python3 scripts/grid_em.py --lef $(TIMED_EM_LEF) --run $(dir $<) --power $(TIMED_DIR)/em/$*.tsv --supply-v 1.2 \
+	  --label "$(if $(filter margin,$*),$(TIMED_MARGIN) times the timed virus power,one MB per $(POWER_MB_CYCLES) cycles)" \
+	  --tsv $(TIMED_DIR)/em/$*_worst.tsv --rst $@.new > $(TIMED_DIR)/em/$*.txt; \
+	  status=$$?; cat $(TIMED_DIR)/em/$*.txt; test $$status -eq 0 && mv $@.new $@
+
+grid-em: $(TIMED_DIR)/em/margin.rst $(TIMED_DIR)/em/rate.rst
