@@ -150,6 +150,12 @@ step timed-power-cases make timed-power-cases
 step timed-pulse make timed-pulse-case
 step timed-hotspots make timed-hotspots
 
+# Supply grid currents against the kit's limits, instance classes and worst paths of the delivered layout
+step grid-em make grid-em
+step grid-em-cases make grid-em-cases
+step instance-classes make instance-classes
+step instance-classes-case make instance-classes-case
+
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
