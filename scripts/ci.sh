@@ -39,12 +39,13 @@ PLACED=$BUILD/flow/results/ihp-sg13g2/abakan_fme/base/3_3_place_gp.def
 # Function on the RTL
 step function verdict "$LOG/function" --only ${CI_FUNCTION:-lock,design,bench,coverage,mutants}
 
-# Unit testbenches, and the bad inputs of the power and grid checks
+# Unit testbenches, and the bad inputs of the power, grid and path checks
 step unit-benches make unit-benches
 step unit-bench-case make unit-bench-case
 step power-target-case make power-target-case
 step trace-match-case make trace-match-case
 step grid-em-cases make grid-em-cases
+step worst-paths-case make worst-paths-case
 
 # Function of the metal-only change DIRECT_OFF, and its mutants
 step eco-function make eco-function

@@ -155,6 +155,8 @@ step grid-em make grid-em
 step grid-em-cases make grid-em-cases
 step instance-classes make instance-classes
 step instance-classes-case make instance-classes-case
+step worst-paths make worst-paths
+step worst-paths-case make worst-paths-case
 
 echo "signoff: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
