@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before the RTL was written, and a second set of cases was worked through the plan afterwards. Each finding below is a fault that a concrete case showed. The table gives the case, its severity, what the specification now says, and the bench run or flow run that covers it. Findings R23 to R28 come from a review of the grid change of release 1.1, findings R29 to R37 from a review of the floorplan change of release 1.2, findings R38 to R49 from a review of the spare cells of release 1.3 and the metal-only change of release 1.4, findings R50 to R61 from a review of the method of release 1.5 (the full rule deck, metal density and fill, and timed power), findings R62 to R67 from a reading of release 1.5 as it was delivered, and findings R68 to R76 from a review of the power revision of release 2.0, each made from the specification and the change alone. Bench runs are named by their plusargs (``test=edge`` is the run started with ``+test=edge``).
+The plan was reviewed against the requirements before the RTL was written, and a second set of cases was worked through the plan afterwards. Each finding below is a fault that a concrete case showed. The table gives the case, its severity, what the specification now says, and the bench run or flow run that covers it. Findings R23 to R28 come from a review of the grid change of release 1.1, findings R29 to R37 from a review of the floorplan change of release 1.2, findings R38 to R49 from a review of the spare cells of release 1.3 and the metal-only change of release 1.4, findings R50 to R61 from a review of the method of release 1.5 (the full rule deck, metal density and fill, and timed power), findings R62 to R67 from a reading of release 1.5 as it was delivered, findings R68 to R76 from a review of the power revision of release 2.0, each made from the specification and the change alone, and findings R77 to R81 from a reading of release 2.0 as it was delivered. Bench runs are named by their plusargs (``test=edge`` is the run started with ``+test=edge``).
 
 .. list-table::
    :header-rows: 1
@@ -393,3 +393,28 @@ The plan was reviewed against the requirements before the RTL was written, and a
      - minor
      - The clusters are laid by the same rules, 30 on the fixed grid and 10 at their units' medians, 40 clusters and 640 cells as before, and the change stage takes its spares by query.
      - The change stage's report on the new base
+   * - R77
+     - Release 2.0: the grid's currents were never held to the kit's average current density piece by piece; only one via stack's cut current was compared with the cut limit, and the rails, straps, the taps where each rail's whole current gathers, the TopVia2 arrays under them and the SRAMs' supply pins were not checked.
+     - serious
+     - Every wire piece, via array, tap and SRAM pin array is held to the technology LEF's limit at 1.25 times the timed virus power and at one MB per 560 cycles, by a check that fails on a bad input; signal and clock nets are not checked, since the kit gives no RMS or peak limit. The worst piece is 0.22 of its limit, so the grid is unchanged.
+     - ``make grid-em`` and ``make grid-em-cases`` in ``make signoff`` (runs R46, R47)
+   * - R78
+     - Release 2.0: ``make signoff`` did not pass in one pass, because the change's verdict was killed for memory when a release run was started beside it, and two steps were run again by hand.
+     - moderate
+     - The release run is ``make signoff`` alone on the machine from a clean clone of the release commit, followed by each ``--release`` run in turn; the record names every start.
+     - Release run R47
+   * - R79
+     - Release 2.0: the README gave 56,479 synthesized and 73,189 placed instances without saying what the 16,710 added instances are, and 73,189 is the final layout's count, not the placed one.
+     - minor
+     - The instances are counted by class at each stage, and the specification (Instance count) says that the plan's figure is compared with the synthesized standard cells.
+     - ``make instance-classes`` (runs R46, R47)
+   * - R80
+     - Release 2.0: the records gave the worst slack at each corner but no path, so the fall of setup at the slow corner from +0.532 to +0.235 ns was not explained.
+     - minor
+     - The release record lists the five worst setup paths at the slow corner and the three worst hold paths at the fast corner in each mode, with their split, and compares the worst setup path with release 1.5's.
+     - ``make worst-paths`` (runs R46, R47)
+   * - R81
+     - Release 2.0: the release notes named commit ``d321357`` for release 2.0, while the README and R45 name ``eab7578``, whose Metal4 fill differs.
+     - minor
+     - The release notes name ``eab7578``; ``d321357`` is the commit of the closing records of R44.
+     - Release notes

@@ -144,6 +144,11 @@ Units
      -
      - one macro, cell or small register structure each
 
+Instance count
+~~~~~~~~~~~~~~
+
+The requirements' figure of about 32,000 instances counts the function's cells, so it is compared with the standard cells of the synthesized netlist: 56,479 in release 2.0, 1.76 times the figure, because each interpolator takes about 15,700 cells (run R01). The layout adds the cells that the implementation needs, and ``make instance-classes`` counts them by master and by the flow's instance names (run R46). The final layout holds 73,189 standard cells (66,059 when placed): 54,075 of the synthesized cells, 8,654 repair buffers (about 2,000 in the reset trees and 1,900 in the scan-enable tree), 4,941 hold buffers (half of them on scan paths), 1,893 clock-tree cells, 2,084 tie cells (2,056 of them on SRAM inputs), 800 spare cells with their ties, 579 port and scan-port buffers and 163 antenna diodes. The 82,087 decap and 27,258 filler cells and the ten SRAMs are counted apart. The cell ceiling of the limits (64,000) holds the synthesized netlist.
+
 Datapath pipeline
 ~~~~~~~~~~~~~~~~~
 
@@ -393,6 +398,15 @@ Rail via stacks
 Each Metal1 rail reaches a TopMetal1 strap of its net through a via stack on Via1 to Via4 and TopVia1 where it crosses under the strap, every 150 um along the rail. A crossing carries the current of the two rows it serves for about 75 um each way. The crossing currents come from the sign-off IR run's segment currents (``make rail-current``). The kit gives 20 ohm a cut on Via1 to Via4 and 4 ohm a cut on TopVia1, so a stack with n cuts on every level has 4 x 20 / n + 4 / n = 84 / n ohm.
 
 The stacks were first sized to 10 cuts a level, from an allowance of 1.6 mV at the densest crossing (84 x 0.182 / 1.6 = 9.6, run R16), which left about 6 um of each 10 um strap to vertical Metal2 and Metal4 routing for the capture registers and write-data repeaters that then crowded the paired channels. On the floorplan with one pin edge a channel and 10 cuts, the densest crossings lie in the channels' open rows, where the capture registers sit: 0.168 mA on VDD and 0.175 mA on VSS, against at most 0.150 and 0.144 mA elsewhere (run R24, layout without hot-spot fixes). They drop 1.41 and 1.47 mV in their stacks, and the channel tiles stand up to 1.21 mV above the hot-spot fit (35 of the 111 hot tiles of that layout lie in the stacks). To clear a channel tile whose excess comes from its crossing, the stack at the densest crossing must lose 1.21 - 0.75 = 0.46 mV. With n cuts on Via1 to Via4 and the 11 TopVia1 cuts that fit, the stack has 80 / n + 4 / 11 ohm, and 0.175 x (80 / n + 0.36) <= 1.47 - 0.46 gives n >= 15, so each crossing gets 16 cuts a level on Via1 to Via4: 5.4 ohm, 0.94 mV at the densest crossing. pdngen can limit a connection's cuts only per grid and layer pair (``-max_columns 16`` on the Metal1 to TopMetal1 connection), not per region, so the count holds in and out of the channels. Sixteen cuts take 6.6 um of the 10 um strap, which leaves about 3 um (6 tracks) of each strap's width to vertical Metal2 and Metal4 routing. With one pin edge a channel and the channel rows blocked, global routing reaches the same result with 10, 16 or 24 cuts (3, 4 and 1 overflowed edges, run R23), so the vertical tracks no longer bind. A cut carries at most 0.014 mA at 1.25 times virus power, far under the kit's 0.4 mA a cut on Via1 to Via4 and 1.4 mA on TopVia1. TopVia2, between the TopMetal1 straps and the TopMetal2 mesh, carries a strap's whole current into the mesh crossing and keeps its full array of 25 cuts. The floorplan check holds every rail crossing to 16 cuts on each of Via1 to Via4 and 11 on TopVia1.
+
+Current density
+~~~~~~~~~~~~~~~
+
+Every piece of the supply grid must carry no more than the kit's average current density, as the technology LEF gives it: 1 mA per um of width on Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1 and 16 mA/um on TopMetal2, 0.4 mA a cut on Via1 to Via4, 1.4 mA a cut on TopVia1 and 10 mA a cut on TopVia2. Electromigration follows the long-term average current, so the grid is judged at the largest power that the block draws, 1.25 times the timed virus power with glitches, which bounds the sustained workload. The power of one MB per 560 cycles is judged beside it.
+
+``make grid-em`` solves each rail with the router's grid analysis, which writes the current of every wire piece and via between its nodes, and ``scripts/grid_em.py`` reads the pieces with the rail's shapes. A wire piece is held to the narrowest width of the shapes that carry it (a Metal1 rail, a via's landing pad, a strap or an SRAM pin). The analysis joins a few nodes across each via array, so an array's current is the sum of its pieces, and each cut is taken to carry the current of the array's largest piece shared by its part of the cuts. The script also gives the current that enters each tap, the TopVia2 arrays under the tap and on each side of it along the north bar, and the arrays on each SRAM's supply pins, and holds the taps' sum to the instances' current within 2%. It fails above a limit, on a piece without a shape, on a line that it cannot read and on a missing file (``make grid-em-cases``). The largest ratio on release 2.0's layout is 0.22 of the limit, on the north bar beside the middle tap (run R46).
+
+The kit gives no RMS or peak limits, so the signal and clock nets' current density is not checked.
 
 Decoupling
 ~~~~~~~~~~

@@ -8,7 +8,7 @@ Two rows of ``signoff/pending`` stay open in every release. The global router le
 Release 2.0
 -----------
 
-Commit ``d321357``. The cause analysis is run R42, the routed trials R43, the new base and closing runs R44 and the release run R45.
+Commit ``eab7578`` (the records of its closing runs, R44, are commit ``d321357``, whose Metal4 fill keep-out was still 1.0 um). The cause analysis is run R42, the routed trials R43, the new base and closing runs R44 and the release run R45.
 
 Release 2.0 is a full-layer revision of release 1.5 with lower power, a drop-in on the same outline, pins, floorplan, grid, spare-cell rules, constraints and limits, with the same function and latencies. Run R42 found where release 1.5's glitch and clock power came from: half-select multiplexers whose selects arrived through deep buffer trees 0.5 to 1 ns after the data, a cost-array column stage that worked in every cycle though it stored only in odd-row cycles, window and rotator stages that loaded a held row twice, and 640 skid-buffer registers clocked in every cycle. The RTL changes answer those findings (specification, Power revision):
 
