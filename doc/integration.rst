@@ -114,21 +114,23 @@ The only supply pins are the ten TopMetal2 taps on the north edge, each 20 um wi
    * - net
      - tap centres, x (um)
      - y (um)
-     - current at virus power, each tap (mA)
+     - current at 1.25 times the timed virus power, each tap (mA)
    * - ``VDD``
      - 244.08, 732.23, 1,220.39, 1,708.54, 2,196.69
      - 1,439.84 to 1,445.84
-     - 23.5, 22.2, 21.7, 20.7, 22.1 (110.2 in all)
+     - 25.9, 26.2, 41.4, 25.1, 23.7 (142.3 in all)
    * - ``VSS``
      - 244.08, 732.23, 1,220.39, 1,708.54, 2,196.69
      - 1,430.84 to 1,436.84
-     - 21.1, 21.1, 23.3, 24.0, 20.6 (110.2 in all)
+     - 24.3, 24.6, 41.9, 28.0, 23.6 (142.3 in all)
 
-The tap currents come from the sign-off IR run of run R28 (``scripts/tap_currents.py``).
+The tap currents come from the grid analysis of ``make grid-em`` at 170.7 mW, 1.25 times the timed virus power with glitches (run R47, release 2.1). At one MB per 560 cycles (95.1 mW) the taps carry 79.2 mA per rail, 12.8 to 23.8 mA each. The middle tap carries the most, because a TopVia2 array lies under it.
+
+Every piece of the block's grid carries at most 0.225 of the kit's average current density at that power (the north bar beside the middle tap), and the rails, straps, via arrays and SRAM supply pins are each checked (specification, Current density). The chip trunk's wire into each tap must carry the tap's current by the same rules. The block's signal and clock nets are not checked for current density, because the kit gives no RMS or peak limit.
 
 The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. In sign-off's run without glitches the block's worst drop at virus power is 0.857% on VDD (10.3 mV) and 0.798% on VSS (9.6 mV), so 1.071% and 0.997% at 1.25 times that power (run R45, release 2.0). The timed figures of the Power section are larger and set the chip's share.
 
-The block holds about 0.27 nF of decap cells, spread over its rows (9,563 ``sg13g2_decap_4`` and 2,703 ``sg13g2_decap_8``, run R35), and no other decoupling capacitor. Its dynamic supply noise is not analysed, so plan the chip's decoupling at the north taps for the block's switching current.
+The block holds about 2.7 nF of decap cells, spread over its rows (10,631 ``sg13g2_decap_4`` and 71,456 ``sg13g2_decap_8``, release 2.0, run R46), and no other decoupling capacitor. Its dynamic supply noise is not analysed, so plan the chip's decoupling at the north taps for the block's switching current.
 
 Power
 -----

@@ -411,7 +411,7 @@ The kit gives no RMS or peak limits, so the signal and clock nets' current densi
 Decoupling
 ~~~~~~~~~~
 
-The rows are filled with the kit's decap cells first and with plain filler cells only where no decap cell fits. The closing layout holds 9,797 ``sg13g2_decap_4`` and 2,678 ``sg13g2_decap_8`` (run R28), about 0.27 nF between the rails at 17.9 fF and 35.5 fF a cell (ngspice at 1.2 V with typical models, ``make decap-capacitance``). The logic's and the SRAMs' own capacitance between the rails comes on top and is not counted. The requirements limit static drop only, so the block's dynamic supply noise is not analysed.
+The rows are filled with the kit's decap cells first and with plain filler cells only where no decap cell fits. Release 2.0 holds 10,631 ``sg13g2_decap_4`` and 71,456 ``sg13g2_decap_8`` (run R46), about 2.7 nF between the rails at 17.9 fF and 35.5 fF a cell (ngspice at 1.2 V with typical models, ``make decap-capacitance``); the closing layout of release 1.2 held 0.27 nF (run R28). The logic's and the SRAMs' own capacitance between the rails comes on top and is not counted. The requirements limit static drop only, so the block's dynamic supply noise is not analysed.
 
 Hot spots
 ~~~~~~~~~

@@ -477,6 +477,16 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0 (main, extra and density rules)
      - 1.219
      - `r45_release_20`_
+   * - R46 grid current density, instance classes and worst paths of release 2.0
+     - ec68c01 (layout of R45)
+     - analysis of R45's delivered layout: every grid piece at most 0.225 of its current limit, instances by class, worst paths against release 1.5
+     - +0.235
+     - 0
+     - +0.133
+     - 4 tracks on 3 edges
+     - -
+     - 1.219
+     - `r46_handoff_checks`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -521,3 +531,4 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r43_power_trials: r43_power_trials.rst
 .. _r44_closing_20: r44_closing_20.rst
 .. _r45_release_20: r45_release_20.rst
+.. _r46_handoff_checks: r46_handoff_checks.rst
