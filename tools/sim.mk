@@ -115,3 +115,22 @@ unit-bench-case:
 
 unit-case-run:
 	$(call unit_run,$(UNIT_CASE_DIR)/run,tb/unit/fme_hadamard_tb.sv,8,$(UNIT_CASE_DIR)/rtl)
+
+# Show that a stuck window valid fails its bench
+# The case holds the window's second valid register at 1, so out_valid stays high two cycles after reset.
+UNIT_WINDOW_CASE := tests/cases/unit_window_valid_stuck.patch
+
+.PHONY: unit-bench-window-case unit-window-case-run
+
+unit-bench-window-case:
+	@rm -rf $(UNIT_DIR)/window_case
+	@mkdir -p $(UNIT_DIR)/window_case/rtl
+	@cp $(UNIT_RTL) $(wildcard rtl/*.vh) $(UNIT_DIR)/window_case/rtl/
+	@patch --quiet -d $(UNIT_DIR)/window_case -p1 < $(UNIT_WINDOW_CASE) || { echo "unit: $(UNIT_WINDOW_CASE) does not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory unit-window-case-run UNIT_CASE_DIR=$(UNIT_DIR)/window_case; then \
+	  echo "unit: the bad window case passed"; exit 1; fi
+	@grep -q 'FAIL cycle .*: out_valid' $(UNIT_DIR)/window_case/run/sim.log || { echo "unit: the bad window case failed without an out_valid mismatch"; exit 1; }
+	@echo "unit: the bad window case failed as it must"
+
+unit-window-case-run:
+	$(call unit_run,$(UNIT_CASE_DIR)/run,tb/unit/fme_window_tb.sv,,$(UNIT_CASE_DIR)/rtl)
