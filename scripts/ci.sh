@@ -42,6 +42,7 @@ step function verdict "$LOG/function" --only ${CI_FUNCTION:-lock,design,bench,co
 # Unit testbenches, and the bad inputs of the power, grid and path checks
 step unit-benches make unit-benches
 step unit-bench-case make unit-bench-case
+step unit-bench-window-case make unit-bench-window-case
 step power-target-case make power-target-case
 step trace-match-case make trace-match-case
 step grid-em-cases make grid-em-cases
