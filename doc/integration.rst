@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Abakan-FME is hardened as one flat macro, ``abakan_fme``, with its ten SRAMs inside. This page describes release 2.0, a new base with lower power from the same outline, pins and supply taps as releases 1.3 to 1.5, with the metal-only change ``DIRECT_OFF`` (``FRACTION`` bit 16) of release 1.4 made again on it and metal fill in its GDS. You can swap it for release 1.5 without a change to the chip's floorplan or grid. You place it beside the integer-search and fetch neighbour, with its long south edge toward that neighbour, and feed its supply from the chip trunk along its north edge. This page lists what the chip has to provide and what it gets.
+Abakan-FME is hardened as one flat macro, ``abakan_fme``, with its ten SRAMs inside. This page describes release 2.1 (commit ``cf8c7fd``, release run R47), which carries the layout of release 2.0: a new base with lower power from the same outline, pins and supply taps as releases 1.3 to 1.5, with the metal-only change ``DIRECT_OFF`` (``FRACTION`` bit 16) of release 1.4 made again on it and metal fill in its GDS. Its views are those of release 2.0, and you can swap it for release 1.5 without a change to the chip's floorplan or grid. Release 2.1 adds the current-density check of the grid, the instance classes and the worst paths. You place it beside the integer-search and fetch neighbour, with its long south edge toward that neighbour, and feed its supply from the chip trunk along its north edge. This page lists what the chip has to provide and what it gets.
 
 Build configuration
 -------------------
@@ -159,9 +159,9 @@ Power
      - 84.9 mW
      - 37.2 mW
 
-Use the first row as the block's power. It comes from a timed simulation of the final netlist of release 2.0 with the layout's delays at the typical corner (1.2 V, 25 C), so glitches count (``make timed-power``, run R45): one steady-state MB of the sustained workload, 455 cycles, and 105 idle cycles at the power measured after the row's last result (12.8 mW of standard cells, the clock tree and the registers clocked every cycle). The parasitics hold no metal fill, which adds about 1.1% (``make fill-bound``). The SRAMs' figures come from their Liberty tables, without internal timing. Release 1.5 drew 107.4 mW of standard-cell power on the sustained MB with glitches (run R40), release 2.0 draws 89.8 mW.
+Use the first row as the block's power. It comes from a timed simulation of the final netlist of release 2.0 with the layout's delays at the typical corner (1.2 V, 25 C), so glitches count (``make timed-power``, runs R45 and R47, with equal figures): one steady-state MB of the sustained workload, 455 cycles, and 105 idle cycles at the power measured after the row's last result (12.8 mW of standard cells, the clock tree and the registers clocked every cycle). The parasitics hold no metal fill, which adds about 1.1% (``make fill-bound``). The SRAMs' figures come from their Liberty tables, without internal timing. Release 1.5 drew 107.4 mW of standard-cell power on the sustained MB with glitches (run R40), release 2.0 draws 89.8 mW.
 
-The static drop at 1.25 times the timed virus power is 1.225% on VDD (14.7 mV) and 1.133% on VSS (13.6 mV), and at 1.25 times sign-off's virus power without glitches 1.071% and 0.997% (run R45). Size the chip's share of the supply budget from the timed figures: the block takes 61% of the 2% on VDD and 57% on VSS, which leaves 0.775% (9.3 mV) and 0.867% (10.4 mV) at 1.25 times virus power for the chip's grid between the trunk and the taps.
+The static drop at 1.25 times the timed virus power is 1.225% on VDD (14.7 mV) and 1.133% on VSS (13.6 mV), and at 1.25 times sign-off's virus power without glitches 1.071% and 0.997% (runs R45 and R47). Size the chip's share of the supply budget from the timed figures: the block takes 61% of the 2% on VDD and 57% on VSS, which leaves 0.775% (9.3 mV) and 0.867% (10.4 mV) at 1.25 times virus power for the chip's grid between the trunk and the taps.
 
 Clocks and timing budgets
 -------------------------

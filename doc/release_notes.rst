@@ -1,9 +1,22 @@
 Release notes
 =============
 
-Releases 1.0 to 1.5 are built from the frozen RTL of commit ``fcffd8e`` at a filter width of 8 and on the locked outline. Release 1.3 is the base for their metal-only changes, so releases 1.4 and 1.5 keep its base layers and add the patch of release 1.4 to the frozen RTL. Release 2.0 is a new base from the RTL of commit ``ec68c01``, on the same outline, with the change of release 1.4 made again on it. Each release can still be rebuilt from its own commit with ``make signoff``. The runs named below are listed in Runs, each with its record.
+Releases 1.0 to 1.5 are built from the frozen RTL of commit ``fcffd8e`` at a filter width of 8 and on the locked outline. Release 1.3 is the base for their metal-only changes, so releases 1.4 and 1.5 keep its base layers and add the patch of release 1.4 to the frozen RTL. Release 2.0 is a new base from the RTL of commit ``ec68c01``, on the same outline, with the change of release 1.4 made again on it, and release 2.1 carries its layout unchanged. Each release can still be rebuilt from its own commit with ``make signoff``. The runs named below are listed in Runs, each with its record.
 
 Two rows of ``signoff/pending`` stay open in every release. The global router leaves an overflow (``route_overflow``), while the detailed route is clean. The cost arrays take new data in 128 of the 148 cycles of the virus window (``virus_activity``), because each candidate slot opens with three filter rows that give them nothing (R13). In every release the instance count is also 1.8 times the planned 32,000, because each interpolator takes about 15,700 cells after synthesis (R01).
+
+Release 2.1
+-----------
+
+Commit ``cf8c7fd``. The analysis of release 2.0's layout is run R46 and the release run R47.
+
+Release 2.1 is release 2.0's layout, RTL, constraints and limits, with three checks added to ``make signoff`` for the hand-off:
+
+- ``make grid-em`` holds every piece of the supply grid to the kit's average current density: each rail's rails, straps, via arrays, taps and SRAM supply pins at 1.25 times the timed virus power and at one MB per 560 cycles. The worst piece carries 0.225 of its limit, on the north TopMetal2 bar beside the middle tap, so the grid is unchanged.
+- ``make instance-classes`` counts the instances of the netlist, the placed layout and the final layouts by class. Of the 73,189 standard cells of the final layout, 54,075 come from synthesis, and the flow adds 8,654 repair buffers, 4,941 hold buffers, 1,893 clock-tree cells, 2,084 tie cells, 800 spare cells, 579 port buffers and 163 antenna diodes.
+- ``make worst-paths`` lists the five worst setup paths and the three worst hold paths in each mode. Setup at the slow corner fell from +0.532 ns in release 1.5 to +0.235 ns, on a path of the forward interpolator whose logic the new placement put on both sides of a current-MB SRAM, with two long nets driven by the kit's smallest ``o21ai`` (R46).
+
+The release run was ``make signoff`` from a clean clone, alone on the machine, and it ended in one pass with 58 steps passed and 2 failed, the two pending rows. Both release runs then passed in turn, so release 2.0's memory fault (R45) did not recur. Every figure of release 2.0 was made again by R47 and is unchanged.
 
 Release 2.0
 -----------

@@ -487,6 +487,16 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - -
      - 1.219
      - `r46_handoff_checks`_
+   * - R47 release 2.1, clean clone
+     - ec68c01 (flow at cf8c7fd)
+     - make signoff in one pass alone on the machine (58 passed, 2 failed: the two pending rows); both release runs SIGNOFF PASS
+     - +0.235
+     - 0
+     - +0.133
+     - 4 tracks on 3 edges
+     - 0 (main, extra and density rules)
+     - 1.219
+     - `r47_release_21`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -532,3 +542,4 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r44_closing_20: r44_closing_20.rst
 .. _r45_release_20: r45_release_20.rst
 .. _r46_handoff_checks: r46_handoff_checks.rst
+.. _r47_release_21: r47_release_21.rst
