@@ -136,15 +136,28 @@ module abakan_fme_tb;
   logic [4:0] activity_taken[$];
 
 `ifdef FME_UNIT_PROBES
-  // These probes read the input valid of each datapath unit through the hierarchy, which only the
-  // RTL has, so the build that also runs on netlists leaves them out
+  // These probes read the input valid of each datapath unit and the row flags of both windows
+  // through the hierarchy, which only the RTL has, so the build that also runs on netlists leaves
+  // them out
   localparam bit UNIT_PROBES = 1'b1;
   wire [4:0] unit_taking = {dut.u_cost_1.in_valid, dut.u_cost_0.in_valid, dut.u_average.in_valid,
                             dut.u_interp_bwd.in_valid, dut.u_interp_fwd.in_valid};
+  wire [1:0] window_valid = {dut.u_ref_bwd.out_valid, dut.u_ref_fwd.out_valid};
+  wire [1:0] window_new = {dut.u_ref_bwd.out_new, dut.u_ref_fwd.out_new};
 `else
   localparam bit UNIT_PROBES = 1'b0;
   wire [4:0] unit_taking = 5'b0;
+  wire [1:0] window_valid = 2'b0;
+  wire [1:0] window_new = 2'b0;
 `endif
+
+  // Window row flags
+  localparam int ROW_CYCLES = 16 / FILTER_WIDTH;
+  localparam int SLOT_CYCLES = 19 * ROW_CYCLES;
+  bit window_rows_required = 1'b0;
+  int window_run = 0;
+  int window_slots = 0;
+  int window_rows = 0;
 
   // APB master state
   bit apb_busy = 1'b0;
@@ -260,6 +273,7 @@ module abakan_fme_tb;
   // (u_source.read_2) loads the same data, because the SRAM output holds between reads. A cost
   // arrival taken from array 1 alone matches the full condition, because the sequencer's cost tag
   // and both arrays' valids are the same slot tag delayed by the same stages and reset together.
+  // Only the window row check of the unit probe build sees the first of these.
   always @(negedge clk) begin
     if (!rst_n) begin
       result_pending = 1'b0;
@@ -313,6 +327,48 @@ module abakan_fme_tb;
       $display("virus activity: %s %0d/%0d cycles", names[unit], taken[unit], window);
       if (taken[unit] != window) fail($sformatf("%s took new data in %0d of the %0d cycles of the virus window", names[unit], taken[unit], window));
     end
+  endfunction
+
+  // Check the window row flags
+  // Both windows see the same reads, so their flags must agree in every cycle. A slot holds
+  // out_valid for its 19 rows, each row for ROW_CYCLES cycles with out_new in the first, and
+  // slots may follow back to back. A core reset clears the flags and may cut a slot short.
+  always @(negedge clk) begin
+    if (UNIT_PROBES) begin
+      if (window_valid[1] !== window_valid[0] || window_new[1] !== window_new[0]) begin
+        fail($sformatf("cycle %0d: u_ref_fwd has out_valid %b out_new %b, u_ref_bwd out_valid %b out_new %b",
+                       cycle, window_valid[0], window_new[0], window_valid[1], window_new[1]));
+      end
+      if (!rst_n) begin
+        if (window_valid !== 2'b00 || window_new !== 2'b00) begin
+          fail($sformatf("cycle %0d: window out_valid %b out_new %b in core reset", cycle, window_valid, window_new));
+        end
+        window_run = 0;
+      end else if (window_valid[0] === 1'b1) begin
+        if (window_new[0] !== (window_run % ROW_CYCLES == 0)) begin
+          fail($sformatf("cycle %0d: window out_new %b in cycle %0d of a run of out_valid", cycle, window_new[0], window_run));
+        end
+        if (window_new[0] === 1'b1) window_rows++;
+        window_run++;
+      end else begin
+        if (window_new[0] !== 1'b0) fail($sformatf("cycle %0d: window out_new %b without out_valid", cycle, window_new[0]));
+        if (window_run % SLOT_CYCLES != 0) begin
+          fail($sformatf("cycle %0d: window out_valid ran for %0d cycles, not whole slots of %0d", cycle, window_run, SLOT_CYCLES));
+        end
+        window_slots += window_run / SLOT_CYCLES;
+        window_run = 0;
+      end
+    end
+  end
+
+  function automatic void finish_window_rows();
+    if (!UNIT_PROBES) begin
+      $display("Window rows: not checked, which needs a build with FME_UNIT_PROBES");
+      return;
+    end
+    $display("Window rows: %0d slots and %0d new rows in both windows", window_slots, window_rows);
+    if (window_run != 0) fail($sformatf("window out_valid still high after %0d cycles at the end", window_run));
+    if (window_slots == 0) fail("no slot reached the windows' outputs");
   endfunction
 
   // Port checks in reset and between transfers
@@ -1328,6 +1384,7 @@ module abakan_fme_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     activity_check = $test$plusargs("activity");
+    window_rows_required = $test$plusargs("window_rows");
 
     session = new(seed);
     noise = new(seed * 65537 + 5);
@@ -1365,6 +1422,7 @@ module abakan_fme_tb;
     // The activity count needs the unit probes and the virus run
     if (activity_check && !UNIT_PROBES) fail("+activity needs a build with FME_UNIT_PROBES defined");
     if (activity_check && test_name != "virus") fail("+activity applies to the virus run only");
+    if (window_rows_required && !UNIT_PROBES) fail("+window_rows needs a build with FME_UNIT_PROBES defined");
 
     start_up();
     case (test_name)
@@ -1381,6 +1439,7 @@ module abakan_fme_tb;
     // No result may follow the last one
     repeat (500) @(negedge clk);
     if (session.expected.size() != 0) fail($sformatf("%0d results missing", session.expected.size()));
+    finish_window_rows();
     finish_bench();
   end
 
