@@ -134,3 +134,83 @@ unit-bench-window-case:
 
 unit-window-case-run:
 	$(call unit_run,$(UNIT_CASE_DIR)/run,tb/unit/fme_window_tb.sv,,$(UNIT_CASE_DIR)/rtl)
+
+# Top-level bench with the unit probes
+# The probes read both windows' row flags through the hierarchy, which only the RTL has, so the
+# sign-off bench, netlist and mutant builds leave them out. Every run of the bench that
+# design.json lists runs here with +window_rows.
+PROBES_DIR := $(BUILD)/bench_probes
+PROBES_CASE := tests/cases/bench_probes_backward_valid.patch
+PROBES_SECONDS := 600
+PROBES_ERROR := cycle [0-9]+: (u_ref_fwd has out_valid|window out_)
+
+design_json = $(shell python3 -c "import json; design = json.load(open('design.json')); print($(1))")
+PROBES_RTL = $(call design_json,' '.join(design['files']))
+PROBES_BENCH = $(call design_json,' '.join(design['bench']['files']))
+PROBES_INC = $(call design_json,' '.join(design['bench']['inc']))
+PROBES_TOP = $(call design_json,design['bench']['top'])
+PROBES_TIMESCALE = $(call design_json,design['bench']['timescale'])
+
+.PHONY: bench-probes bench-probes-case
+
+# Build the bench with the probes
+# Words: the build folder, the folder that holds rtl/ and tb/.
+define probes_build
+	@mkdir -p $(1)/runs
+	@printf '%s\n' -nospecify +define+FUNCTIONAL +define+FME_UNIT_PROBES $(addprefix +incdir+$(2)/,$(PROBES_INC)) \
+	  $(XCHECK_MODELS) $(addprefix $(2)/,$(PROBES_RTL) $(PROBES_BENCH)) > $(1)/files.f
+	@python3 -c "import json; print(*json.load(open('design.json'))['bench']['plusargs'], sep='\n')" > $(1)/runs.txt
+	@test -s $(1)/runs.txt || { echo "bench-probes: design.json lists no bench runs"; exit 1; }
+	@echo "bench-probes: building the bench with FME_UNIT_PROBES from $(2), $$(wc -l < $(1)/runs.txt) runs"
+	@poppy elab -f $(1)/files.f --top $(PROBES_TOP) --timescale $(PROBES_TIMESCALE) --build-threads 4 > $(1)/build.log 2>&1 \
+	  || { grep -m 10 error $(1)/build.log; echo "bench-probes: the bench does not build"; exit 1; }
+endef
+
+# Run one bench run into the file that log names
+# The first run compiles the bench into the build's cache and the later runs reuse it.
+probes_sim = timeout $(PROBES_SECONDS) poppy sim -f $(1)/files.f --top $(PROBES_TOP) --timescale $(PROBES_TIMESCALE) \
+	  --threads 1 --build-threads 4 --seed 1 --cache $(1)/cache $$args +window_rows > $$log 2>&1
+
+# Check the RTL
+bench-probes:
+	@rm -rf $(PROBES_DIR)/rtl
+	$(call probes_build,$(PROBES_DIR)/rtl,.)
+	@status=0; count=0; while read -r args; do \
+	  log=$(PROBES_DIR)/rtl/runs/$$(echo "$$args" | sed 's/^+//; s/ +/,/g').log; \
+	  $(call probes_sim,$(PROBES_DIR)/rtl); code=$$?; \
+	  slots=$$(sed -n 's/^Window rows: \([0-9][0-9]*\) slots.*/\1/p' $$log | head -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && [ "$${slots:-0}" -gt 0 ]; then \
+	    count=$$((count + 1)); echo "bench-probes: $$args: BENCH PASS, $$slots window slots"; \
+	  else \
+	    grep -m 5 -E '^(ERROR|Window rows|BENCH)' $$log || tail -n 5 $$log; \
+	    echo "bench-probes: $$args: FAIL (exit $$code, $$log)"; status=1; \
+	  fi; \
+	done < $(PROBES_DIR)/rtl/runs.txt; \
+	if [ $$status -ne 0 ]; then echo "bench-probes: FAIL"; exit 1; fi; \
+	echo "bench-probes: $$count runs passed with the window rows checked"
+
+# Show that a stuck backward window fails the probes
+# The case holds valid_2 of u_ref_bwd alone at 1. That changes no port, because the backward valid
+# meets the forward path only in the averager's pair valid, so only the window check can fail it.
+# Every run must fail, and on the window flags alone.
+bench-probes-case:
+	@rm -rf $(PROBES_DIR)/case
+	@mkdir -p $(PROBES_DIR)/case/src
+	@cp -r rtl tb $(PROBES_DIR)/case/src/
+	@patch --quiet --no-backup-if-mismatch -d $(PROBES_DIR)/case/src -p1 < $(PROBES_CASE) \
+	  || { echo "bench-probes: $(PROBES_CASE) does not apply"; exit 1; }
+	$(call probes_build,$(PROBES_DIR)/case,$(PROBES_DIR)/case/src)
+	@status=0; count=0; while read -r args; do \
+	  log=$(PROBES_DIR)/case/runs/$$(echo "$$args" | sed 's/^+//; s/ +/,/g').log; \
+	  $(call probes_sim,$(PROBES_DIR)/case); code=$$?; \
+	  first=$$(grep -m 1 -E '^ERROR at .*: $(PROBES_ERROR)' $$log); \
+	  other=$$(grep -E '^ERROR at ' $$log | grep -v -E '$(PROBES_ERROR)' | head -n 1); \
+	  if [ $$code -ne 0 ] && grep -q -x 'BENCH FAIL' $$log && [ -n "$$first" ] && [ -z "$$other" ]; then \
+	    count=$$((count + 1)); echo "bench-probes: $$args: fails as it must: $$first"; \
+	  else \
+	    grep -m 5 -E '^(ERROR|Window rows|BENCH)' $$log || tail -n 5 $$log; \
+	    echo "bench-probes: $$args: the bad case did not fail on the window flags alone (exit $$code, $$log)"; status=1; \
+	  fi; \
+	done < $(PROBES_DIR)/case/runs.txt; \
+	if [ $$status -ne 0 ]; then echo "bench-probes: the bad case passed or failed for another reason"; exit 1; fi; \
+	echo "bench-probes: the bad case failed on the window flags in all $$count runs, as it must"
