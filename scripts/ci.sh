@@ -43,6 +43,8 @@ step function verdict "$LOG/function" --only ${CI_FUNCTION:-lock,design,bench,co
 step unit-benches make unit-benches
 step unit-bench-case make unit-bench-case
 step unit-bench-window-case make unit-bench-window-case
+step bench-probes make bench-probes
+step bench-probes-case make bench-probes-case
 step power-target-case make power-target-case
 step trace-match-case make trace-match-case
 step grid-em-cases make grid-em-cases

@@ -81,6 +81,8 @@ step virus-activity make virus-activity
 step unit-benches make unit-benches
 step unit-bench-case make unit-bench-case
 step unit-bench-window-case make unit-bench-window-case
+step bench-probes make bench-probes
+step bench-probes-case make bench-probes-case
 
 # Hot-spot rounds: each round's layout rebuilt from the committed lists before it, its drop maps
 # and list, every committed list found again, the final layout's maps and list, and each listed
