@@ -41,6 +41,11 @@ export CHANNEL_OPEN = 20
 export STACK_CORRIDOR = 70
 export MACRO_PLACE_HALO = 5 5
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
+# The south band keeps its lowest PORT_ROWS um for the boundary registers. West of the centre gap
+# the rest, up to the current-MB row, is held to SOUTH_BAND_DENSITY percent, the density of the
+# band's own logic there on release 2.0's placement (60,000 um2 in 0.21 mm2 of rows).
+export PORT_ROWS = 100
+export SOUTH_BAND_DENSITY = 30
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Hot spots of each round (make hotspot-list-N), cleared by added straps: every committed list
 export PDN_HOTSPOTS ?= $(shell ls $(FLOW_DIR)/hotspots_round*.tsv 2>/dev/null | sort -V)

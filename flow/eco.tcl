@@ -125,7 +125,14 @@ for {set pass 1} {$pass <= 3 && [llength $drivers]} {incr pass} {
       continue
     }
     puts "eco: pass $pass, $name from $master to $stronger"
+
+    # Size held cells too
+    # The SRAM clock delay cells are held against the repairs, and one of them drove its SRAM
+    # clock pins over the slew limit on one layout, so the hold is lifted for the swap alone.
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     replace_cell $name $stronger
+    $inst setDoNotTouch $held
     incr resized
     incr changed
   }

@@ -93,3 +93,21 @@ if {[info exists ::env(CHANNEL_OPEN)] && $::env(CHANNEL_OPEN) ne ""} {
   }
 }
 
+
+# Keep the forward interpolator out of the south-west band
+# The forward rotator and interpolator fill the west bay under their stack, and without a bound
+# the interpolator's column logic spilled into the south band beside and under u_cur_left, so its
+# stage-to-stage nets rounded the SRAM's west end on the slowest paths. A partial blockage over
+# the band from the rows of the boundary registers up to the row's north halo, west of the centre
+# gap, leaves room for the band's own logic and pushes the interpolator north of the row.
+set row_top 0
+foreach inst $macros {
+  if {[string match *u_source*u_cur_* [$inst getName]]} {
+    set row_top [expr {max($row_top, [[$inst getBBox] yMax] / double($dbu) + $halo)}]
+  }
+}
+set band_bottom [expr {[$core yMin] / double($dbu) + $::env(PORT_ROWS)}]
+set gap_centre [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+create_blockage -region [list [expr {[$core xMin] / double($dbu)}] $band_bottom $gap_centre $row_top] \
+  -max_density $::env(SOUTH_BAND_DENSITY)
+puts "keepouts: south-west band from $band_bottom to $row_top at $::env(SOUTH_BAND_DENSITY)% density"

@@ -276,7 +276,7 @@ verdict [expr {$soft == 12}] "soft blockages at both mouths of the six channels 
 set open [setting CHANNEL_OPEN]
 set blocked {}
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+  if {![$blockage isSoft] && [$blockage getInstance] eq "NULL" && [$blockage getMaxDensity] == 0} {
     set box [$blockage getBBox]
     lappend blocked [format "%.2f %.2f %.2f %.2f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
@@ -299,6 +299,28 @@ if {[dict size $boxes] == 10 && [string is double -strict $open]} {
   }
   verdict [expr {$matched == 6 && [llength $blocked] == 6}] \
     "six channel blockages, each from the lower halo to $open um below the upper halo ($matched matched, [llength $blocked] in all)"
+}
+
+# South-west band: one partial blockage from the boundary registers' rows to the current-MB row's
+# north halo, west of the centre gap
+set port_rows [setting PORT_ROWS]
+set band_density [setting SOUTH_BAND_DENSITY]
+verdict [expr {[string is double -strict $port_rows] && [string is double -strict $band_density]}] \
+  "PORT_ROWS and SOUTH_BAND_DENSITY are set ($port_rows, $band_density)"
+set partial {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    set box [$blockage getBBox]
+    lappend partial [format "%.2f %.2f %.2f %.2f %.0f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] \
+      [$blockage getMaxDensity]]
+  }
+}
+set row_top ""
+if {[dict exists $boxes *u_source*u_cur_left*] && [string is double -strict $port_rows]} {
+  set row_top [expr {[lindex [dict get $boxes *u_source*u_cur_left*] 3] + 5.0}]
+  set expected [format "%.2f %.2f %.2f %.2f %.0f" [um [$core xMin]] [expr {[um [$core yMin]] + $port_rows}] \
+    [expr {([um [$core xMin]] + [um [$core xMax]]) / 2.0}] $row_top $band_density]
+  verdict [expr {$partial eq [list $expected]}] "one partial blockage over the south-west band at $expected ([llength $partial] in all)"
 }
 
 # Pins
@@ -562,6 +584,22 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {$closest >= 5000}] "every SRAM halo edge 5 um or more off a TopMetal1 strap ([um $closest] um at $closest_at)"
+
+# Interpolators north of the current-MB row
+if {$stage in {global detailed} && $row_top ne ""} {
+  source [file join [file dirname [info script]] .. flow unit_cells.tcl]
+  foreach unit {u_interp_fwd u_interp_bwd} {
+    set cells [unit_cells $block $unit]
+    set south {}
+    foreach inst $cells {
+      if {[um [lindex [$inst getLocation] 1]] < $row_top} {
+        lappend south [$inst getName]
+      }
+    }
+    verdict [expr {[llength $cells] > 1000 && [llength $south] == 0}] \
+      "every cell of $unit north of the current-MB row's halo at $row_top um ([llength $cells] cells, [llength $south] south, first [lindex $south 0])"
+  }
+}
 
 if {$stage in {global detailed}} {
   # Scan chains
