@@ -27,7 +27,7 @@ FLOW_ORFS_CALL = $(FLOW_PNR_SETTINGS) $(MAKE) --no-print-directory -f $(FLOW_HOM
 FLOW_ORFS = $(FLOW_ORFS_CALL) -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 FLOW_PLACE_HOOKS = $(addprefix flow/,floorplan.tcl pins.tcl keepouts.tcl pdn.tcl pdn_hotspots.tcl pdn_hotspots_read.tcl supply_taps.tcl \
-  global_place_hooks.tcl spare_cells.tcl \
+  global_place_hooks.tcl interp_north.tcl unit_cells.tcl spare_cells.tcl \
   scan_replace.tcl scan_stitch.tcl reset_tree.tcl make_tracks.tcl fastroute.tcl capture_registers.tcl)
 FLOW_SOURCES = $(FLOW_CONFIG) $(FLOW_PLACE_HOOKS) $(wildcard constraints/*.sdc) $(wildcard flow/hotspots*.tsv)
 FLOW_CTS_HOOKS = flow/clock_tree.tcl flow/cts_repair.tcl flow/clock_spread.tcl flow/port_buffers.tcl

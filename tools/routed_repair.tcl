@@ -29,7 +29,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "routed_repair: $held port buffers held"
 
 # Repair slew, load and timing on extracted wires with laypnr's repair_routed_timing
-# The margins cover the quick extraction that the rounds use between full ones.
-repair_routed_timing -rounds 3 -setup_margin 0.02 -hold_margin 0.15 \
+# The setup margin covers what the layout loses after this step: the metal fill, bounded as
+# grounded metal (0.147 ns on release 2.0's worst path), and the rerouted nets of a metal-only
+# change (0.033 ns), 0.18 ns in all, taken up to 0.2 ns. The hold margin is the SRAM inputs'.
+repair_routed_timing -rounds 3 -setup_margin 0.2 -hold_margin 0.15 \
   -design_args {-cap_margin 15 -slew_margin 10} \
   -extract_args [list -ext_model_file $::env(RCX_MAX_RULES)]
