@@ -35,3 +35,14 @@ foreach unit {u_interp_fwd u_interp_bwd} {
   }
   puts [format "interp_north: %s: %d cells moved north across %.2f um, %.0f um in all" $unit $moved [expr {$north / double($dbu)}] $distance]
 }
+
+# Drop the band's partial blockage
+# It only steers global placement. Kept through repair and legalization, it pushed the repair's
+# buffers on the reset nets of the current-MB SRAMs' registers out of the band, and one chain of
+# 52 buffers zigzagged between the row's open rows and the port rows.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+    puts "interp_north: partial blockage of the south-west band removed"
+  }
+}

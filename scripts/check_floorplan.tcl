@@ -302,7 +302,7 @@ if {[dict size $boxes] == 10 && [string is double -strict $open]} {
 }
 
 # South-west band: one partial blockage from the boundary registers' rows to the current-MB row's
-# north halo, west of the centre gap
+# north halo, west of the centre gap, which global placement alone uses
 set port_rows [setting PORT_ROWS]
 set band_density [setting SOUTH_BAND_DENSITY]
 verdict [expr {[string is double -strict $port_rows] && [string is double -strict $band_density]}] \
@@ -320,7 +320,11 @@ if {[dict exists $boxes *u_source*u_cur_left*] && [string is double -strict $por
   set row_top [expr {[lindex [dict get $boxes *u_source*u_cur_left*] 3] + 5.0}]
   set expected [format "%.2f %.2f %.2f %.2f %.0f" [um [$core xMin]] [expr {[um [$core yMin]] + $port_rows}] \
     [expr {([um [$core xMin]] + [um [$core xMax]]) / 2.0}] $row_top $band_density]
-  verdict [expr {$partial eq [list $expected]}] "one partial blockage over the south-west band at $expected ([llength $partial] in all)"
+  if {$stage eq "floorplan"} {
+    verdict [expr {$partial eq [list $expected]}] "one partial blockage over the south-west band at $expected ([llength $partial] in all)"
+  } else {
+    verdict [expr {[llength $partial] == 0}] "the south-west band's partial blockage removed after global placement ([llength $partial] left)"
+  }
 }
 
 # Pins
