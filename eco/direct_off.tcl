@@ -6,8 +6,12 @@ set block [ord::get_db_block]
 # Synthesis gives each such register D = (hold & Q) | (load & data), built as an AND-OR-invert
 # and an inverter. The new bit copies its terms, and the pair that holds the source is the load.
 proc load_terms {flop source} {
-  set driver [eco_driver [eco_net $flop D]]
-  set inverter [$driver getInst]
+  set inverter [[eco_driver [eco_net $flop D]] getInst]
+
+  # Look through the hold buffers that repair put in front of D
+  while {[string match sg13g2_buf_* [[$inverter getMaster] getName]]} {
+    set inverter [[eco_driver [eco_net $inverter A]] getInst]
+  }
   if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
     utl::error FLW 950 "eco: [$flop getName] is not loaded through an inverter"
   }

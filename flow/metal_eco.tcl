@@ -192,13 +192,50 @@ proc eco_tap {net inst pin} {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || $clock || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+  if {$driver eq "" || $clock} {
     utl::error FLW 947 "eco: no copy of [$net getName] with a free load for [$inst getName]/$pin"
+  }
+  if {![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+    return [eco_split $net $inst]
   }
   set inverter [eco_spare sg13g2_inv_1 spare_* [list $inst $driver]]
   eco_join $inverter A [[$driver findITerm A] getNet]
   set copy [eco_output $inverter Y [$net getName]_copy_[llength [dict keys $::eco_used]]]
   puts "eco: [$net getName] is full, so [$inverter getName] gives a copy"
+  return $copy
+}
+
+# Split a full net with a spare buffer
+# Where no copy has a free load and the driver is no inverter, the load nearest the new pin
+# moves behind a spare buffer on the net, so the net keeps its load count and the buffer's net
+# takes both pins.
+proc eco_split {net inst} {
+  lassign [$inst getLocation] x y
+  set moved "NULL"
+  set best_distance 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$moved eq "NULL" || $distance < $best_distance} {
+      set moved $iterm
+      set best_distance $distance
+    }
+  }
+  if {$moved eq "NULL"} {
+    utl::error FLW 948 "eco: no load of [$net getName] to move behind a buffer for [$inst getName]"
+  }
+  set buffer [eco_spare sg13g2_buf_1 spare_* [list $inst [$moved getInst]]]
+  set copy [eco_output $buffer X [$net getName]_copy_[llength [dict keys $::eco_used]]]
+  $moved disconnect
+  $moved connect $copy
+  [eco_pin $buffer A] connect $net
+  dict set ::eco_touched [$net getName] 1
+  lappend ::eco_log [format "%-28s %-8s %s" [[$moved getInst] getName] [[$moved getMTerm] getName] [$copy getName]]
+  lappend ::eco_log [format "%-28s %-8s %s" [$buffer getName] A [$net getName]]
+  puts "eco: [$net getName] is full, so [$buffer getName] takes [[$moved getInst] getName] and gives a copy"
   return $copy
 }
 

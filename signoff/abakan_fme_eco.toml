@@ -1,4 +1,4 @@
-# Abakan-FME release 2.0: the metal-only change DIRECT_OFF on the routed database of the new
+# Abakan-FME release 2.2: the metal-only change DIRECT_OFF on the routed database of the new
 # base, with the metal fill in its GDS
 
 include = "signoff/abakan_fme.block.toml"
@@ -51,14 +51,14 @@ needs = ["build/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.odb", "build/flow
 
 # Held APB access and response
 # The change's held bit and its read-back bit are spare flops, named as the change stage's report
-# gives them: spare_apb_0_flop_1 holds DIRECT_OFF from the write, and spare_grid_1_flop_1 is bit 16
-# of the response.
+# gives them: spare_apb_1_flop_0 holds DIRECT_OFF from the write, and spare_registers_0_flop_1 is
+# bit 16 of the response.
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.address_hold", "u_apb.write_hold", "u_apb.data_hold", "spare_apb_0_flop_1"]
+from = ["u_apb.address_hold", "u_apb.write_hold", "u_apb.data_hold", "spare_apb_1_flop_0"]
 reason = "held APB address, direction and write data (DIRECT_OFF included), stable from before the request rises until the acknowledge is seen, and read only in the cycle the synchronized request is accepted"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.response_data_reg", "u_registers.response_error_reg", "spare_grid_1_flop_1"]
+from = ["u_registers.response_data_reg", "u_registers.response_error_reg", "spare_registers_0_flop_1"]
 reason = "held read data (bit 16 included) and error, stable from before the acknowledge rises until the next request is accepted, and captured only when the synchronized acknowledge is seen"
