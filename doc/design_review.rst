@@ -418,3 +418,23 @@ The plan was reviewed against the requirements before the RTL was written, and a
      - minor
      - The release notes name ``eab7578``; ``d321357`` is the commit of the closing records of R44.
      - Release notes
+   * - R82
+     - Release 2.1: setup at the slow corner fell from +0.532 ns (release 1.5) to +0.235 ns, because the forward interpolator's stage-1 and stage-2 logic lay on both sides of ``u_cur_left`` and two nets rounded its west end. Nothing in the placement held the interpolators north of the current-MB row.
+     - moderate
+     - A partial blockage over the south-west band steers global placement, the interpolator cells it still leaves south of the row are moved north, and the floorplan check fails on any interpolator cell south of the row's north halo. Placement regions were tried first and lost 0.6 to 0.75 ns.
+     - Runs R48 (trials) and R49 (closing), ``make ci-place`` and ``make flow-check-cases`` (case ``floorplan_interp_south``)
+   * - R83
+     - Release 2.1: routed repair kept a setup margin of 0.02 ns, which no document derived, while the fill bound takes 0.147 ns and the change's reroute 0.033 ns after the base.
+     - moderate
+     - The margin is 0.2 ns, derived in the specification (Repair margins) from those two losses.
+     - Run R48 (margins of 0.25 and 0.5 ns on release 2.0's placement; on the new base the worst path lies above the margin)
+   * - R84
+     - Release 2.1: the listed overflow lay at the west end of the current-MB row, where the interpolator's nets crossed the row.
+     - minor
+     - With the interpolators north of the row no overflow edge is left at the row's west end; the edges that remain lie beside TopMetal1 straps elsewhere, one track each, and the pending row gives them.
+     - Runs R48 and R49, ``make congestion-map``
+   * - R85
+     - Release 2.1: the mutant ``u_ref_bwd.valid_2`` stuck at 1 survived the top-level bench.
+     - minor
+     - It changes no port: the backward valid meets the forward path only in the averager's pair valid, which the equal forward valid decides. The bench's unit-probe build checks both windows' row flags and fails on it; sign-off's mutant check builds the bench without probes and counts it as a survivor where it draws it.
+     - ``make bench-probes``, ``make bench-probes-case``, ``make unit-bench-window-case``

@@ -272,6 +272,11 @@ The APB slave runs on ``apb_pclk`` in functional mode. In test mode ``fme_clock_
 
 The two clock domains meet only in the APB handshake (request, acknowledge, reset states) and in the held address, write data and read data, which are stable whenever the other side samples them. Each single-bit crossing goes through an ``fme_sync`` two-flop synchronizer. The constraints bound every crossing with a maximum delay of one period of the faster clock, which keeps the held data stable for at least the two synchronizer cycles that follow.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+Routed repair aims at a setup slack of 0.2 ns at the slow corner, because the base's slack must cover what the delivered layout loses after it. The metal fill, taken as grounded metal by the fill bound, takes 0.147 ns from release 2.0's worst path (run R45), and the nets that a metal-only change reroutes take 0.033 ns (release 2.0's change), 0.18 ns in all, which is rounded up. Hold is repaired with a margin of 0.15 ns at placement and after routing, because hold into the SRAM inputs is tight and the extracted loads of long nets come out up to half again over the global-route estimate.
+
 Verification
 ------------
 
@@ -300,6 +305,8 @@ The testbench sees only the ports and checks every result field against the refe
      - release 1.4 bench only: ``DIRECT_OFF`` read back with the scale factor, set before MBs in which the direct mode has the least cost, set and cleared while an MB runs and as an MB starts, with unavailable direct pairs and ``DIRECT_ERRORS`` counting, and across each reset; each fallback mode must replace the direct mode in at least two MBs
 
 The review table (design review page) names the run that covers each finding. Gate-level runs of every bench run, from random start states, are part of sign-off.
+
+Built with ``FME_UNIT_PROBES`` defined, the testbench also reads the input valid of each datapath unit and the row flags of both windows through the hierarchy, which only the RTL has. It then checks in every cycle that the two windows' flags agree, that they are low in a core reset, that ``out_valid`` covers whole slots and that ``out_new`` marks the first cycle of every row and is never high without ``out_valid``. ``make bench-probes`` runs every bench run in this build. The runs that sign-off makes, on the RTL, the netlists and its mutants, are built without the probes. A backward window whose second valid register is held at 1 changes no port, because the backward valid meets the forward path only in the averager's pair valid, which the equal forward valid decides. Only this build (``make bench-probes-case``) and the window's unit testbench catch it, and sign-off's mutant check counts it as a survivor where it draws it.
 
 The slot schedule bounds how often the cost arrays can take new data, even under the power virus. The vertical pass of the bicubic filter has four taps, so it gives its first output row only with the fourth footprint row, and the first three of the 19 rows of a slot reach neither cost array. At W = 8 each row is held for two cycles, so every 38-cycle slot opens with 6 cycles in which the arrays take nothing, and they take new data in at most 32 of every 38 cycles (84.2%). The virus's half-sample window lasts 148 cycles, 3.9 slots, so it holds three or four slot openings and the arrays take new data in 124 to 130 of its cycles. The bench measures 128 of 148 (86.5%), three whole openings and two cycles of a fourth.
 
@@ -379,6 +386,17 @@ Global routing of the final layout of release 1.2 leaves 6 gcell edges one track
 The global-routing adjustments stay as derived above; they are not lowered to reach zero, since their purpose is the detailed router's margin, and the detailed router finishes the final layout with no violation.
 
 The lowest banks, F0 and B0, face the top rows of the bays, which hold their capture registers and repeaters like a channel's open rows but without a blockage, since the bay's own logic lies there. The blocked channel rows keep their rails and via stacks, so the fill's decap cells there are joined to the grid. The clock tree, the scan chains and the read and write paths of every bank, the farthest included, are timed by the sign-off run like every other path.
+
+South-west band
+~~~~~~~~~~~~~~~
+
+The spine's north part cannot hold both interpolators, which take 0.43 mm2 of cells, so the placer puts the forward rotator and interpolator in the west bay under the forward stack and the backward ones in the spine. Nothing held the forward interpolator north of the current-MB row, and on release 2.0's placement 4,371 of its 16,016 cells (63,300 um2) lay in the south band west of and under ``u_cur_left``. Its slowest paths then ran stage-to-stage nets round the SRAM's west end (run R46), where the listed overflow also lay.
+
+The band from 100 um above the core's south edge, which keeps the rows of the boundary registers and skid buffers free, up to the row's north halo, and west of the centre gap, is held to 30% density by a partial blockage. That is the density of the band's own logic there on release 2.0's placement (60,000 um2 in 0.21 mm2 of rows). Global placement still leaves some 2,500 interpolator cells in the band. Right after it, each of them is moved north, as far above the row's open rows (40 um above the halo, for the capture registers of the current-MB SRAMs) as it lay below them, so that the moved cells keep their spread. The blockage is then removed, since it only steers global placement. Kept through repair and legalization, it pushed the repair's buffers on the reset net of the current-MB write-data registers out of the band, and one chain of 52 buffers zigzagged between the row's open rows and the port rows (-0.36 ns of recovery slack, run R48). The scan chains are stitched and the cells legalized after that.
+
+An interpolator's cells are its registers and clock gates, which keep the unit's name, and the logic in their fan-in whose every load lies in the unit, back to the rotator's registers. The floorplan check finds them so and fails on any of them south of the row's north halo, at global and at detailed placement.
+
+Placement regions served worse (run R48). The placer keeps other cells out of a region, so one over everything north of the row pushed them all south, and a fence of the west bay for the forward interpolator cost 0.6 to 0.75 ns at the routed stage, because it took the open rows of the current-MB SRAMs and, with those kept, pushed the forward rotator out of the bay.
 
 Pins
 ~~~~
@@ -535,7 +553,7 @@ Every gate input and every flip-flop data input is tied to an ``sg13g2_tielo``, 
 
 A change joins a spare gate by connecting its inputs and output to the nets of the change and leaving its tie cell with fewer loads. A spare flop in the domain of its cluster needs only its data input and output joined. For a register on a gated clock its clock pin moves to a leaf net of that gate's tree, and for a register without reset its reset pin moves to a tie-high net of a neighbouring register. A spare flop stays in its place in its chain, so the chains keep their lengths. A spare that moves to another clock tree shifts between two trees, and sign-off's shift mode times that hop like any other. A register on the APB clock takes a flop of an APB cluster, because a core flop moved onto the APB tree would shift between two trees at both of its chain neighbours.
 
-A new load never takes a net past the Liberty fanout limit of eight. It joins the copy of the net (the net itself, a net behind one of its buffers, a leaf of the same clock gate's tree or another tie of the same level) that has a free load and lies nearest, and where every copy is full and the net comes from an inverter, a spare inverter rebuilds it from the inverter's input. A hold miss on a new path is repaired with spare buffers on the path's data pin.
+A new load never takes a net past the Liberty fanout limit of eight. It joins the copy of the net (the net itself, a net behind one of its buffers, a leaf of the same clock gate's tree or another tie of the same level) that has a free load and lies nearest, and where every copy is full and the net comes from an inverter, a spare inverter rebuilds it from the inverter's input. Where every copy is full and the driver is no inverter, the load nearest the new pin moves behind a spare buffer on the net, so the net keeps its count and the buffer's net takes both pins. On release 2.2's base the write-data net of ``u_apb.data_hold[0]`` was full, and one spare buffer split it. The change finds a register's hold and load terms behind the hold buffers that repair may put in front of its data input, as it did at ``u_apb.read_reg[15]`` on that base. A hold miss on a new path is repaired with spare buffers on the path's data pin.
 
 Sign-off needs no entry for the spares. A spare gate's inputs are driven by tie cells and its output drives no net, so it makes no unread input, constant output or badly driven net, and a spare flip-flop is a clocked, reset and scanned register whose data input is tied low. Equivalence compares registers by their next state from matching start states, and a spare flop, which feeds nothing but the next flop's scan input, does not reach any output in functional mode.
 
@@ -680,6 +698,23 @@ Window and rotator
 ~~~~~~~~~~~~~~~~~~
 
 At W = 8 a row is read once and held for two cycles. The window's transport register and both rotator stages loaded again in the second cycle with the data they held. The transport register now loads only in the cycle after a capture, and the window tells the rotator which valid cycles bring a new row (``out_new``, ``in_new``), so that both rotator stages load once per row and hold it for the second cycle. Their outputs are as before in every valid cycle.
+
+Both windows take the sequencer's read and valid in the same cycle, so their row flags are equal in every cycle. A flag leaves the window four clock edges after the sequencer's address cycle: the bank address register, the SRAM read, the capture at the bank pins and the transport register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - high
+     - low
+   * - ``out_valid``
+     - four edges after each cycle in which the sequencer's valid is high, 19 x (16 / W) cycles for each slot, back to back where slots follow each other
+     - in a core reset, and from its release until the first row of a slot reaches the transport register
+   * - ``out_new``
+     - in the first valid cycle of each row
+     - in the second cycle of a row at W = 8, and whenever ``out_valid`` is low
+
+The rotator passes ``out_valid`` on two edges later. The interpolator shifts its line buffer on the sequencer's shift tag, which is the same valid six edges later, and loads its stages on its own valid.
 
 Skid buffers
 ~~~~~~~~~~~~

@@ -497,6 +497,26 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0 (main, extra and density rules)
      - 1.219
      - `r47_release_21`_
+   * - R48 placement trials for the interpolators, repair margins
+     - ec68c01
+     - eleven routed trials; a partial blockage over the south-west band, removed after global placement, with the interpolator stragglers moved north, kept
+     - +0.926 (routed-layout ECO's reading of the kept trial; release 2.0's base +0.182)
+     - 0
+     - +0.158
+     - 4 to 13 edges, one track each
+     - -
+     - -
+     - `r48_interpolator_placement`_
+   * - R49 release 2.2 closing runs
+     - ec68c01
+     - new base with rounds, change and fill; base SIGNOFF PASS 29 (record), change 30 of 30 with drc apart 3 of 3
+     - +0.767 (change +0.761)
+     - 0
+     - +0.098
+     - 11 tracks on 10 edges
+     - 0 (main, extra and density rules)
+     - 1.214
+     - `r49_closing_22`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -543,3 +563,5 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r45_release_20: r45_release_20.rst
 .. _r46_handoff_checks: r46_handoff_checks.rst
 .. _r47_release_21: r47_release_21.rst
+.. _r48_interpolator_placement: r48_interpolator_placement.rst
+.. _r49_closing_22: r49_closing_22.rst
