@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Abakan-FME is hardened as one flat macro, ``abakan_fme``, with its ten SRAMs inside. This page describes release 2.1 (commit ``cf8c7fd``, release run R47), which carries the layout of release 2.0: a new base with lower power from the same outline, pins and supply taps as releases 1.3 to 1.5, with the metal-only change ``DIRECT_OFF`` (``FRACTION`` bit 16) of release 1.4 made again on it and metal fill in its GDS. Its views are those of release 2.0, and you can swap it for release 1.5 without a change to the chip's floorplan or grid. Release 2.1 adds the current-density check of the grid, the instance classes and the worst paths. You place it beside the integer-search and fetch neighbour, with its long south edge toward that neighbour, and feed its supply from the chip trunk along its north edge. This page lists what the chip has to provide and what it gets.
+Abakan-FME is hardened as one flat macro, ``abakan_fme``, with its ten SRAMs inside. This page describes release 2.2 (commit ``68743a2``, release run R50): a new base from the RTL of releases 2.0 and 2.1, with the interpolators held north of the current-MB row for setup margin, on the same outline, pins and supply taps as releases 1.3 to 2.1, with the metal-only change ``DIRECT_OFF`` (``FRACTION`` bit 16) of release 1.4 made again on it and metal fill in its GDS. You can swap it for release 2.1 or 1.5 without a change to the chip's floorplan or grid, but its views are new and replace release 2.1's. You place it beside the integer-search and fetch neighbour, with its long south edge toward that neighbour, and feed its supply from the chip trunk along its north edge. This page lists what the chip has to provide and what it gets.
 
 Build configuration
 -------------------
@@ -101,7 +101,7 @@ The GDS carries floating metal fill on every metal layer, on the kit's filler da
 
 Keep the chip's metal fill off the block. Its metal layers already meet their rules, and more fill would add capacitance that the timing below does not allow for. From release 2.0 the rows carry decap cells in every gap of four sites or more, so Activ meets its global rule inside the block and the chip's Activ fill may leave the block alone as well. The fill holds no Activ or GatPoly.
 
-The fill adds capacitance that the delivered SPEF leaves out. With every fill shape taken as grounded metal, which loads a wire more than floating fill does, the total net capacitance rises by 8.2%, setup slack at the slow corner falls from +0.235 ns to +0.088 ns, the worst hold slack (scan shift, fast corner) from +0.133 ns to +0.103 ns, and the virus power by 1.1% (run R45, ``make fill-bound``). Every limit is still met, so the SPEF without fill can be used for the chip's timing, with those figures as the fill's margin.
+The fill adds capacitance that the delivered SPEF leaves out. With every fill shape taken as grounded metal, which loads a wire more than floating fill does, the total net capacitance rises, setup slack at the slow corner falls from +0.761 ns to +0.702 ns, the worst hold slack (scan shift, fast corner) from +0.098 ns to +0.074 ns, and the virus power rises by 1.1% (run R50, ``make fill-bound``). The rise of capacitance is 8.1%. Every limit is still met, so the SPEF without fill can be used for the chip's timing, with those figures as the fill's margin.
 
 Supply
 ------
@@ -118,19 +118,19 @@ The only supply pins are the ten TopMetal2 taps on the north edge, each 20 um wi
    * - ``VDD``
      - 244.08, 732.23, 1,220.39, 1,708.54, 2,196.69
      - 1,439.84 to 1,445.84
-     - 25.9, 26.2, 41.4, 25.1, 23.7 (142.3 in all)
+     - 25.0, 26.1, 42.3, 24.8, 23.6 (141.9 in all)
    * - ``VSS``
      - 244.08, 732.23, 1,220.39, 1,708.54, 2,196.69
      - 1,430.84 to 1,436.84
-     - 24.3, 24.6, 41.9, 28.0, 23.6 (142.3 in all)
+     - 23.6, 24.5, 42.6, 27.7, 23.4 (141.8 in all)
 
-The tap currents come from the grid analysis of ``make grid-em`` at 170.7 mW, 1.25 times the timed virus power with glitches (run R47, release 2.1). At one MB per 560 cycles (95.1 mW) the taps carry 79.2 mA per rail, 12.8 to 23.8 mA each. The middle tap carries the most, because a TopVia2 array lies under it.
+The tap currents come from the grid analysis of ``make grid-em`` at 1.25 times the timed virus power with glitches (run R50, release 2.2). The middle tap carries the most, because a TopVia2 array lies under it.
 
-Every piece of the block's grid carries at most 0.225 of the kit's average current density at that power (the north bar beside the middle tap), and the rails, straps, via arrays and SRAM supply pins are each checked (specification, Current density). The chip trunk's wire into each tap must carry the tap's current by the same rules. The block's signal and clock nets are not checked for current density, because the kit gives no RMS or peak limit.
+Every piece of the block's grid carries at most 0.234 of the kit's average current density at that power (the north bar beside the middle tap), and the rails, straps, via arrays and SRAM supply pins are each checked (specification, Current density). The chip trunk's wire into each tap must carry the tap's current by the same rules. The block's signal and clock nets are not checked for current density, because the kit gives no RMS or peak limit.
 
-The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. In sign-off's run without glitches the block's worst drop at virus power is 0.857% on VDD (10.3 mV) and 0.798% on VSS (9.6 mV), so 1.071% and 0.997% at 1.25 times that power (run R45, release 2.0). The timed figures of the Power section are larger and set the chip's share.
+The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. In sign-off's run without glitches the block's worst drop at virus power is 0.935% on VDD (11.2 mV) and 0.714% on VSS (8.6 mV), so 1.169% and 0.893% at 1.25 times that power (run R50, release 2.2). The timed figures of the Power section are larger and set the chip's share.
 
-The block holds about 2.7 nF of decap cells, spread over its rows (10,631 ``sg13g2_decap_4`` and 71,456 ``sg13g2_decap_8``, release 2.0, run R46), and no other decoupling capacitor. Its dynamic supply noise is not analysed, so plan the chip's decoupling at the north taps for the block's switching current.
+The block holds about 2.7 nF of decap cells, spread over its rows (82,370 decap cells in release 2.2, run R50, against 82,087 in release 2.0), and no other decoupling capacitor. Its dynamic supply noise is not analysed, so plan the chip's decoupling at the north taps for the block's switching current.
 
 Power
 -----
@@ -143,25 +143,25 @@ Power
      - standard cells
      - SRAMs
    * - one MB per 560 cycles, the encoder's rate, with glitches
-     - 95.0 mW
-     - 75.4 mW
-     - 19.6 mW
+     - 94.8 mW
+     - 75.0 mW
+     - 19.7 mW
    * - sustained workload, one MB every 455 cycles, with glitches
-     - 114.0 mW
-     - 89.8 mW
-     - 24.2 mW
+     - 113.7 mW
+     - 89.4 mW
+     - 24.3 mW
    * - power virus, half-sample window, with glitches
-     - 136.5 mW
-     - 99.9 mW
-     - 36.6 mW
+     - 136.2 mW
+     - 99.4 mW
+     - 36.8 mW
    * - power virus, half-sample window, without glitches (sign-off)
-     - 122.1 mW
-     - 84.9 mW
-     - 37.2 mW
+     - 121.7 mW
+     - 84.6 mW
+     - 37.1 mW
 
-Use the first row as the block's power. It comes from a timed simulation of the final netlist of release 2.0 with the layout's delays at the typical corner (1.2 V, 25 C), so glitches count (``make timed-power``, runs R45 and R47, with equal figures): one steady-state MB of the sustained workload, 455 cycles, and 105 idle cycles at the power measured after the row's last result (12.8 mW of standard cells, the clock tree and the registers clocked every cycle). The parasitics hold no metal fill, which adds about 1.1% (``make fill-bound``). The SRAMs' figures come from their Liberty tables, without internal timing. Release 1.5 drew 107.4 mW of standard-cell power on the sustained MB with glitches (run R40), release 2.0 draws 89.8 mW.
+Use the first row as the block's power. It comes from a timed simulation of the final netlist of release 2.2 with the layout's delays at the typical corner (1.2 V, 25 C), so glitches count (``make timed-power``, run R50): one steady-state MB of the sustained workload, 455 cycles, and 105 idle cycles at the power measured after the row's last result (13.0 mW of standard cells, the clock tree and the registers clocked every cycle). The parasitics hold no metal fill, which adds about 1.1% (``make fill-bound``). The SRAMs' figures come from their Liberty tables, without internal timing. Release 1.5 drew 107.4 mW of standard-cell power on the sustained MB with glitches (run R40), release 2.0 and 2.1 drew 89.8 mW, release 2.2 draws 89.4 mW.
 
-The static drop at 1.25 times the timed virus power is 1.225% on VDD (14.7 mV) and 1.133% on VSS (13.6 mV), and at 1.25 times sign-off's virus power without glitches 1.071% and 0.997% (runs R45 and R47). Size the chip's share of the supply budget from the timed figures: the block takes 61% of the 2% on VDD and 57% on VSS, which leaves 0.775% (9.3 mV) and 0.867% (10.4 mV) at 1.25 times virus power for the chip's grid between the trunk and the taps.
+The static drop at 1.25 times the timed virus power is 1.389% on VDD (16.7 mV) and 1.029% on VSS (12.4 mV), and at 1.25 times sign-off's virus power without glitches 1.169% and 0.893% (run R50). Size the chip's share of the supply budget from the timed figures: the block takes 69% of the 2% on VDD and 51% on VSS, which leaves 0.611% (7.3 mV) and 0.971% (11.7 mV) at 1.25 times virus power for the chip's grid between the trunk and the taps. Release 2.1 left 0.775% on VDD, so a chip sized for it must be checked again.
 
 Clocks and timing budgets
 -------------------------
