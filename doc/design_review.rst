@@ -382,7 +382,7 @@ The plan was reviewed against the requirements before the RTL was written, and a
      - Power revision: the plan did not say what steers the kept-row loads; with ``column_half_1`` both halves of row 2 would land in one half's register.
      - minor
      - The kept rows load under ``half_1``, which changes every cycle; only the column stage's multiplexers take ``column_half_1``.
-     - ``make unit-benches`` (cost array at W = 8 and 16) and the locked bench, ``test=edge`` stripe rows included
+     - ``make unit-benches`` (cost array at W = 8 and 16) and the top-level bench, ``test=edge`` stripe rows included
    * - R75
      - Power revision: 96.7 mW is 9.99% under 107.43 mW, not 10%.
      - minor

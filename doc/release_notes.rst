@@ -1,9 +1,75 @@
 Release notes
 =============
 
-Releases 1.0 to 1.5 are built from the frozen RTL of commit ``fcffd8e`` at a filter width of 8 and on the locked outline. Release 1.3 is the base for their metal-only changes, so releases 1.4 and 1.5 keep its base layers and add the patch of release 1.4 to the frozen RTL. Release 2.0 is a new base from the RTL of commit ``ec68c01``, on the same outline, with the change of release 1.4 made again on it, and release 2.1 carries its layout unchanged. Each release can still be rebuilt from its own commit with ``make signoff``. The runs named below are listed in Runs, each with its record.
+Releases 1.0 to 1.5 are built from the frozen RTL of commit ``fcffd8e`` at a filter width of 8 and on the locked outline. Release 1.3 is the base for their metal-only changes, so releases 1.4 and 1.5 keep its base layers and add the patch of release 1.4 to the frozen RTL. Release 2.0 is a new base from the RTL of commit ``ec68c01``, on the same outline, with the change of release 1.4 made again on it, and release 2.1 carries its layout unchanged. Release 2.2 is a new base from the same RTL with the interpolators held north of the current-MB row, and the change made again on it. Each release can still be rebuilt from its own commit with ``make signoff``. The runs named below are listed in Runs, each with its record.
 
 Two rows of ``signoff/pending`` stay open in every release. The global router leaves an overflow (``route_overflow``), while the detailed route is clean. The cost arrays take new data in 128 of the 148 cycles of the virus window (``virus_activity``), because each candidate slot opens with three filter rows that give them nothing (R13). In every release the instance count is also 1.8 times the planned 32,000, because each interpolator takes about 15,700 cells after synthesis (R01).
+
+Release 2.2
+-----------
+
+Commit ``68743a2``, with the instance-class script fixed in ``0b3e896``. The placement trials are run R48, the new base and closing runs R49 and the release run R50.
+
+Release 2.2 is a new base from the frozen RTL of commit ``ec68c01``, on the outline, pins, floorplan, grid, spare-cell rules, constraints and limits of release 2.1, with more setup margin. Run R46 traced release 2.1's worst paths to the forward interpolator, whose column logic lay on both sides of the current-MB SRAM ``u_cur_left``. The layout now keeps both interpolators north of that row (specification, South-west band):
+
+- A partial blockage at 30% over the south band west of the centre gap steers global placement, and is removed after it.
+- The interpolator cells that global placement still leaves south of the row are moved north before the chains are stitched.
+- The floorplan check fails on any interpolator cell south of the row's north halo.
+
+Placement regions were tried first and lost 0.6 to 0.75 ns, because the placer keeps other cells out of a region (R48). Routed repair now keeps a setup margin of 0.2 ns, the fill bound's and the change's losses after the base (specification, Repair margins). On the new base the worst path lies above it. The change stage splits a full net with a spare buffer where its driver is no inverter, and finds a register's terms behind hold buffers, both of which the new base needed. The top-level bench's unit-probe build checks the windows' row flags, which catches the backward-window mutant that no port shows (``make bench-probes``).
+
+.. list-table:: Release 2.2 against release 2.1
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 2.2
+     - run
+   * - setup, slow corner, delivered layout; with the fill as grounded metal
+     - +0.235 ns; +0.088 ns
+     - +0.761 ns; +0.702 ns
+     - R47, R50
+   * - hold, worst (shift, fast corner); with the fill as grounded metal
+     - +0.133 ns; +0.103 ns
+     - +0.098 ns; +0.074 ns
+     - R47, R50
+   * - interpolator cells south of the current-MB row
+     - 4,371
+     - 0
+     - R48, R49
+   * - global-route overflow
+     - 4 tracks on 3 edges
+     - 11 tracks on 10 edges
+     - R44, R49
+   * - drop at 1.25 times sign-off's virus power, VDD and VSS
+     - 1.071%, 0.997%
+     - 1.169%, 0.893%
+     - R47, R50
+   * - drop at 1.25 times the timed virus power, VDD and VSS
+     - 1.225%, 1.133%
+     - 1.389%, 1.029%
+     - R47, R50
+   * - sustained-MB standard-cell power with glitches (target 96.68 mW)
+     - 89.81 mW
+     - 89.35 mW
+     - R47, R50
+   * - grid current density, worst piece against its limit
+     - 0.225
+     - 0.234
+     - R47, R50
+   * - hot tiles left on the final drop map, worst drop at virus power
+     - 81, 10.29 mV
+     - 62, 11.22 mV
+     - R47, R50
+   * - standard cells, synthesized and final
+     - 56,479 and 73,189
+     - 56,479 and 72,445
+     - R47, R50
+
+
+The release run R50 ran ``make signoff`` from a clean clone, alone on the machine until its last steps: 60 steps passed and 3 failed, the two pending rows and the instance classes, whose script had no class for the 498 cells that timing repair wrote anew (``remap*``). Commit ``0b3e896`` adds the class, and the step then passed on the same build. Both release runs passed (29 and 31 checks); they were started beside the last steps of ``make signoff``, because the machine ran 1.4 to 2 times slower than in R47 and both would not otherwise have ended in the session.
+
+Still open in release 2.2: the two pending rows, the overflow now 11 tracks on 10 edges away from the current-MB row; hold at the fast corner of +0.098 ns, less than release 2.1's +0.133 ns; the timed drop of 1.389% on VDD, above release 2.1's 1.225% and still under 2%; 62 tiles on the final drop map without a local fix; the instance count; the fill bounded only as grounded metal; the glitch figures' limits; dynamic supply noise; and the backward-window mutant, which no port shows and which sign-off's mutant check therefore counts as a survivor.
 
 Release 2.1
 -----------

@@ -517,6 +517,16 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0 (main, extra and density rules)
      - 1.214
      - `r49_closing_22`_
+   * - R50 release 2.2, clean clone
+     - ec68c01 (flow at 68743a2)
+     - make signoff in one pass (60 passed, 3 failed: the two pending rows and the instance classes, fixed in 0b3e896); both release runs SIGNOFF PASS
+     - +0.761
+     - 0
+     - +0.098
+     - 11 tracks on 10 edges
+     - 0 (main, extra and density rules)
+     - 1.214
+     - `r50_release_22`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -565,3 +575,4 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r47_release_21: r47_release_21.rst
 .. _r48_interpolator_placement: r48_interpolator_placement.rst
 .. _r49_closing_22: r49_closing_22.rst
+.. _r50_release_22: r50_release_22.rst
