@@ -240,8 +240,8 @@ The plan was reviewed against the requirements before the RTL was written, and a
    * - R46
      - Spare cells: no chain lengths were given, and the spare flops change them.
      - minor
-     - The specification gives eight chains of 1,160 or 1,161 flops.
-     - ``make scan-shift`` on the layouts of runs R34 and R36
+     - The specification gives eight chains of 1,188 or 1,189 flops.
+     - ``make scan-shift`` on the layouts of runs R34 and R36, and of the release run R50
    * - R47
      - Spare cells: one XOR a cluster cannot build a new multi-bit comparison.
      - minor

@@ -206,7 +206,7 @@ Each port is driven from, or drives, a register inside the block, with one buffe
 Resets and stream start
 -----------------------
 
-``rst_n`` and ``apb_presetn`` are asserted asynchronously and released inside the block through synchronizers, so you may release them at any time. Each must be held for at least 100 ns. While ``rst_n`` is asserted every ready output is low and no transfer is taken, and APB accesses end with ``apb_pslverr``.
+``rst_n`` and ``apb_presetn`` are asserted asynchronously and released inside the block through synchronizers, so you may release them at any time. Each must be held for at least 100 ns at the rated clocks, or four cycles of each clock if either runs slower. While ``rst_n`` is asserted every ready output is low and no transfer is taken, and APB accesses started in that time end with ``apb_pslverr`` (the interface, Resets, gives the outcome of an access in progress).
 
 The streams carry no framing. After a core reset the block expects the first descriptor to be MB 0 of an MB row, the refill streams to start with a row load and the source stream to start with the first row of that MB. Reset the integer-search and fetch neighbour together with this block, so that both start at a row.
 
@@ -220,7 +220,7 @@ Settings
 Test
 ----
 
-``test_mode`` high clocks the APB-domain registers from ``clk`` and bypasses the reset synchronizers, and ``scan_en`` high shifts eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at up to 25 MHz. The chains hold 1,160 or 1,161 flops each (9,285 in all, 80 spare flops among them), stitched by place, and each starts and ends on a ``clk`` flop. ``scan_out`` is gated by ``test_mode`` and reads 0 in functional mode. Every clock gate is transparent while ``scan_en`` is high. Hold both low in functional mode. The SRAMs' BIST ports are tied off inside the block.
+``test_mode`` high clocks the APB-domain registers from ``clk`` and bypasses the reset synchronizers, and ``scan_en`` high shifts eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at up to 25 MHz. The chains hold 1,188 or 1,189 flops each (9,505 in all, 80 spare flops among them), stitched by place, and each starts and ends on a ``clk`` flop. ``scan_out`` is gated by ``test_mode`` and reads 0 in functional mode. Every clock gate is transparent while ``scan_en`` is high. Hold both low in functional mode. The SRAMs' BIST ports are tied off inside the block.
 
 Spare cells
 -----------

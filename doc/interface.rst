@@ -6,7 +6,7 @@ Abakan-FME is the fractional motion estimation block of the B-picture path. For 
 Ports
 -----
 
-Every port is registered at the boundary. Each valid/ready input passes through a two-entry skid buffer, so every ready output is a register output. A transfer takes place in a ``clk`` cycle in which both valid and ready are high. Valid must not depend on ready. Bus bits are numbered LSB first.
+Every port is registered at the boundary. Each valid/ready input passes through a two-entry skid buffer, so every ready output is a register output. A transfer takes place in a ``clk`` cycle in which both valid and ready are high. Valid must not depend on ready. ``res_valid`` and ``res_data`` stay unchanged from the cycle in which ``res_valid`` rises until the transfer. An input's valid may fall before its transfer, and that beat is then not taken. Bus bits are numbered LSB first.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,7 @@ Each reference window holds 128 columns by 64 rows and is kept as a circular buf
 Source beats
 ------------
 
-A source beat carries one 16-sample row of an MB, and an MB takes 16 beats, row 0 first. The block keeps the MB being scored and the next MB in two slots, so the beats of MB k+1 can be sent while MB k is scored. Beats beyond that wait in the skid buffer with ``src_ready`` low.
+A source beat carries one 16-sample row of an MB, and an MB takes 16 beats, row 0 first. The block keeps the MB being scored and the next MB in two slots, so the beats of MB k+1 can be sent while MB k is scored. A slot is freed by the last read of its MB's source rows, so a block stopped at an MB boundary holds the next two MBs. Beats beyond that wait in the skid buffer with ``src_ready`` low.
 
 Descriptor beats
 ----------------
@@ -279,7 +279,7 @@ The registers sit in the ``clk`` domain and are reached through APB. Every regis
      - ``STATUS``
      - read only
      - 0
-     - 0 an MB is being scored; 1 the window waits for or takes a row load; 7:4 phase of the MB schedule (0 idle, 1 MB start, 2 direct pair, 3 half-sample step, 4 first turnaround, 5 quarter-sample step, 6 second turnaround, 7 interpolated pair, 8 decision and result); 15:8 index of the current or next MB in its row
+     - 0 an MB is being scored; 1 the window waits for or takes a row load; 7:4 phase of the MB schedule (0 idle, 1 MB start, 2 direct pair, 3 half-sample step, 4 first turnaround, 5 quarter-sample step, 6 second turnaround, 7 interpolated pair, 8 decision and result); 15:8 index in its row of the MB in phases 1 to 7, and of the next MB in phases 8 and 0 (at filter width W = 16 already in the last cycle of phase 7)
    * - 0x014
      - ``DIRECT_ERRORS``
      - read, write clears
@@ -306,9 +306,9 @@ The registers sit in the ``clk`` domain and are reached through APB. Every regis
      - 0
      - 7:0 cycles from the last reference-row read of the half-sample step to the first read of the quarter-sample step, in the last MB
 
-A phase of ``STATUS`` starts in the cycle of its first bank read, and each turnaround and the decision start in the cycle after the last read of the step before. Phase 1 runs from the MB start to the first read of the direct pair, and phase 8 ends when the result enters the output queue. Bit 1 is high while either window waits for or takes its row load, from reset or from the last read of a row's last MB until the 896th beat is written.
+A phase of ``STATUS`` starts in the cycle of its first bank read, and each turnaround and the decision start in the cycle after the last read of the step before. Phase 1 is shown from the cycle after the cycle in which the MB starts, also when the MB before it is still in phase 8, and lasts until the first read of the direct pair. Phase 8 ends when the result enters the output queue, or earlier when phase 1 of the next MB is shown. Bit 1 is high while either window waits for or takes its row load, from reset, or from the first cycle of phase 8 of a row's last MB (its second cycle at W = 8), until the 896th beat is written.
 
-An access to any other address goes through the handshake like any other, completes with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register is ignored without an error. A write to a counter that clears clears it whatever the data.
+An access to any other address goes through the handshake like any other, completes with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register is ignored without an error. A write to a counter that clears clears it whatever the data. An MB counts its events (``DIRECT_ERRORS``, ``CLAMP_COUNT`` and ``ROW_ERRORS``) in one cycle between its start and its result entering the output queue. The cycle within that span is free.
 
 ``FRACTION`` bit 16, ``DIRECT_OFF``, takes the direct mode out of the decision. An MB that starts with it set chooses the least of the forward, backward and interpolated costs, with ties to the lower mode code, so ``mode`` is never 3 and the vector fields hold the refined vectors. The direct pair is still formed and scored, so ``direct_cost``, ``direct_unavailable`` and ``DIRECT_ERRORS`` report exactly as with the bit clear. With the bit clear every result is the same as in release 1.2, bit for bit. The bit was added in release 1.4 by a change in metal only; in releases 1.0 to 1.3 it is not written and reads as 0.
 
@@ -317,7 +317,7 @@ An access to any other address goes through the handshake like any other, comple
 APB access
 ----------
 
-The APB side is an APB3 slave in the ``apb_pclk`` domain. It captures ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` in the setup phase and passes the access to the core through a four-phase request and acknowledge handshake with two-flop synchronizers. The access phase holds ``apb_pready`` low until the acknowledge has come back. It takes 4 to 6 cycles of ``apb_pclk`` for a single access and up to 9 for an access that follows the previous one at once, because the handshake must first return to idle. The first access after an APB reset can take up to 10 cycles while the core's state crosses to the APB side. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is high, and ``apb_prdata`` is 0 otherwise. The core carries out the access in the ``clk`` cycle in which it accepts the request, so a counter read and a counter event in the same cycle give the value before the event.
+The APB side is an APB3 slave in the ``apb_pclk`` domain. It captures ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` in the setup phase and passes the access to the core through a four-phase request and acknowledge handshake with two-flop synchronizers. The access phase holds ``apb_pready`` low until the acknowledge has come back. It takes 4 to 6 cycles of ``apb_pclk`` for a single access and up to 9 for an access that follows the previous one at once, because the handshake must first return to idle. A count runs from the setup phase to the cycle in which ``apb_pready`` is high, both included. The first access after an APB reset can take up to 10 cycles while the core's state crosses to the APB side. It is carried out normally when the core runs and ends with ``apb_pslverr`` when the core is in reset. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is high, and ``apb_prdata`` is 0 otherwise. The core carries out the access in the ``clk`` cycle in which it accepts the request, so a counter read and a counter event in the same cycle give the value before the event.
 
 An access completes at once (one wait state) with ``apb_pslverr`` high, reads 0 and changes nothing when the APB side sees the core in reset or has not yet seen it leave reset.
 
@@ -335,18 +335,18 @@ Each reset is asserted asynchronously and released synchronously in its own doma
      - minimum assertion
    * - ``rst_n``
      - the whole core: windows' control, source slots, sequencer, candidate unit, result queue, registers and counters, skid buffers. Every ready output is low from assertion until the second ``clk`` edge after release.
-     - accesses in progress or started while the core is in reset, or before the APB side has seen it leave reset, end with ``apb_pslverr``
+     - accesses started while the core is in reset, or before the APB side has seen it leave reset, end with ``apb_pslverr``. One in progress when ``rst_n`` asserts ends, normally or with ``apb_pslverr``. The APB side sees the core leave reset within three ``clk`` cycles and then three ``apb_pclk`` cycles of the release of ``rst_n``, and later accesses are carried out normally.
      - 100 ns
    * - ``apb_presetn``
      - the APB slave and its side of the handshake, except the held address and write data. ``apb_pready`` is low while it is asserted.
      - the request is cleared by the APB reset, and that is how the reset reaches the core: the core drops its acknowledge once the request is seen low, and accepts no request until it has seen the request low since its own reset
      - 100 ns
 
-100 ns covers four cycles of the slower ``apb_pclk`` and four of ``clk``, which is more than the three synchronizer stages of each side plus the three cycles the handshake needs to return to idle.
+100 ns covers four cycles of the slower ``apb_pclk`` and four of ``clk``, which is more than the three synchronizer stages of each side plus the three cycles the handshake needs to return to idle. Both clocks may run slower than rated, in any ratio. Each reset must then last at least four cycles of each clock, and the APB cycle counts hold at the rated clocks.
 
 The content of the reference windows and source SRAMs is not cleared. After a core reset the block expects every stream to restart at an MB-row start: the first descriptor is MB 0 of a row, the refill streams send a row load, and the source stream starts with the first row of that MB. The integer-search and fetch neighbours are reset with this block.
 
-An APB access that is in progress when either reset asserts may complete with its old read data, with an error, or not at all (``apb_pready`` stays low while ``apb_presetn`` is asserted). A write in progress may or may not take effect. No access after the reset is affected by the one before it. The core's read-data holding register takes no reset and stays stable from the acknowledge until the next request is accepted, so a read whose acknowledge was already sent completes with the value it read.
+An APB access that is in progress when ``rst_n`` asserts ends, normally or with an error. One in progress when ``apb_presetn`` asserts may end normally, with an error or not at all (``apb_pready`` stays low while ``apb_presetn`` is asserted). A write in progress at either reset may or may not take effect. No access after the reset is affected by the one before it. The core's read-data holding register takes no reset and stays stable from the acknowledge until the next request is accepted, so a read whose acknowledge was already sent completes with the value it read.
 
 Where requests meet
 -------------------

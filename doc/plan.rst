@@ -549,7 +549,7 @@ The mix follows the fixes this block is likely to need: a missed term in a decod
 
 Each cluster is placed as a row of cells, 77 um long, east of its site, and detailed placement legalizes the row beside the logic already there. Sites lie on a grid of 300 by 200 um over the core, offset by half a pitch from its edges. A site is dropped where any part of its row would lie on a macro, within 20 um of a macro's edge, on a placement blockage or in the rows of the current-MB SRAMs (20 um above and below them, across the core), so no spare lies in the blocked channel rows, the channel mouths, beside a stack's side or where the buses cross the current-MB row. These are the places that the hot-spot rules keep free of straps for the same reason. More clusters stand at the medians of equal slices, taken in x, of the registers of the control units, where a fix is most likely to land: two at the register file, two at the sequencer, three at the candidate unit, two at the result path and two at the APB slave. On the floorplan of release 1.2 that gives 30 grid sites and 10 unit sites (one of the sequencer's falls in the current-MB row and is dropped), 40 clusters of 640 spare cells (560 gates and 80 flip-flops), 1.1% of the 57,860 cells of the synthesized netlist.
 
-Every gate input and every flip-flop data input is tied to an ``sg13g2_tielo``, at most eight pins a tie cell, which is the Liberty fanout limit, and every gate output is left unconnected. A tied-low input holds each gate's output at a constant level, so the spares do not switch. The gates and the tie cells are kept out of the repairs (dont_touch), which would otherwise resize or remove cells that drive nothing. The gates and tie cells are joined to the supplies before they are kept out of the repairs, because a cell kept out takes no new connection. The spare flip-flops take the clock, reset and scan enable of an ungated core-clock register (the APB clusters' take those of an APB register), so the clock tree builder and the reset tree treat them as sinks like every other flop, and the stitcher puts them into the scan chains. They are not kept out of the repairs, because the tree builder must connect their clock pins. In the base each spare flop loads its tied data input in every cycle, so it holds 0, and it shifts like every other flop of its chain. With the 80 spare flops the 9,285 flops form eight chains of 1,160 or 1,161.
+Every gate input and every flip-flop data input is tied to an ``sg13g2_tielo``, at most eight pins a tie cell, which is the Liberty fanout limit, and every gate output is left unconnected. A tied-low input holds each gate's output at a constant level, so the spares do not switch. The gates and the tie cells are kept out of the repairs (dont_touch), which would otherwise resize or remove cells that drive nothing. The gates and tie cells are joined to the supplies before they are kept out of the repairs, because a cell kept out takes no new connection. The spare flip-flops take the clock, reset and scan enable of an ungated core-clock register (the APB clusters' take those of an APB register), so the clock tree builder and the reset tree treat them as sinks like every other flop, and the stitcher puts them into the scan chains. They are not kept out of the repairs, because the tree builder must connect their clock pins. In the base each spare flop loads its tied data input in every cycle, so it holds 0, and it shifts like every other flop of its chain. With the 80 spare flops the 9,505 flops form eight chains of 1,188 or 1,189.
 
 A change joins a spare gate by connecting its inputs and output to the nets of the change and leaving its tie cell with fewer loads. A spare flop in the domain of its cluster needs only its data input and output joined. For a register on a gated clock its clock pin moves to a leaf net of that gate's tree, and for a register without reset its reset pin moves to a tie-high net of a neighbouring register. A spare flop stays in its place in its chain, so the chains keep their lengths. A spare that moves to another clock tree shifts between two trees, and sign-off's shift mode times that hop like any other. A register on the APB clock takes a flop of an APB cluster, because a core flop moved onto the APB tree would shift between two trees at both of its chain neighbours.
 
