@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before the RTL was written, and a second set of cases was worked through the plan afterwards. Each finding below is a fault that a concrete case showed. The table gives the case, its severity, what the specification now says, and the bench run or flow run that covers it. Findings R23 to R28 come from a review of the grid change of release 1.1, findings R29 to R37 from a review of the floorplan change of release 1.2, findings R38 to R49 from a review of the spare cells of release 1.3 and the metal-only change of release 1.4, findings R50 to R61 from a review of the method of release 1.5 (the full rule deck, metal density and fill, and timed power), findings R62 to R67 from a reading of release 1.5 as it was delivered, findings R68 to R76 from a review of the power revision of release 2.0, each made from the specification and the change alone, and findings R77 to R81 from a reading of release 2.0 as it was delivered. Bench runs are named by their plusargs (``test=edge`` is the run started with ``+test=edge``).
+The plan was reviewed against the requirements before the RTL was written, and a second set of cases was worked through the plan afterwards. Each finding below is a fault that a concrete case showed. The table gives the case, its severity, what the specification now says, and the bench run or flow run that covers it. Findings R23 to R28 come from a review of the grid change of release 1.1, findings R29 to R37 from a review of the floorplan change of release 1.2, findings R38 to R49 from a review of the spare cells of release 1.3 and the metal-only change of release 1.4, findings R50 to R61 from a review of the method of release 1.5 (the full rule deck, metal density and fill, and timed power), findings R62 to R67 from a reading of release 1.5 as it was delivered, findings R68 to R76 from a review of the power revision of release 2.0, each made from the specification and the change alone, findings R77 to R81 from a reading of release 2.0 as it was delivered, findings R82 to R85 from a reading of release 2.1, and finding R86 from a reading of the supply taps of release 2.2. Bench runs are named by their plusargs (``test=edge`` is the run started with ``+test=edge``).
 
 .. list-table::
    :header-rows: 1
@@ -438,3 +438,8 @@ The plan was reviewed against the requirements before the RTL was written, and a
      - minor
      - It changes no port: the backward valid meets the forward path only in the averager's pair valid, which the equal forward valid decides. The bench's unit-probe build checks both windows' row flags and fails on it; sign-off's mutant check builds the bench without probes and counts it as a survivor where it draws it.
      - ``make bench-probes``, ``make bench-probes-case``, ``make unit-bench-window-case``
+   * - R86
+     - Releases 1.3 to 2.2: each VSS tap lay 3 um south of a VDD tap, on a VSS bar behind the VDD bar on the same top layer, so a chip wire on TopMetal2 from the trunk could reach no VSS tap without crossing VDD. The floorplan check counted the taps but never asked whether each could be reached.
+     - serious
+     - Ten taps alternate along the north edge, VDD westmost, each running from its own bar to the die edge; the VSS bar, now the outer one, is cut 3 um clear of each VDD tap (specification, Power grid). The floorplan check follows each tap straight north to the die edge on TopMetal2 and fails on metal of another net, and the hand-off check holds the abstract's supply pins to the ten alternating taps on the north edge.
+     - ``make ci-place``, ``make flow-check-cases`` (case ``floorplan_tap_behind_rail``), ``make handoff-check-cases`` (case ``abstract_tap_short_of_edge``), run R51

@@ -78,11 +78,13 @@ if {$mesh_offset < 10.0} {
 }
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 150.0 -offset $mesh_offset
 
-# Add the north bars that join the taps, VSS then VDD
-# The offset gives the centre line of the first bar, counted from the bottom of the core.
+# Add the north bars that join the taps, VDD then VSS
+# The offset gives the centre line of the first bar, counted from the bottom of the core. The
+# VDD bar stays whole, since VDD has the larger drop, and the taps script cuts the VSS bar where
+# the VDD taps pass through it to the die edge.
 set bar_width 6.0
 add_pdn_stripe -grid core -layer TopMetal2 -width $bar_width -spacing 3.0 -pitch 100.0 \
-  -number_of_straps 1 -offset [expr {$core_height + 2.0 + $bar_width / 2}] -starts_with GROUND \
+  -number_of_straps 1 -offset [expr {$core_height + 2.0 + $bar_width / 2}] -starts_with POWER \
   -allow_out_of_core
 
 # Join the layers

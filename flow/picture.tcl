@@ -22,6 +22,14 @@ if {$routed} {
   save_image -width 1600 -display_option {{Instances/Physical/*} false} -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} -display_option {{Layers/TopMetal1} false} \
     -display_option {{Layers/TopMetal2} false} $images/routed.png
+
+  # Save the supply taps and bars at the west end of the north edge
+  set top [expr {[[[ord::get_db_block] getDieArea] yMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  save_image -area [list 60 [expr {$top - 40}] 700 $top] -width 1600 -display_option {{Layers/*} false} \
+    -display_option {{Layers/TopMetal1} true} -display_option {{Layers/TopVia2} true} \
+    -display_option {{Layers/TopMetal2} true} -display_option {{Instances/*} false} \
+    -display_option {{Nets/Signal} false} -display_option {{Nets/Power} true} \
+    -display_option {{Nets/Ground} true} $images/taps.png
 } else {
   # Save the cells and macros without wires
   save_image -width 1600 -display_option {{Nets/*} false} $images/placed.png

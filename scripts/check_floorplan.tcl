@@ -469,6 +469,58 @@ foreach net_name {VDD VSS} {
   verdict [expr {$taps == 5 && $others == 0}] "five $net_name taps on TopMetal2 at the north edge, no other pins ($taps, $others)"
 }
 
+# Supply taps: each reaches the north die edge on TopMetal2, straight up, past no metal of another net
+# The chip trunk runs north of the block on TopMetal2, the top metal, so a tap behind the other
+# rail's metal cannot be joined.
+set die_top [[$block getDieArea] yMax]
+set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
+set metal2_shapes {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $top_metal2 && [$box yMax] > [$core yMax]} {
+        lappend metal2_shapes [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box getTechLayer] eq $top_metal2} {
+        lappend metal2_shapes [list [[$bterm getNet] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  set blocked {}
+  set tap_count 0
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] ne $top_metal2} {
+          continue
+        }
+        incr tap_count
+        set x1 [$box xMin]
+        set x2 [$box xMax]
+        set y1 [$box yMin]
+        foreach shape $metal2_shapes {
+          lassign $shape other sx1 sy1 sx2 sy2
+          if {$other ne $net_name && $sx1 <= $x2 && $sx2 >= $x1 && $sy2 >= $y1 && $sy1 <= $die_top} {
+            lappend blocked [format "%s tap at %.2f um behind %s" $net_name [um [expr {($x1 + $x2) / 2}]] $other]
+            break
+          }
+        }
+      }
+    }
+  }
+  verdict [expr {$tap_count > 0 && ![llength $blocked]}] \
+    "every $net_name tap has a TopMetal2 path to the north die edge past no other net's metal ($tap_count taps, [llength $blocked] blocked[expr {[llength $blocked] ? ", first [lindex $blocked 0]" : ""}])"
+}
+
 # Supply grid: no shape cut off from its net, and a via at every crossing of a rail and a strap
 # The placed stages check the connection with the cells further down.
 if {$stage eq "floorplan"} {

@@ -148,6 +148,39 @@ if {[info exists ::env(CHECK_LEF)] && $::env(CHECK_LEF) ne ""} {
   }
   verdict [expr {![llength $only_model] && ![llength $only_lef]}] \
     "the model and the abstract have the same [dict size $pins] pins besides the supplies (model only: [lrange $only_model 0 9], abstract only: [lrange $only_lef 0 9])"
+
+  # Supply taps: five a rail on TopMetal2, each reaching the north edge, the rails alternating
+  set height [$master getHeight]
+  set taps {}
+  set stray {}
+  foreach net_name {VDD VSS} {
+    set term [$master findMTerm $net_name]
+    if {$term eq "NULL"} {
+      lappend stray "no $net_name pin"
+      continue
+    }
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "TopMetal2" && [$box yMax] == $height} {
+          lappend taps [list [$box xMin] $net_name]
+        } else {
+          lappend stray "$net_name on [[$box getTechLayer] getName] at [$box xMin] [$box yMin]"
+        }
+      }
+    }
+  }
+  set order {}
+  foreach tap [lsort -integer -index 0 $taps] {
+    lappend order [lindex $tap 1]
+  }
+  set alternating [expr {[llength $order] == 10}]
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    if {[lindex $order $index] eq [lindex $order [expr {$index - 1}]]} {
+      set alternating 0
+    }
+  }
+  verdict [expr {$alternating && ![llength $stray]}] \
+    "the abstract's supply pins are ten TopMetal2 taps on the north edge, VDD and VSS alternating ([llength $taps] taps in the order $order, others: [lrange $stray 0 4])"
 }
 
 puts "$passed passed, $failed failed"

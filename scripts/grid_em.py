@@ -310,9 +310,11 @@ for net in args.nets:
                 entering += milliamps
         net_total += entering
         # Take the arrays under the tap and the nearest one on each side of it along its bar
+        # The tap runs from its bar to the die edge, so the bar is the widest shape that it overlaps.
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-        bars = [metals[layer]["boxes"][index] for index in metals[layer].get(next(buckets_of(*centre, *centre)), ())
-                if inside(metals[layer]["boxes"][index], *centre) and metals[layer]["boxes"][index][2] - metals[layer]["boxes"][index][0] > box[2] - box[0]]
+        indices = {index for bucket in buckets_of(*box) for index in metals[layer].get(bucket, ())}
+        bars = [metals[layer]["boxes"][index] for index in indices
+                if overlaps(metals[layer]["boxes"][index], box) and metals[layer]["boxes"][index][2] - metals[layer]["boxes"][index][0] > box[2] - box[0]]
         if not bars:
             fail(f"{net}: no {layer} bar under the tap at {centre}")
         bar = max(bars, key=lambda bar: bar[2] - bar[0])

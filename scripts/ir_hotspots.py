@@ -45,11 +45,12 @@ def read_power(path):
 
 
 # Read the via nodes, the TopMetal1 strap pitch and the supply bar of one rail from its segment currents
-# The bar is the TopMetal2 run on the taps' level, taken at its drawn length.
-def read_vias(path, pairs, level):
+# The bar is the TopMetal2 run along the edge within the taps' height, taken at its drawn length.
+def read_vias(path, pairs, tap_low, tap_high):
     nodes = {pair: [] for pair in pairs}
     straps = {"x": {}, "y": {}}
     bar = [numpy.inf, -numpy.inf]
+    levels = {}
     count = 0
     try:
         with open(path, newline="") as handle:
@@ -69,8 +70,9 @@ def read_vias(path, pairs, level):
                 except ValueError:
                     fail(f"{path} line {line} is not a segment: {row}")
                 if pair == ("TopMetal2", "TopMetal2"):
-                    if abs(y0 - level) < 5.0 and abs(y1 - level) < 5.0:
+                    if abs(y0 - y1) < 0.01 and tap_low <= y0 <= tap_high:
                         bar = [min(bar[0], x0, x1), max(bar[1], x0, x1)]
+                        levels[round(y0, 2)] = levels.get(round(y0, 2), 0.0) + abs(x1 - x0)
                 elif pair in nodes:
                     nodes[pair].append((x0, y0))
                 elif abs(x0 - x1) < 0.01:
@@ -98,7 +100,8 @@ def read_vias(path, pairs, level):
     values, counts = numpy.unique(numpy.round(spacing / 5.0) * 5.0, return_counts=True)
     pitch = float(values[numpy.argmax(counts)])
     if not bar[1] > bar[0]:
-        fail(f"{path} has no TopMetal2 bar at the taps' level, y = {level:.1f} um")
+        fail(f"{path} has no TopMetal2 bar within the taps' height, y = {tap_low:.1f} to {tap_high:.1f} um")
+    level = max(levels, key=levels.get)
     print(f"ir_hotspots: {path}: {count} segments, "
           + ", ".join(f"{len(set(nodes[pair]))} {pair[0]}-{pair[1]} vias" for pair in pairs)
           + f", TopMetal1 straps at a {pitch:.1f} um pitch,"
@@ -210,8 +213,11 @@ def main():
         numpy.maximum.at(worst, inverse, points[:, 2])
         centre_x = (tiles // 100000 + 0.5) * args.tile
         centre_y = (tiles % 100000 + 0.5) * args.tile
+        tap_boxes = [pin["box"] for pin in layout["pins"] if pin["net"] == rail and pin["layer"] == "TopMetal2"]
+        if not tap_boxes:
+            fail(f"{args.def_file} has no {rail} tap on TopMetal2")
         vias, pitch, bar = read_vias(current_file, [("Metal1", "Metal2"), ("Metal5", "TopMetal1")],
-                                     numpy.array(taps)[:, 1].mean())
+                                     min(box[1] for box in tap_boxes), max(box[3] for box in tap_boxes))
         distance = bar_depth(centre_y, bar)
         coefficients, residual, spread = fit_drop(distance, worst)
         print(f"ir_hotspots: {rail}: {len(tiles)} tiles, fit {coefficients[0]:.3e} d^2 + {coefficients[1]:.3e} d"

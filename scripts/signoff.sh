@@ -101,8 +101,9 @@ step hotspot-reasons make hotspot-reasons
 step channel-mouths make channel-mouths
 step round-summary make round-summary
 
-# Hand-off views
+# Hand-off views and the bad cases of their checks
 step handoff make handoff
+step handoff-cases make handoff-check-cases
 
 # The metal-only change DIRECT_OFF on the final layout above
 # The base must be the release's base exactly, then the change is made on it and judged with its
