@@ -10,6 +10,7 @@ FLOW_PNR = $(shell command -v laypnr)
 FLOW_CHECK = scripts/check_floorplan.tcl
 FLOW_PICTURE = doc/images/abakan_fme_placed.png
 FLOW_ROUTED_PICTURE = doc/images/abakan_fme_routed.png
+FLOW_TAPS_PICTURE = doc/images/abakan_fme_north_taps.png
 
 # The netlist and constraints are copied in by hand and held old with -o, because the stock
 # rules would otherwise redo synthesis on every call.
@@ -153,6 +154,7 @@ gds: $(FLOW_FINAL)/6_final.gds $(FLOW_FINAL)/6_final.def
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_LOGS)/picture_final.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/picture_final.log; exit 1; }
 	klayout -b -r flow/shrink_picture.py -rd source=$(FLOW_WORK)/images/routed.png -rd target=$(FLOW_ROUTED_PICTURE) -rd width=640
+	klayout -b -r flow/shrink_picture.py -rd source=$(FLOW_WORK)/images/taps.png -rd target=$(FLOW_TAPS_PICTURE) -rd width=800
 
 # Each bad case must fail the check
 FLOW_CASE_DEF = $(FLOW_RESULTS)/3_3_place_gp.def

@@ -181,12 +181,21 @@ handoff: $(HANDOFF_VIEWS)
 	@echo "handoff: $$(grep -vc '^#' $(HANDOFF_DIR)/MANIFEST.txt) files in $(HANDOFF_DIR), listed in MANIFEST.txt"
 
 # Each bad case must fail its check
-handoff-check-cases: $(HANDOFF_DIR)/abakan_fme_typ.lib $(HANDOFF_DIR)/abakan_fme_func.sdc
+handoff-check-cases: $(HANDOFF_DIR)/abakan_fme_typ.lib $(HANDOFF_DIR)/abakan_fme_func.sdc $(HANDOFF_DIR)/abakan_fme.lef
 	@mkdir -p $(HANDOFF_WORK)/cases
 	@set -e; for case in tests/cases/liberty_*.sed; do \
 	  echo "== $$case"; \
 	  sed -f $$case $(HANDOFF_DIR)/abakan_fme_typ.lib > $(HANDOFF_WORK)/cases/case.lib; \
 	  if CHECK_LIBERTY=$(HANDOFF_WORK)/cases/case.lib $(HANDOFF_LIBRARY_CHECK) > $(HANDOFF_WORK)/cases/case.log 2>&1; then \
+	    echo "$$case: passed the check, but must fail"; exit 1; \
+	  fi; \
+	  grep -E '^check: (FAIL|cannot)' $(HANDOFF_WORK)/cases/case.log; \
+	done
+	@set -e; for case in tests/cases/abstract_*.lef.sed; do \
+	  echo "== $$case"; \
+	  sed -f $$case $(HANDOFF_DIR)/abakan_fme.lef > $(HANDOFF_WORK)/cases/case.lef; \
+	  if CHECK_LIBERTY=$(HANDOFF_DIR)/abakan_fme_typ.lib CHECK_LEF=$(HANDOFF_WORK)/cases/case.lef \
+	    CHECK_TECH_LEF=$(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_LIBRARY_CHECK) > $(HANDOFF_WORK)/cases/case.log 2>&1; then \
 	    echo "$$case: passed the check, but must fail"; exit 1; \
 	  fi; \
 	  grep -E '^check: (FAIL|cannot)' $(HANDOFF_WORK)/cases/case.log; \
