@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
+set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
 set spots [read_hotspots $::env(PDN_HOTSPOTS)]
 set ::hotspot_obstructions {}
 
@@ -46,6 +47,12 @@ foreach spot $spots {
   }
   set offset [expr {$strap_offset + 30.0 + 75.0 * $gap}]
   set left [expr {$core_left + $offset - 5.0}]
+
+  # Skip a spot east of the last strap, where no grid strap closes the gap inside the core
+  if {$strap_offset + 75.0 * ($gap + 1) + 5.0 > $core_width} {
+    puts "hotspots: no pair at $left um ($cause at $x0 $y0), no full gap east of the last strap"
+    continue
+  }
   set crossing 0
   foreach edge $halo_edges {
     if {$edge > $left - 2.0 && $edge < $left + 27.0} {

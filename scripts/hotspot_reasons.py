@@ -3,11 +3,11 @@
 
 The rules are those of flow/pdn_hotspots.tcl and flow/clock_spread.tcl: a hot tile takes a
 TopMetal1 pair in the middle of the 65 um gap between the grid's straps that holds its centre,
-unless an SRAM halo edge would cross the pair, the pair would lie within 20 um of a bank
-stack's side, the tile lies in the rows of the current-MB row, or the tile lies in a bank stack
-(at or above 15 um below the stack's halo), where the pair's via stacks would stand in every
-channel row;
-a gap takes one pair only; and the clock buffers of a clock-buffer tile are padded. The
+unless the tile lies west of the first strap or east of the last one, an SRAM halo edge would
+cross the pair, the pair would lie within 20 um of a bank stack's side, the tile lies in the
+rows of the current-MB row, or the tile lies in a bank stack (at or above 15 um below the
+stack's halo), where the pair's via stacks would stand in every channel row; a gap takes one
+pair only; and the clock buffers of a clock-buffer tile are padded. The
 committed lists are replayed in order to find the pairs and padded tiles that the layout
 already has, and each tile of the list under study is then given its reason.
 """
@@ -16,6 +16,7 @@ import re
 import sys
 
 CORE_LEFT = 20.16
+CORE_WIDTH = 2400.48
 STRAP_OFFSET = 22.5
 SIZES = {"RM_IHPSG13_1P_256x64_c2_bm_bist": (784.48, 118.78), "RM_IHPSG13_1P_64x64_c2_bm_bist": (784.48, 64.36)}
 
@@ -79,6 +80,8 @@ def main():
         left = CORE_LEFT + STRAP_OFFSET + 30.0 + 75.0 * gap - 5.0
         if gap < 0:
             return gap, "no gap west of the first strap"
+        if STRAP_OFFSET + 75.0 * (gap + 1) + 5.0 > CORE_WIDTH:
+            return gap, "no full gap east of the last strap"
         if any(left - 2.0 < edge < left + 27.0 for edge in halo_edges):
             return gap, "an SRAM halo edge would cross its pair"
         if any(left - 20.0 < edge < left + 45.0 for edge in stack_edges):
