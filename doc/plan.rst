@@ -438,6 +438,7 @@ Static drop is judged in tiles of 50 by 50 um. For each rail, the worst pin drop
 
 The cause of a hot spot is a strap gap where its worst pin lies more than 94 um (5/8 of the TopMetal1 pitch) along its row from a via stack, a missing via where the pin lies that far from a Metal5 to TopMetal1 via, clock buffers where clock cells draw 40% or more of the power within 15 um of that pin, dense logic where the tile draws more than 1.5 times the mean, and regional where none of these holds and the neighbouring tiles stand above the fit as well. Each hot spot is cleared locally: a TopMetal1 pair (VDD and VSS, 10 um each, 5 um apart) is added in the middle of the 65 um gap between the grid's straps over the spot, which halves the rail run to a via stack, and the clock buffers in a clock-buffer hot spot are padded by four sites each side before the post-tree legalization, which spreads their current. A gap takes one pair. Where a pair's via stacks would stand in the tracks that buses need, it is left out or shortened:
 
+- not west of the grid's first strap or east of its last, where no strap closes the gap inside the core;
 - not where an SRAM halo edge would cross it;
 - not across a bank stack, where its via stacks would stand in every channel row; a spot whose tile reaches below a stack gets a pair that stops 10 um below the stack's halo;
 - not within 20 um of a stack's side, along which the channels' buses turn as they leave the mouths;
