@@ -23,7 +23,7 @@ Every data interface is on the south edge, in the bus order of the neighbour, we
    * - west
      - ``apb_*``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
    * - north
-     - five ``VDD`` and five ``VSS`` taps on TopMetal2, alternating, evenly spaced
+     - five ``VDD`` and five ``VSS`` taps on TopMetal2, alternating, evenly spaced, ``VDD`` westmost, each reaching the die edge
 
 Layers
 ------
@@ -106,7 +106,7 @@ The fill adds capacitance that the delivered SPEF leaves out. With every fill sh
 Supply
 ------
 
-The only supply pins are the ten TopMetal2 taps on the north edge, each 20 um wide and 6 um deep. Connect every tap: the static drop inside the block is signed off with the chip trunk feeding all ten.
+The only supply pins are the ten TopMetal2 taps on the north edge, each 20 um wide. Each runs from its own bar to the die edge, so the chip trunk joins it on TopMetal2 at the edge without crossing the other rail. Connect every tap: the static drop inside the block is signed off with the chip trunk feeding all ten.
 
 .. list-table::
    :header-rows: 1
@@ -116,12 +116,12 @@ The only supply pins are the ten TopMetal2 taps on the north edge, each 20 um wi
      - y (um)
      - current at 1.25 times the timed virus power, each tap (mA)
    * - ``VDD``
-     - 244.08, 732.23, 1,220.39, 1,708.54, 2,196.69
-     - 1,439.84 to 1,445.84
+     - 122.04, 610.19, 1,098.35, 1,586.50, 2,074.65
+     - 1,430.84 to 1,452.135
      - 25.0, 26.1, 42.3, 24.8, 23.6 (141.9 in all)
    * - ``VSS``
-     - 244.08, 732.23, 1,220.39, 1,708.54, 2,196.69
-     - 1,430.84 to 1,436.84
+     - 366.12, 854.27, 1,342.42, 1,830.58, 2,318.73
+     - 1,439.84 to 1,452.135
      - 23.6, 24.5, 42.6, 27.7, 23.4 (141.8 in all)
 
 The tap currents come from the grid analysis of ``make grid-em`` at 1.25 times the timed virus power with glitches (run R50, release 2.2). The middle tap carries the most, because a TopVia2 array lies under it.
@@ -254,4 +254,4 @@ Hand-off views
    * - drop maps
      - the static drop of both rails before and after the hot-spot fixes, on one scale in mV
 
-The supply taps lie inside the abstract's TopMetal2 obstruction, on the block's own bars; a tool that refuses a pin inside an obstruction needs the bars cut out of it.
+The abstract's TopMetal2 obstruction covers the supply taps as well as the bars. A tool that refuses a pin inside an obstruction needs the taps cut out of it.

@@ -527,6 +527,16 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0 (main, extra and density rules)
      - 1.214
      - `r50_release_22`_
+   * - R51 release 2.3, supply taps, new base and closing runs
+     - ec68c01
+     - taps alternating and reaching the die edge; hot-spot lists made again; new base with change and fill; base SIGNOFF PASS 29 (record), change 30 of 30 with drc apart 3 of 3
+     - +0.825 (change +0.825)
+     - 0
+     - +0.105
+     - 11 tracks on 9 edges
+     - 0 (main, extra and density rules)
+     - 1.214
+     - `r51_supply_taps`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -576,3 +586,4 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r48_interpolator_placement: r48_interpolator_placement.rst
 .. _r49_closing_22: r49_closing_22.rst
 .. _r50_release_22: r50_release_22.rst
+.. _r51_supply_taps: r51_supply_taps.rst
