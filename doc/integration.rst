@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Abakan-FME is hardened as one flat macro, ``abakan_fme``, with its ten SRAMs inside. This page describes release 2.2 (commit ``68743a2``, release run R50): a new base from the RTL of releases 2.0 and 2.1, with the interpolators held north of the current-MB row for setup margin, on the same outline, pins and supply taps as releases 1.3 to 2.1, with the metal-only change ``DIRECT_OFF`` (``FRACTION`` bit 16) of release 1.4 made again on it and metal fill in its GDS. You can swap it for release 2.1 or 1.5 without a change to the chip's floorplan or grid, but its views are new and replace release 2.1's. You place it beside the integer-search and fetch neighbour, with its long south edge toward that neighbour, and feed its supply from the chip trunk along its north edge. This page lists what the chip has to provide and what it gets.
+Abakan-FME is hardened as one flat macro, ``abakan_fme``, with its ten SRAMs inside. This page describes release 2.3 (commit ``e91dfbb``, release run R52): a new base from the RTL of releases 2.0 to 2.2 whose ten supply taps alternate along the north edge and each reach the die edge, on the same outline, signal pins and floorplan as release 2.2, with the metal-only change ``DIRECT_OFF`` (``FRACTION`` bit 16) of release 1.4 made again on it and metal fill in its GDS. The supply taps lie elsewhere than in release 2.2, so the chip's trunk connections to the block must be redrawn to the tap table under Supply, and the views of release 2.3 replace release 2.2's. You place it beside the integer-search and fetch neighbour, with its long south edge toward that neighbour, and feed its supply from the chip trunk along its north edge. This page lists what the chip has to provide and what it gets.
 
 Build configuration
 -------------------
@@ -220,12 +220,12 @@ Settings
 Test
 ----
 
-``test_mode`` high clocks the APB-domain registers from ``clk`` and bypasses the reset synchronizers, and ``scan_en`` high shifts eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at up to 25 MHz. The chains hold 1,188 or 1,189 flops each (9,505 in all, 80 spare flops among them), stitched by place, and each starts and ends on a ``clk`` flop. ``scan_out`` is gated by ``test_mode`` and reads 0 in functional mode. Every clock gate is transparent while ``scan_en`` is high. Hold both low in functional mode. The SRAMs' BIST ports are tied off inside the block.
+``test_mode`` high clocks the APB-domain registers from ``clk`` and bypasses the reset synchronizers, and ``scan_en`` high shifts eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at up to 25 MHz. The chains hold 1,188 or 1,189 flops each (9,507 in all, 82 spare flops among them), stitched by place, and each starts and ends on a ``clk`` flop. ``scan_out`` is gated by ``test_mode`` and reads 0 in functional mode. Every clock gate is transparent while ``scan_en`` is high. Hold both low in functional mode. The SRAMs' BIST ports are tied off inside the block.
 
 Spare cells
 -----------
 
-From release 1.3 the block carries 640 spare cells in 40 clusters (see the specification, Spare cells), so that a later functional fix needs new metal masks only. Release 1.4 used 28 of them. A metal-only revision keeps the block's outline, pins, taps and every base-layer shape, so the chip's own base layers need no change either.
+The block carries 656 spare cells in 41 clusters (see the specification, Spare cells), so that a later functional fix needs new metal masks only. The change ``DIRECT_OFF`` uses 28 of them. A metal-only revision keeps the block's outline, pins, taps and every base-layer shape, so the chip's own base layers need no change either.
 
 Hand-off views
 --------------

@@ -434,7 +434,7 @@ The rows are filled with the kit's decap cells first and with plain filler cells
 Hot spots
 ~~~~~~~~~
 
-Static drop is judged in tiles of 50 by 50 um. For each rail, the worst pin drop of every tile that holds standard cells is fitted with a quadratic in the tile's depth below the TopMetal2 bar that joins the taps, leaving out tiles more than three standard deviations above the fit. The bar's TopMetal2 runs nearly across the core (it is read from the IR run's segment currents), so the current reaches every TopMetal1 strap from the north edge, and depth below the bar, not distance from the outer taps, sets the drop that the grid alone gives. A tile is a hot spot where its worst drop lies more than 0.75 mV above the fit, or where its standard cells draw more than 3.5 times the mean power of the tiles. On the layout without the hot-spot fixes (run R11) the tile residuals under the virus spread by 0.36 mV on VDD and 0.22 mV on VSS, so 0.75 mV is over twice that spread, and it is an eighth of the margin between the worst drop and the limit. On the layout of RTL freeze tile power reaches 2.4 times the mean at the 90th percentile, the normal spread of datapath logic, and 3.5 times marks the densest 1% of tiles. The taps leave a pattern along the bar: tiles within 100 um of the bar stand 0.3 to 0.45 mV below the fit near a tap and within 0.3 mV of it midway between taps, so the pattern alone never makes a hot spot.
+Static drop is judged in tiles of 50 by 50 um. For each rail, the worst pin drop of every tile that holds standard cells is fitted with a quadratic in the tile's depth below the TopMetal2 bar that joins the taps, leaving out tiles more than three standard deviations above the fit. The bar's TopMetal2 runs nearly across the core (it is read from the IR run's segment currents), so the current reaches every TopMetal1 strap from the north edge, and depth below the bar, not distance from the outer taps, sets the drop that the grid alone gives. A tile is a hot spot where its worst drop lies more than 0.75 mV above the fit, or where its standard cells draw more than 3.5 times the mean power of the tiles. On the layout without the hot-spot fixes (run R11) the tile residuals under the virus spread by 0.36 mV on VDD and 0.22 mV on VSS, so 0.75 mV is over twice that spread, and it is an eighth of the margin between the worst drop and the limit. On the layout of RTL freeze tile power reaches 2.4 times the mean at the 90th percentile, the normal spread of datapath logic, and 3.5 times marks the densest 1% of tiles. The taps leave a pattern along the bar. On release 2.3's layout without hot-spot fixes (run R51), tiles within 100 um of the bar stand 0.14 to 0.16 mV above the fit within 81 um of a tap and 0.49 mV above it midway between taps. The ends of each bar past the other rail's outer tap stand higher, up to 1.3 mV on VSS at the north-west corner and 0.8 mV on VDD at the north-east corner, and those corner tiles are marked with drops of 3.8 to 5 mV, far under the limit.
 
 The cause of a hot spot is a strap gap where its worst pin lies more than 94 um (5/8 of the TopMetal1 pitch) along its row from a via stack, a missing via where the pin lies that far from a Metal5 to TopMetal1 via, clock buffers where clock cells draw 40% or more of the power within 15 um of that pin, dense logic where the tile draws more than 1.5 times the mean, and regional where none of these holds and the neighbouring tiles stand above the fit as well. Each hot spot is cleared locally: a TopMetal1 pair (VDD and VSS, 10 um each, 5 um apart) is added in the middle of the 65 um gap between the grid's straps over the spot, which halves the rail run to a via stack, and the clock buffers in a clock-buffer hot spot are padded by four sites each side before the post-tree legalization, which spreads their current. A gap takes one pair. Where a pair's via stacks would stand in the tracks that buses need, it is left out or shortened:
 
@@ -548,9 +548,9 @@ From release 1.3 the base layers carry spare gates and flip-flops, so that a fun
 
 The mix follows the fixes this block is likely to need: a missed term in a decode, an enable or a decision (the control units are decodes, enables and comparisons), a register bit added to the register file or to the per-MB context, a wrong polarity, a counter bit, and a hold or drive repair on the wires that such a change adds. A new comparison of a multi-bit value needs an XOR a bit and a reduction, so the spares add a term to an existing comparison's result rather than build a new one. The block's datapath is wide and regular, and a fix there would need more gates than spares can give, so the spares serve the control path.
 
-Each cluster is placed as a row of cells, 77 um long, east of its site, and detailed placement legalizes the row beside the logic already there. Sites lie on a grid of 300 by 200 um over the core, offset by half a pitch from its edges. A site is dropped where any part of its row would lie on a macro, within 20 um of a macro's edge, on a placement blockage or in the rows of the current-MB SRAMs (20 um above and below them, across the core), so no spare lies in the blocked channel rows, the channel mouths, beside a stack's side or where the buses cross the current-MB row. These are the places that the hot-spot rules keep free of straps for the same reason. More clusters stand at the medians of equal slices, taken in x, of the registers of the control units, where a fix is most likely to land: two at the register file, two at the sequencer, three at the candidate unit, two at the result path and two at the APB slave. On the floorplan of release 1.2 that gives 30 grid sites and 10 unit sites (one of the sequencer's falls in the current-MB row and is dropped), 40 clusters of 640 spare cells (560 gates and 80 flip-flops), 1.1% of the 57,860 cells of the synthesized netlist.
+Each cluster is placed as a row of cells, 77 um long, east of its site, and detailed placement legalizes the row beside the logic already there. Sites lie on a grid of 300 by 200 um over the core, offset by half a pitch from its edges. A site is dropped where any part of its row would lie on a macro, within 20 um of a macro's edge, on a placement blockage or in the rows of the current-MB SRAMs (20 um above and below them, across the core), so no spare lies in the blocked channel rows, the channel mouths, beside a stack's side or where the buses cross the current-MB row. These are the places that the hot-spot rules keep free of straps for the same reason. More clusters stand at the medians of equal slices, taken in x, of the registers of the control units, where a fix is most likely to land: two at the register file, two at the sequencer, three at the candidate unit, two at the result path and two at the APB slave. On the floorplan of release 1.2 that gives 30 grid sites and 10 unit sites (one of the sequencer's falls in the current-MB row and is dropped), 40 clusters of 640 spare cells (560 gates and 80 flip-flops), 1.1% of the 57,860 cells of the synthesized netlist. On the floorplan of release 2.3 both of the sequencer's sites lie clear of the row, which gives 41 clusters of 656 spare cells (574 gates and 82 flip-flops).
 
-Every gate input and every flip-flop data input is tied to an ``sg13g2_tielo``, at most eight pins a tie cell, which is the Liberty fanout limit, and every gate output is left unconnected. A tied-low input holds each gate's output at a constant level, so the spares do not switch. The gates and the tie cells are kept out of the repairs (dont_touch), which would otherwise resize or remove cells that drive nothing. The gates and tie cells are joined to the supplies before they are kept out of the repairs, because a cell kept out takes no new connection. The spare flip-flops take the clock, reset and scan enable of an ungated core-clock register (the APB clusters' take those of an APB register), so the clock tree builder and the reset tree treat them as sinks like every other flop, and the stitcher puts them into the scan chains. They are not kept out of the repairs, because the tree builder must connect their clock pins. In the base each spare flop loads its tied data input in every cycle, so it holds 0, and it shifts like every other flop of its chain. With the 80 spare flops the 9,505 flops form eight chains of 1,188 or 1,189.
+Every gate input and every flip-flop data input is tied to an ``sg13g2_tielo``, at most eight pins a tie cell, which is the Liberty fanout limit, and every gate output is left unconnected. A tied-low input holds each gate's output at a constant level, so the spares do not switch. The gates and the tie cells are kept out of the repairs (dont_touch), which would otherwise resize or remove cells that drive nothing. The gates and tie cells are joined to the supplies before they are kept out of the repairs, because a cell kept out takes no new connection. The spare flip-flops take the clock, reset and scan enable of an ungated core-clock register (the APB clusters' take those of an APB register), so the clock tree builder and the reset tree treat them as sinks like every other flop, and the stitcher puts them into the scan chains. They are not kept out of the repairs, because the tree builder must connect their clock pins. In the base each spare flop loads its tied data input in every cycle, so it holds 0, and it shifts like every other flop of its chain. With the 82 spare flops the 9,507 flops form eight chains of 1,188 or 1,189.
 
 A change joins a spare gate by connecting its inputs and output to the nets of the change and leaving its tie cell with fewer loads. A spare flop in the domain of its cluster needs only its data input and output joined. For a register on a gated clock its clock pin moves to a leaf net of that gate's tree, and for a register without reset its reset pin moves to a tie-high net of a neighbouring register. A spare flop stays in its place in its chain, so the chains keep their lengths. A spare that moves to another clock tree shifts between two trees, and sign-off's shift mode times that hop like any other. A register on the APB clock takes a flop of an APB cluster, because a core flop moved onto the APB tree would shift between two trees at both of its chain neighbours.
 
