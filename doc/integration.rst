@@ -33,7 +33,7 @@ Signals use Metal1 to Metal5; Metal1 carries only the cells' own wiring and the 
 Metal density and fill
 ----------------------
 
-The GDS carries floating metal fill on every metal layer, on the kit's filler datatype (22) and in the block's top cell. The database, the DEF, the abstract and the SPEF hold no fill. The fill squares keep 0.42 um from the layer's own metal on Metal1 to Metal3, 0.8 um on Metal4, 1.0 um on Metal5 and 3.05 um on TopMetal1 and TopMetal2, and the same distance from the die edge, so a chip wire of the same layer may run along the edge. Run R45 measured every layer of release 2.0 against the kit's density rules (global density over the die, and any of the 18 windows of 800 um), with ``make density-table``, and the kit's density rules in the change's verdict agree:
+The GDS carries floating metal fill on every metal layer, on the kit's filler datatype (22) and in the block's top cell. The database, the DEF, the abstract and the SPEF hold no fill. The fill squares keep 0.42 um from the layer's own metal on Metal1 to Metal3, 0.8 um on Metal4, 1.0 um on Metal5 and 3.05 um on TopMetal1 and TopMetal2, and the same distance from the die edge, so a chip wire of the same layer may run along the edge. Run R52 measured every layer of release 2.3 against the kit's density rules (global density over the die, and any of the 18 windows of 800 um), with ``make density-table``, and the kit's density rules in the change's verdict agree:
 
 .. list-table::
    :header-rows: 1
@@ -45,63 +45,63 @@ The GDS carries floating metal fill on every metal layer, on the kit's filler da
      - rule, global and window
      - result
    * - Activ
-     - 35.86%
-     - 35.86%
-     - 30.58% to 40.68%
+     - 35.87%
+     - 35.87%
+     - 30.57% to 40.70%
      - 35% to 55%, 25% to 65%
      - met
    * - GatPoly
-     - 21.59%
-     - 21.59%
-     - 17.45% to 25.10%
+     - 21.63%
+     - 21.63%
+     - 17.16% to 25.13%
      - at least 15%
      - met
    * - Metal1
-     - 37.04%
+     - 37.06%
      - 42.36%
-     - 39.55% to 44.35%
+     - 39.41% to 44.41%
      - 35% to 60%, 25% to 75%
      - met
    * - Metal2
-     - 14.47%
-     - 36.92%
-     - 28.75% to 44.42%
+     - 14.44%
+     - 37.07%
+     - 26.87% to 43.32%
      - 35% to 60%, 25% to 75%
      - met
    * - Metal3
-     - 17.89%
-     - 37.36%
-     - 30.17% to 43.98%
+     - 17.67%
+     - 37.07%
+     - 30.23% to 41.92%
      - 35% to 60%, 25% to 75%
      - met
    * - Metal4
-     - 16.76%
-     - 42.46%
-     - 31.58% to 50.85%
+     - 16.75%
+     - 42.23%
+     - 30.56% to 49.51%
      - 35% to 60%, 25% to 75%
      - met
    * - Metal5
-     - 13.05%
-     - 42.22%
-     - 29.46% to 48.86%
+     - 13.33%
+     - 39.44%
+     - 27.00% to 48.13%
      - 35% to 60%, 25% to 75%
      - met
    * - TopMetal1
-     - 19.31%
-     - 46.33%
-     - 45.73% to 47.68%
+     - 21.30%
+     - 46.43%
+     - 45.79% to 47.79%
      - 25% to 70%
      - met
    * - TopMetal2
-     - 13.31%
-     - 42.02%
+     - 13.35%
+     - 42.06%
      - 41.80% to 42.85%
      - 25% to 70%
      - met
 
 Keep the chip's metal fill off the block. Its metal layers already meet their rules, and more fill would add capacitance that the timing below does not allow for. From release 2.0 the rows carry decap cells in every gap of four sites or more, so Activ meets its global rule inside the block and the chip's Activ fill may leave the block alone as well. The fill holds no Activ or GatPoly.
 
-The fill adds capacitance that the delivered SPEF leaves out. With every fill shape taken as grounded metal, which loads a wire more than floating fill does, the total net capacitance rises, setup slack at the slow corner falls from +0.761 ns to +0.702 ns, the worst hold slack (scan shift, fast corner) from +0.098 ns to +0.074 ns, and the virus power rises by 1.1% (run R50, ``make fill-bound``). The rise of capacitance is 8.1%. Every limit is still met, so the SPEF without fill can be used for the chip's timing, with those figures as the fill's margin.
+The fill adds capacitance that the delivered SPEF leaves out. With every fill shape taken as grounded metal, which loads a wire more than floating fill does, the total net capacitance rises by 8.15%, setup slack at the slow corner falls from +0.825 ns to +0.520 ns on the input path from ``refill_fwd_valid`` to its skid buffer's clock gate, the worst hold slack (fast corner, both modes) from +0.107 ns to +0.066 ns, and the virus power rises by 1.1% (run R52, ``make fill-bound``). Every limit is still met, so the SPEF without fill can be used for the chip's timing, with those figures as the fill's margin.
 
 Supply
 ------
@@ -118,19 +118,19 @@ The only supply pins are the ten TopMetal2 taps on the north edge, each 20 um wi
    * - ``VDD``
      - 122.04, 610.19, 1,098.35, 1,586.50, 2,074.65
      - 1,430.84 to 1,452.135
-     - 25.0, 26.1, 42.3, 24.8, 23.6 (141.9 in all)
+     - 22.7, 21.6, 40.1, 30.3, 27.1 (141.8 in all)
    * - ``VSS``
      - 366.12, 854.27, 1,342.42, 1,830.58, 2,318.73
      - 1,439.84 to 1,452.135
-     - 23.6, 24.5, 42.6, 27.7, 23.4 (141.8 in all)
+     - 27.2, 28.1, 42.2, 23.5, 20.8 (141.8 in all)
 
-The tap currents come from the grid analysis of ``make grid-em`` at 1.25 times the timed virus power with glitches (run R50, release 2.2). The middle tap carries the most, because a TopVia2 array lies under it.
+The tap currents come from the grid analysis of ``make grid-em`` at 1.25 times the timed virus power with glitches (run R52, release 2.3). The taps nearest the middle of the edge carry the most, because they lie closest to the spine's interpolators.
 
-Every piece of the block's grid carries at most 0.234 of the kit's average current density at that power (the north bar beside the middle tap), and the rails, straps, via arrays and SRAM supply pins are each checked (specification, Current density). The chip trunk's wire into each tap must carry the tap's current by the same rules. The block's signal and clock nets are not checked for current density, because the kit gives no RMS or peak limit.
+Every piece of the block's grid carries at most 0.218 of the kit's average current density at that power (VDD's bar beside the tap at 1,098.35 um), and the rails, straps, via arrays and SRAM supply pins are each checked (specification, Current density). The chip trunk's wire into each tap must carry the tap's current by the same rules. The block's signal and clock nets are not checked for current density, because the kit gives no RMS or peak limit.
 
-The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. In sign-off's run without glitches the block's worst drop at virus power is 0.935% on VDD (11.2 mV) and 0.714% on VSS (8.6 mV), so 1.169% and 0.893% at 1.25 times that power (run R50, release 2.2). The timed figures of the Power section are larger and set the chip's share.
+The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. In sign-off's run without glitches the block's worst drop at virus power is 0.838% on VDD (10.1 mV) and 0.715% on VSS (8.6 mV), so 1.047% and 0.894% at 1.25 times that power (run R52, release 2.3). The timed figures of the Power section are larger and set the chip's share.
 
-The block holds about 2.7 nF of decap cells, spread over its rows (82,370 decap cells in release 2.2, run R50, against 82,087 in release 2.0), and no other decoupling capacitor. Its dynamic supply noise is not analysed, so plan the chip's decoupling at the north taps for the block's switching current.
+The block holds about 2.7 nF of decap cells, spread over its rows (82,355 decap cells in release 2.3, run R52), and no other decoupling capacitor. Its dynamic supply noise is not analysed, so plan the chip's decoupling at the north taps for the block's switching current.
 
 Power
 -----
@@ -143,25 +143,25 @@ Power
      - standard cells
      - SRAMs
    * - one MB per 560 cycles, the encoder's rate, with glitches
-     - 94.8 mW
-     - 75.0 mW
+     - 94.5 mW
+     - 74.9 mW
      - 19.7 mW
    * - sustained workload, one MB every 455 cycles, with glitches
-     - 113.7 mW
-     - 89.4 mW
-     - 24.3 mW
+     - 113.5 mW
+     - 89.2 mW
+     - 24.2 mW
    * - power virus, half-sample window, with glitches
-     - 136.2 mW
-     - 99.4 mW
-     - 36.8 mW
+     - 136.1 mW
+     - 99.3 mW
+     - 36.7 mW
    * - power virus, half-sample window, without glitches (sign-off)
-     - 121.7 mW
-     - 84.6 mW
+     - 121.6 mW
+     - 84.4 mW
      - 37.1 mW
 
-Use the first row as the block's power. It comes from a timed simulation of the final netlist of release 2.2 with the layout's delays at the typical corner (1.2 V, 25 C), so glitches count (``make timed-power``, run R50): one steady-state MB of the sustained workload, 455 cycles, and 105 idle cycles at the power measured after the row's last result (13.0 mW of standard cells, the clock tree and the registers clocked every cycle). The parasitics hold no metal fill, which adds about 1.1% (``make fill-bound``). The SRAMs' figures come from their Liberty tables, without internal timing. Release 1.5 drew 107.4 mW of standard-cell power on the sustained MB with glitches (run R40), release 2.0 and 2.1 drew 89.8 mW, release 2.2 draws 89.4 mW.
+Use the first row as the block's power. It comes from a timed simulation of the final netlist of release 2.3 with the layout's delays at the typical corner (1.2 V, 25 C), so glitches count (``make timed-power``, run R52): one steady-state MB of the sustained workload, 455 cycles, and 105 idle cycles at the power measured after the row's last result (12.6 mW of standard cells, the clock tree and the registers clocked every cycle). The parasitics hold no metal fill, which adds about 1.1% (``make fill-bound``). The SRAMs' figures come from their Liberty tables, without internal timing. Release 1.5 drew 107.4 mW of standard-cell power on the sustained MB with glitches (run R40), release 2.0 and 2.1 drew 89.8 mW, release 2.2 89.4 mW, and release 2.3 draws 89.2 mW.
 
-The static drop at 1.25 times the timed virus power is 1.389% on VDD (16.7 mV) and 1.029% on VSS (12.4 mV), and at 1.25 times sign-off's virus power without glitches 1.169% and 0.893% (run R50). Size the chip's share of the supply budget from the timed figures: the block takes 69% of the 2% on VDD and 51% on VSS, which leaves 0.611% (7.3 mV) and 0.971% (11.7 mV) at 1.25 times virus power for the chip's grid between the trunk and the taps. Release 2.1 left 0.775% on VDD, so a chip sized for it must be checked again.
+The static drop at 1.25 times the timed virus power is 1.158% on VDD (13.9 mV) and 1.012% on VSS (12.1 mV), and at 1.25 times sign-off's virus power without glitches 1.047% and 0.894% (run R52). Size the chip's share of the supply budget from the timed figures: the block takes 58% of the 2% on VDD and 51% on VSS, which leaves 0.842% (10.1 mV) and 0.988% (11.9 mV) at 1.25 times virus power for the chip's grid between the trunk and the taps. The block's share on VDD is smaller than release 2.2's (69%).
 
 Clocks and timing budgets
 -------------------------

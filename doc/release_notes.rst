@@ -1,9 +1,76 @@
 Release notes
 =============
 
-Releases 1.0 to 1.5 are built from the frozen RTL of commit ``fcffd8e`` at a filter width of 8 and on the locked outline. Release 1.3 is the base for their metal-only changes, so releases 1.4 and 1.5 keep its base layers and add the patch of release 1.4 to the frozen RTL. Release 2.0 is a new base from the RTL of commit ``ec68c01``, on the same outline, with the change of release 1.4 made again on it, and release 2.1 carries its layout unchanged. Release 2.2 is a new base from the same RTL with the interpolators held north of the current-MB row, and the change made again on it. Each release can still be rebuilt from its own commit with ``make signoff``. The runs named below are listed in Runs, each with its record.
+Releases 1.0 to 1.5 are built from the frozen RTL of commit ``fcffd8e`` at a filter width of 8 and on the locked outline. Release 1.3 is the base for their metal-only changes, so releases 1.4 and 1.5 keep its base layers and add the patch of release 1.4 to the frozen RTL. Release 2.0 is a new base from the RTL of commit ``ec68c01``, on the same outline, with the change of release 1.4 made again on it, and release 2.1 carries its layout unchanged. Release 2.2 is a new base from the same RTL with the interpolators held north of the current-MB row, and the change made again on it. Release 2.3 is a new base from the same RTL whose supply taps alternate along the north edge, with the change made again on it. Each release can still be rebuilt from its own commit with ``make signoff``. The runs named below are listed in Runs, each with its record.
 
 Two rows of ``signoff/pending`` stay open in every release. The global router leaves an overflow (``route_overflow``), while the detailed route is clean. The cost arrays take new data in 128 of the 148 cycles of the virus window (``virus_activity``), because each candidate slot opens with three filter rows that give them nothing (R13). In every release the instance count is also 1.8 times the planned 32,000, because each interpolator takes about 15,700 cells after synthesis (R01).
+
+Release 2.3
+-----------
+
+Commit ``e91dfbb``. The new base and closing runs are run R51 and the release run R52.
+
+In releases 1.3 to 2.2 each VSS tap lay 3 um south of a VDD tap, on a VSS bar behind the VDD bar, both on TopMetal2, the kit's top layer. A chip wire from the trunk north of the block could reach no VSS tap without crossing VDD. Release 2.3 is a new base from the frozen RTL of commit ``ec68c01`` with the taps placed again (specification, Power grid):
+
+- Ten taps alternate along the north edge, a tenth of the die width apart, VDD westmost, and each runs from its own bar to the die edge.
+- The VDD bar is the inner one and stays whole. The outer VSS bar is cut 3 um clear of each VDD tap.
+- The floorplan check follows each tap straight north to the die edge and fails on metal of another net, and the hand-off check holds the abstract's supply pins to the ten alternating taps.
+
+The outline, signal pins, floorplan, spare-cell rules, constraints and limits are release 2.2's. The new grid left the rest of the layout changed as well, so the hot-spot lists were made again, and a tile east of the last TopMetal1 strap now gets no pair (R51). The chip's trunk connections must be redrawn to the new taps.
+
+.. list-table:: Release 2.3 against release 2.2
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+     - release 2.3
+     - run
+   * - setup, slow corner, delivered layout; with the fill as grounded metal
+     - +0.761 ns; +0.702 ns
+     - +0.825 ns; +0.520 ns
+     - R50, R52
+   * - hold, worst (fast corner); with the fill as grounded metal
+     - +0.098 ns; +0.074 ns
+     - +0.107 ns; +0.066 ns
+     - R50, R52
+   * - VSS taps that the chip trunk can reach on TopMetal2
+     - 0 of 5
+     - 5 of 5
+     - R51
+   * - global-route overflow
+     - 11 tracks on 10 edges
+     - 11 tracks on 9 edges
+     - R49, R51
+   * - drop at 1.25 times sign-off's virus power, VDD and VSS
+     - 1.169%, 0.893%
+     - 1.047%, 0.894%
+     - R50, R52
+   * - drop at 1.25 times the timed virus power, VDD and VSS
+     - 1.389%, 1.029%
+     - 1.158%, 1.012%
+     - R50, R52
+   * - sustained-MB standard-cell power with glitches (target 96.68 mW)
+     - 89.35 mW
+     - 89.23 mW
+     - R50, R52
+   * - grid current density, worst piece against its limit
+     - 0.234
+     - 0.218
+     - R50, R52
+   * - hot tiles left on the final drop map, worst drop at virus power
+     - 62, 11.22 mV
+     - 88, 10.05 mV
+     - R50, R52
+   * - standard cells, synthesized and final
+     - 56,479 and 72,445
+     - 56,479 and 72,879
+     - R50, R52
+
+The release run R52 ran ``make signoff`` from a clean clone: 62 steps passed and 2 failed, the two pending rows. Both release runs passed (29 and 31 checks). They were started by hand beside ``make signoff`` so that all three ended in the session, and the change's release run was ended once when free memory fell to 3 GB beside the change's verdict and made again from its start.
+
+The worst setup path is now an input path, ``refill_fwd_valid`` to its skid buffer's clock gate, and the fill bound takes 0.305 ns from it, more than the fill's share of the repair margin; the slack stays positive (R52).
+
+Still open in release 2.3: the two pending rows, the overflow now 11 tracks on 9 edges with one in the current-MB row's centre gap; 88 tiles on the final drop map without a local fix; the instance count; the fill bounded only as grounded metal; the glitch figures' limits; dynamic supply noise; the backward-window mutant, which no port shows; and the abstract's TopMetal2 obstruction, which covers the taps.
 
 Release 2.2
 -----------

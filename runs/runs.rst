@@ -537,6 +537,16 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0 (main, extra and density rules)
      - 1.214
      - `r51_supply_taps`_
+   * - R52 release 2.3, clean clone
+     - ec68c01 (flow at e91dfbb)
+     - make signoff in one pass (62 passed, 2 failed: the two pending rows); both release runs SIGNOFF PASS
+     - +0.825
+     - 0
+     - +0.107
+     - 11 tracks on 9 edges
+     - 0 (main, extra and density rules)
+     - 1.214
+     - `r52_release_23`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -587,3 +597,4 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r49_closing_22: r49_closing_22.rst
 .. _r50_release_22: r50_release_22.rst
 .. _r51_supply_taps: r51_supply_taps.rst
+.. _r52_release_23: r52_release_23.rst
