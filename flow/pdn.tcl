@@ -81,9 +81,11 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 150.0 -offset $mes
 # Add the north bars that join the taps, VDD then VSS
 # The offset gives the centre line of the first bar, counted from the bottom of the core. The
 # VDD bar stays whole, since VDD has the larger drop, and the taps script cuts the VSS bar where
-# the VDD taps pass through it to the die edge.
+# the VDD taps pass through it to the die edge. The bars run side by side over the whole die
+# and are wider than 5 um, so the kit's rule TM2.bR sets 5 um between them, not the 2 um minimum.
 set bar_width 6.0
-add_pdn_stripe -grid core -layer TopMetal2 -width $bar_width -spacing 3.0 -pitch 100.0 \
+set bar_spacing 5.0
+add_pdn_stripe -grid core -layer TopMetal2 -width $bar_width -spacing $bar_spacing -pitch 100.0 \
   -number_of_straps 1 -offset [expr {$core_height + 2.0 + $bar_width / 2}] -starts_with POWER \
   -allow_out_of_core
 

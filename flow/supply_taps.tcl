@@ -53,8 +53,9 @@ for {set tap 0} {$tap < 10} {incr tap} {
 }
 
 # Cut the outer bar where the inner rail's taps come through
-# Each gap leaves the bar's own spacing on both sides of the tap, and the outer rail's vias in
-# the gap go with the bar metal above them.
+# Each gap leaves 3 um on both sides of the tap, and the outer rail's vias in the gap go with the
+# bar metal above them. A bar end faces the tap over the bar's width only, too short a run for
+# the wide-line spacing of rule TM2.bR.
 set outer_net [$block findNet $outer]
 lassign [dict get $bars $outer] bar_y1 bar_y2
 foreach centre [dict get $taps $inner] {

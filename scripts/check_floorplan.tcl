@@ -521,6 +521,46 @@ foreach net_name {VDD VSS} {
     "every $net_name tap has a TopMetal2 path to the north die edge past no other net's metal ($tap_count taps, [llength $blocked] blocked[expr {[llength $blocked] ? ", first [lindex $blocked 0]" : ""}])"
 }
 
+# Supply grid: 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um
+# The kit calls this rule TM2.bR, and the sign-off DRC leaves it out. The bars, taps and straps
+# are all the TopMetal2 there is, so they are held to it here, before routing.
+set wide_shapes {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $top_metal2} {
+        lappend wide_shapes [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set wide_width [expr {5.0 * $dbu}]
+set wide_run [expr {50.0 * $dbu}]
+set wide_space [expr {5.0 * $dbu}]
+set too_close {}
+for {set first 0} {$first < [llength $wide_shapes]} {incr first} {
+  lassign [lindex $wide_shapes $first] net1 ax1 ay1 ax2 ay2
+  for {set second [expr {$first + 1}]} {$second < [llength $wide_shapes]} {incr second} {
+    lassign [lindex $wide_shapes $second] net2 bx1 by1 bx2 by2
+    if {min($ax2 - $ax1, $ay2 - $ay1) <= $wide_width && min($bx2 - $bx1, $by2 - $by1) <= $wide_width} {
+      continue
+    }
+    set x_run [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+    set y_run [expr {min($ay2, $by2) - max($ay1, $by1)}]
+    if {$x_run > $wide_run && $y_run < 0 && -$y_run < $wide_space} {
+      set gap [expr {-$y_run}]
+    } elseif {$y_run > $wide_run && $x_run < 0 && -$x_run < $wide_space} {
+      set gap [expr {-$x_run}]
+    } else {
+      continue
+    }
+    lappend too_close [format "%s and %s %.2f um apart at (%.2f, %.2f)" $net1 $net2 [um $gap] \
+      [um [expr {(max($ax1, $bx1) + min($ax2, $bx2)) / 2}]] [um [expr {(max($ay1, $by1) + min($ay2, $by2)) / 2}]]]
+  }
+}
+verdict [expr {[llength $wide_shapes] > 0 && ![llength $too_close]}] \
+  "TopMetal2 grid shapes 5 um apart beside a line wider than 5 um over more than 50 um ([llength $wide_shapes] shapes, [llength $too_close] pairs closer[expr {[llength $too_close] ? ", first [lindex $too_close 0]" : ""}])"
+
 # Supply grid: no shape cut off from its net, and a via at every crossing of a rail and a strap
 # The placed stages check the connection with the cells further down.
 if {$stage eq "floorplan"} {
