@@ -219,6 +219,25 @@ spare-picture: $(SPARE_PICTURE_DEF)
 	klayout -b -r flow/spare_picture.py -rd source=$< -rd target=doc/images/abakan_fme_spares.png -rd width=800 \
 	  -rd lefs="$(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_64x64_c2_bm_bist.lef)"
 
+# TopMetal2 spacing beside wide lines (the kit's rule TM2.bR), which the sign-off DRC does not run
+# The rule asks 5 um beside a line wider than 5 um over a run of more than 50 um. The kit's
+# KLayout deck, run with its recommended rules, finds no marker where release 2.3's bars broke it.
+TOPMETAL2_GDS ?= $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.gds
+.PHONY: topmetal2-space topmetal2-space-case
+topmetal2-space:
+	python3 scripts/topmetal2_wide_space.py --gds $(TOPMETAL2_GDS) --top abakan_fme
+
+# The check must fail on two wide bars 3 um apart
+topmetal2-space-case:
+	@mkdir -p $(BUILD)/topmetal2_space
+	python3 tests/cases/topmetal2_bars_close.py --output $(BUILD)/topmetal2_space/bars_close.gds
+	@if python3 scripts/topmetal2_wide_space.py --gds $(BUILD)/topmetal2_space/bars_close.gds --top abakan_fme \
+	  > $(BUILD)/topmetal2_space/case.log 2>&1; then \
+	  cat $(BUILD)/topmetal2_space/case.log; echo "topmetal2-space: the bad case passed"; exit 1; fi
+	@grep -E 'FAIL|cannot' $(BUILD)/topmetal2_space/case.log
+	@grep -q 'FAIL rule/TM2.bR' $(BUILD)/topmetal2_space/case.log || { echo "topmetal2-space: the bad case failed without a marker"; exit 1; }
+	@echo "topmetal2-space: the bad case failed as it must"
+
 # Metal fill of the changed layout's GDS
 # The fill lives in the GDS alone, in its top cell, so the database and every view made from it
 # stay as they are.

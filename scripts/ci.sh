@@ -49,6 +49,7 @@ step power-target-case make power-target-case
 step trace-match-case make trace-match-case
 step grid-em-cases make grid-em-cases
 step worst-paths-case make worst-paths-case
+step topmetal2-space-case make topmetal2-space-case
 
 # Function of the metal-only change DIRECT_OFF, and its mutants
 step eco-function make eco-function

@@ -68,6 +68,10 @@ step layout make place gds
 step verdict signoff run signoff/abakan_fme.toml --out "$BUILD/signoff/abakan_fme"
 grep -E '^SIGNOFF' "$LOG/verdict.log"
 
+# TopMetal2 spacing beside wide lines, a rule of the kit that the verdict's DRC does not run
+step topmetal2-space make topmetal2-space
+step topmetal2-space-case make topmetal2-space-case
+
 # Own checks
 step overflow make congestion-map
 step power-ratio make power-ratio
@@ -119,6 +123,7 @@ step change make change-gds
 step metal-fill make metal-fill
 step base-layers make base-layers-check
 step base-layers-case make base-layers-check-case
+step change-topmetal2-space make topmetal2-space TOPMETAL2_GDS="$BUILD/fill/abakan_fme_filled.gds"
 step change-verdict signoff run signoff/abakan_fme_eco.toml --out "$BUILD/signoff/abakan_fme_eco"
 grep -E '^SIGNOFF' "$LOG/change-verdict.log"
 step density-table make density-table
