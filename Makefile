@@ -186,8 +186,8 @@ eco-mutants: eco-src
 # The final DEF of the base layout, without comments or a date, must have the digest committed
 # for the release's base, so that the change starts from the same database.
 BASE_DEF ?= $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.def
-BASE_RELEASE = 2.3
-BASE_DIGEST = runs/release23_base_def.sha256
+BASE_RELEASE = 2.4
+BASE_DIGEST = runs/release24_base_def.sha256
 .PHONY: base-def-check base-def-check-case base-def-digest
 
 # Write the digest of the base's final DEF, once, from the release's closing layout
