@@ -547,6 +547,16 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0 (main, extra and density rules)
      - 1.214
      - `r52_release_23`_
+   * - R53 release 2.4, north bars 5 um apart, new base and closing runs
+     - ec68c01
+     - bars 5 um apart (kit rule TM2.bR, 0 markers, release 2.3 had 6); hot-spot lists made again; new base with change and fill; base SIGNOFF PASS 29 (record), change 30 of 30 (record, drc in R54)
+     - +0.893 (change +0.893)
+     - 0
+     - +0.097
+     - 4 tracks on 4 edges
+     - 0 (TM2.bR, own check)
+     - 1.210
+     - `r53_bar_spacing`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -598,3 +608,4 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r50_release_22: r50_release_22.rst
 .. _r51_supply_taps: r51_supply_taps.rst
 .. _r52_release_23: r52_release_23.rst
+.. _r53_bar_spacing: r53_bar_spacing.rst
