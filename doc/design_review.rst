@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before the RTL was written, and a second set of cases was worked through the plan afterwards. Each finding below is a fault that a concrete case showed. The table gives the case, its severity, what the specification now says, and the bench run or flow run that covers it. Findings R23 to R28 come from a review of the grid change of release 1.1, findings R29 to R37 from a review of the floorplan change of release 1.2, findings R38 to R49 from a review of the spare cells of release 1.3 and the metal-only change of release 1.4, findings R50 to R61 from a review of the method of release 1.5 (the full rule deck, metal density and fill, and timed power), findings R62 to R67 from a reading of release 1.5 as it was delivered, findings R68 to R76 from a review of the power revision of release 2.0, each made from the specification and the change alone, findings R77 to R81 from a reading of release 2.0 as it was delivered, findings R82 to R85 from a reading of release 2.1, and finding R86 from a reading of the supply taps of release 2.2. Bench runs are named by their plusargs (``test=edge`` is the run started with ``+test=edge``).
+The plan was reviewed against the requirements before the RTL was written, and a second set of cases was worked through the plan afterwards. Each finding below is a fault that a concrete case showed. The table gives the case, its severity, what the specification now says, and the bench run or flow run that covers it. Findings R23 to R28 come from a review of the grid change of release 1.1, findings R29 to R37 from a review of the floorplan change of release 1.2, findings R38 to R49 from a review of the spare cells of release 1.3 and the metal-only change of release 1.4, findings R50 to R61 from a review of the method of release 1.5 (the full rule deck, metal density and fill, and timed power), findings R62 to R67 from a reading of release 1.5 as it was delivered, findings R68 to R76 from a review of the power revision of release 2.0, each made from the specification and the change alone, findings R77 to R81 from a reading of release 2.0 as it was delivered, findings R82 to R85 from a reading of release 2.1, finding R86 from a reading of the supply taps of release 2.2, and finding R87 from a check of release 2.3's GDS against the kit's recommended rules. Bench runs are named by their plusargs (``test=edge`` is the run started with ``+test=edge``).
 
 .. list-table::
    :header-rows: 1
@@ -443,3 +443,8 @@ The plan was reviewed against the requirements before the RTL was written, and a
      - serious
      - Ten taps alternate along the north edge, VDD westmost, each running from its own bar to the die edge; the VSS bar, now the outer one, is cut 3 um clear of each VDD tap (specification, Power grid). The floorplan check follows each tap straight north to the die edge on TopMetal2 and fails on metal of another net, and the hand-off check holds the abstract's supply pins to the ten alternating taps on the north edge.
      - ``make ci-place``, ``make flow-check-cases`` (case ``floorplan_tap_behind_rail``), ``make handoff-check-cases`` (case ``abstract_tap_short_of_edge``), run R51
+   * - R87
+     - Releases 1.0 to 2.3: the two 6 um TopMetal2 north bars ran side by side 3 um apart over the die's width. The kit's rule TM2.bR asks for 5 um beside a TopMetal2 line wider than 5 um where the two run side by side for more than 50 um, so the base GDS and the filled GDS of release 2.3 each broke it at six places, one beside each piece of the VSS bar. Sign-off's drc does not run the kit's recommended rules, and the kit's deck run with them reported no marker.
+     - serious
+     - The bars are 5 um apart (specification, Power grid). The floorplan check holds the TopMetal2 grid shapes to the rule before placement, and ``make signoff`` holds the base GDS and the filled GDS to it with a check of its own (specification, Full rule deck and metal density).
+     - ``make ci-place``, ``make flow-check-cases`` (case ``floorplan_bars_too_close``), ``make topmetal2-space``, ``make topmetal2-space-case``, runs R53 and R54

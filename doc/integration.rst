@@ -121,7 +121,7 @@ The only supply pins are the ten TopMetal2 taps on the north edge, each 20 um wi
      - 22.7, 21.6, 40.1, 30.3, 27.1 (141.8 in all)
    * - ``VSS``
      - 366.12, 854.27, 1,342.42, 1,830.58, 2,318.73
-     - 1,439.84 to 1,452.135
+     - 1,441.84 to 1,452.135
      - 27.2, 28.1, 42.2, 23.5, 20.8 (141.8 in all)
 
 The tap currents come from the grid analysis of ``make grid-em`` at 1.25 times the timed virus power with glitches (run R52, release 2.3). The taps nearest the middle of the edge carry the most, because they lie closest to the spine's interpolators.
