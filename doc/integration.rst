@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Abakan-FME is hardened as one flat macro, ``abakan_fme``, with its ten SRAMs inside. This page describes release 2.3 (commit ``e91dfbb``, release run R52): a new base from the RTL of releases 2.0 to 2.2 whose ten supply taps alternate along the north edge and each reach the die edge, on the same outline, signal pins and floorplan as release 2.2, with the metal-only change ``DIRECT_OFF`` (``FRACTION`` bit 16) of release 1.4 made again on it and metal fill in its GDS. The supply taps lie elsewhere than in release 2.2, so the chip's trunk connections to the block must be redrawn to the tap table under Supply, and the views of release 2.3 replace release 2.2's. You place it beside the integer-search and fetch neighbour, with its long south edge toward that neighbour, and feed its supply from the chip trunk along its north edge. This page lists what the chip has to provide and what it gets.
+Abakan-FME is hardened as one flat macro, ``abakan_fme``, with its ten SRAMs inside. This page describes release 2.4 (commit ``b5fbe6d``, release run R54): a new base from the RTL of releases 2.0 to 2.3 whose two north supply bars stand 5 um apart, on the same outline, signal pins, taps and floorplan as release 2.3, with the metal-only change ``DIRECT_OFF`` (``FRACTION`` bit 16) of release 1.4 made again on it and metal fill in its GDS. The VSS taps now start 2 um further north, at the moved VSS bar, and end at the die edge as before, so the chip's trunk connections drawn for release 2.3 still meet them. The views of release 2.4 replace release 2.3's. You place it beside the integer-search and fetch neighbour, with its long south edge toward that neighbour, and feed its supply from the chip trunk along its north edge. This page lists what the chip has to provide and what it gets.
 
 Build configuration
 -------------------
@@ -33,7 +33,7 @@ Signals use Metal1 to Metal5; Metal1 carries only the cells' own wiring and the 
 Metal density and fill
 ----------------------
 
-The GDS carries floating metal fill on every metal layer, on the kit's filler datatype (22) and in the block's top cell. The database, the DEF, the abstract and the SPEF hold no fill. The fill squares keep 0.42 um from the layer's own metal on Metal1 to Metal3, 0.8 um on Metal4, 1.0 um on Metal5 and 3.05 um on TopMetal1 and TopMetal2, and the same distance from the die edge, so a chip wire of the same layer may run along the edge. Run R52 measured every layer of release 2.3 against the kit's density rules (global density over the die, and any of the 18 windows of 800 um), with ``make density-table``, and the kit's density rules in the change's verdict agree:
+The GDS carries floating metal fill on every metal layer, on the kit's filler datatype (22) and in the block's top cell. The database, the DEF, the abstract and the SPEF hold no fill. The fill squares keep 0.42 um from the layer's own metal on Metal1 to Metal3, 0.8 um on Metal4, 1.0 um on Metal5 and 3.05 um on TopMetal1 and TopMetal2, and the same distance from the die edge, so a chip wire of the same layer may run along the edge. Run R54 measured every layer of release 2.4 against the kit's density rules (global density over the die, and any of the 18 windows of 800 um), with ``make density-table``, and the kit's density rules in the change's verdict agree:
 
 .. list-table::
    :header-rows: 1
@@ -45,51 +45,51 @@ The GDS carries floating metal fill on every metal layer, on the kit's filler da
      - rule, global and window
      - result
    * - Activ
-     - 35.87%
-     - 35.87%
-     - 30.57% to 40.70%
+     - 35.86%
+     - 35.86%
+     - 30.56% to 40.71%
      - 35% to 55%, 25% to 65%
      - met
    * - GatPoly
-     - 21.63%
-     - 21.63%
-     - 17.16% to 25.13%
+     - 21.66%
+     - 21.66%
+     - 17.10% to 25.27%
      - at least 15%
      - met
    * - Metal1
-     - 37.06%
-     - 42.36%
-     - 39.41% to 44.41%
+     - 37.07%
+     - 42.42%
+     - 39.47% to 44.44%
      - 35% to 60%, 25% to 75%
      - met
    * - Metal2
-     - 14.44%
-     - 37.07%
-     - 26.87% to 43.32%
+     - 14.45%
+     - 37.05%
+     - 26.70% to 43.24%
      - 35% to 60%, 25% to 75%
      - met
    * - Metal3
-     - 17.67%
-     - 37.07%
-     - 30.23% to 41.92%
+     - 17.60%
+     - 37.11%
+     - 30.12% to 42.15%
      - 35% to 60%, 25% to 75%
      - met
    * - Metal4
-     - 16.75%
-     - 42.23%
-     - 30.56% to 49.51%
+     - 16.73%
+     - 42.26%
+     - 30.44% to 49.45%
      - 35% to 60%, 25% to 75%
      - met
    * - Metal5
-     - 13.33%
-     - 39.44%
-     - 27.00% to 48.13%
+     - 13.38%
+     - 39.34%
+     - 26.39% to 47.10%
      - 35% to 60%, 25% to 75%
      - met
    * - TopMetal1
-     - 21.30%
-     - 46.43%
-     - 45.79% to 47.79%
+     - 21.75%
+     - 46.45%
+     - 45.80% to 47.85%
      - 25% to 70%
      - met
    * - TopMetal2
@@ -101,7 +101,7 @@ The GDS carries floating metal fill on every metal layer, on the kit's filler da
 
 Keep the chip's metal fill off the block. Its metal layers already meet their rules, and more fill would add capacitance that the timing below does not allow for. From release 2.0 the rows carry decap cells in every gap of four sites or more, so Activ meets its global rule inside the block and the chip's Activ fill may leave the block alone as well. The fill holds no Activ or GatPoly.
 
-The fill adds capacitance that the delivered SPEF leaves out. With every fill shape taken as grounded metal, which loads a wire more than floating fill does, the total net capacitance rises by 8.15%, setup slack at the slow corner falls from +0.825 ns to +0.520 ns on the input path from ``refill_fwd_valid`` to its skid buffer's clock gate, the worst hold slack (fast corner, both modes) from +0.107 ns to +0.066 ns, and the virus power rises by 1.1% (run R52, ``make fill-bound``). Every limit is still met, so the SPEF without fill can be used for the chip's timing, with those figures as the fill's margin.
+The fill adds capacitance that the delivered SPEF leaves out. With every fill shape taken as grounded metal, which loads a wire more than floating fill does, the total net capacitance rises by 8.14%, setup slack at the slow corner falls from +0.893 ns to +0.801 ns on a path inside the backward interpolator, the worst hold slack at the fast corner from +0.122 ns to +0.104 ns in func and from +0.097 ns to +0.046 ns in shift (the removal check of ``apb_presetn`` at its synchronizer), and the virus power rises by 1.1% (run R54, ``make fill-bound``). Every limit is still met, so the SPEF without fill can be used for the chip's timing, with those figures as the fill's margin.
 
 Supply
 ------
@@ -118,19 +118,19 @@ The only supply pins are the ten TopMetal2 taps on the north edge, each 20 um wi
    * - ``VDD``
      - 122.04, 610.19, 1,098.35, 1,586.50, 2,074.65
      - 1,430.84 to 1,452.135
-     - 22.7, 21.6, 40.1, 30.3, 27.1 (141.8 in all)
+     - 22.6, 21.5, 40.0, 30.2, 27.1 (141.4 in all)
    * - ``VSS``
      - 366.12, 854.27, 1,342.42, 1,830.58, 2,318.73
      - 1,441.84 to 1,452.135
-     - 27.2, 28.1, 42.2, 23.5, 20.8 (141.8 in all)
+     - 27.0, 28.0, 42.1, 23.5, 20.8 (141.4 in all)
 
-The tap currents come from the grid analysis of ``make grid-em`` at 1.25 times the timed virus power with glitches (run R52, release 2.3). The taps nearest the middle of the edge carry the most, because they lie closest to the spine's interpolators.
+The tap currents come from the grid analysis of ``make grid-em`` at 1.25 times the timed virus power with glitches (run R54, release 2.4). The taps nearest the middle of the edge carry the most, because they lie closest to the spine's interpolators.
 
-Every piece of the block's grid carries at most 0.218 of the kit's average current density at that power (VDD's bar beside the tap at 1,098.35 um), and the rails, straps, via arrays and SRAM supply pins are each checked (specification, Current density). The chip trunk's wire into each tap must carry the tap's current by the same rules. The block's signal and clock nets are not checked for current density, because the kit gives no RMS or peak limit.
+Every piece of the block's grid carries at most 0.217 of the kit's average current density at that power (VDD's bar beside the tap at 1,098.35 um), and the rails, straps, via arrays and SRAM supply pins are each checked (specification, Current density). The chip trunk's wire into each tap must carry the tap's current by the same rules. The block's signal and clock nets are not checked for current density, because the kit gives no RMS or peak limit.
 
-The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. In sign-off's run without glitches the block's worst drop at virus power is 0.838% on VDD (10.1 mV) and 0.715% on VSS (8.6 mV), so 1.047% and 0.894% at 1.25 times that power (run R52, release 2.3). The timed figures of the Power section are larger and set the chip's share.
+The requirement allows 2% of static drop per rail at 1.25 times the power-virus power, and that budget covers the chip trunk and the block together, because their drops add. In sign-off's run without glitches the block's worst drop at virus power is 0.783% on VDD (9.4 mV) and 0.735% on VSS (8.8 mV), so 0.979% and 0.919% at 1.25 times that power (run R54, release 2.4). The timed figures of the Power section are larger and set the chip's share.
 
-The block holds about 2.7 nF of decap cells, spread over its rows (82,355 decap cells in release 2.3, run R52), and no other decoupling capacitor. Its dynamic supply noise is not analysed, so plan the chip's decoupling at the north taps for the block's switching current.
+The block holds about 2.7 nF of decap cells, spread over its rows (82,874 decap cells in release 2.4, run R54), and no other decoupling capacitor. Its dynamic supply noise is not analysed, so plan the chip's decoupling at the north taps for the block's switching current.
 
 Power
 -----
@@ -143,25 +143,25 @@ Power
      - standard cells
      - SRAMs
    * - one MB per 560 cycles, the encoder's rate, with glitches
-     - 94.5 mW
-     - 74.9 mW
-     - 19.7 mW
+     - 94.2 mW
+     - 74.4 mW
+     - 19.8 mW
    * - sustained workload, one MB every 455 cycles, with glitches
-     - 113.5 mW
-     - 89.2 mW
-     - 24.2 mW
+     - 113.1 mW
+     - 88.7 mW
+     - 24.3 mW
    * - power virus, half-sample window, with glitches
-     - 136.1 mW
-     - 99.3 mW
-     - 36.7 mW
+     - 135.8 mW
+     - 98.8 mW
+     - 36.9 mW
    * - power virus, half-sample window, without glitches (sign-off)
-     - 121.6 mW
-     - 84.4 mW
-     - 37.1 mW
+     - 121.0 mW
+     - 83.8 mW
+     - 37.2 mW
 
-Use the first row as the block's power. It comes from a timed simulation of the final netlist of release 2.3 with the layout's delays at the typical corner (1.2 V, 25 C), so glitches count (``make timed-power``, run R52): one steady-state MB of the sustained workload, 455 cycles, and 105 idle cycles at the power measured after the row's last result (12.6 mW of standard cells, the clock tree and the registers clocked every cycle). The parasitics hold no metal fill, which adds about 1.1% (``make fill-bound``). The SRAMs' figures come from their Liberty tables, without internal timing. Release 1.5 drew 107.4 mW of standard-cell power on the sustained MB with glitches (run R40), release 2.0 and 2.1 drew 89.8 mW, release 2.2 89.4 mW, and release 2.3 draws 89.2 mW.
+Use the first row as the block's power. It comes from a timed simulation of the final netlist of release 2.4 with the layout's delays at the typical corner (1.2 V, 25 C), so glitches count (``make timed-power``, run R54): one steady-state MB of the sustained workload, 455 cycles, and 105 idle cycles at the power measured after the row's last result (12.5 mW of standard cells, the clock tree and the registers clocked every cycle). The parasitics hold no metal fill, which adds about 1.1% (``make fill-bound``). The SRAMs' figures come from their Liberty tables, without internal timing. Release 1.5 drew 107.4 mW of standard-cell power on the sustained MB with glitches (run R40), release 2.0 and 2.1 drew 89.8 mW, release 2.2 89.4 mW, release 2.3 89.2 mW, and release 2.4 draws 88.7 mW.
 
-The static drop at 1.25 times the timed virus power is 1.158% on VDD (13.9 mV) and 1.012% on VSS (12.1 mV), and at 1.25 times sign-off's virus power without glitches 1.047% and 0.894% (run R52). Size the chip's share of the supply budget from the timed figures: the block takes 58% of the 2% on VDD and 51% on VSS, which leaves 0.842% (10.1 mV) and 0.988% (11.9 mV) at 1.25 times virus power for the chip's grid between the trunk and the taps. The block's share on VDD is smaller than release 2.2's (69%).
+The static drop at 1.25 times the timed virus power is 1.130% on VDD (13.6 mV) and 1.032% on VSS (12.4 mV), and at 1.25 times sign-off's virus power without glitches 0.979% and 0.919% (run R54). Size the chip's share of the supply budget from the timed figures: the block takes 57% of the 2% on VDD and 52% on VSS, which leaves 0.870% (10.4 mV) and 0.968% (11.6 mV) at 1.25 times virus power for the chip's grid between the trunk and the taps.
 
 Clocks and timing budgets
 -------------------------
@@ -225,7 +225,7 @@ Test
 Spare cells
 -----------
 
-The block carries 656 spare cells in 41 clusters (see the specification, Spare cells), so that a later functional fix needs new metal masks only. The change ``DIRECT_OFF`` uses 28 of them. A metal-only revision keeps the block's outline, pins, taps and every base-layer shape, so the chip's own base layers need no change either.
+The block carries 656 spare cells in 41 clusters (see the specification, Spare cells), so that a later functional fix needs new metal masks only. The change ``DIRECT_OFF`` uses 27 of them. A metal-only revision keeps the block's outline, pins, taps and every base-layer shape, so the chip's own base layers need no change either.
 
 Hand-off views
 --------------

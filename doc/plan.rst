@@ -422,7 +422,7 @@ Current density
 
 Every piece of the supply grid must carry no more than the kit's average current density, as the technology LEF gives it: 1 mA per um of width on Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1 and 16 mA/um on TopMetal2, 0.4 mA a cut on Via1 to Via4, 1.4 mA a cut on TopVia1 and 10 mA a cut on TopVia2. Electromigration follows the long-term average current, so the grid is judged at the largest power that the block draws, 1.25 times the timed virus power with glitches, which bounds the sustained workload. The power of one MB per 560 cycles is judged beside it.
 
-``make grid-em`` solves each rail with the router's grid analysis, which writes the current of every wire piece and via between its nodes, and ``scripts/grid_em.py`` reads the pieces with the rail's shapes. A wire piece is held to the narrowest width of the shapes that carry it (a Metal1 rail, a via's landing pad, a strap or an SRAM pin). The analysis joins a few nodes across each via array, so an array's current is the sum of its pieces, and each cut is taken to carry the current of the array's largest piece shared by its part of the cuts. The script also gives the current that enters each tap, the TopVia2 arrays under the tap and on each side of it along the north bar, and the arrays on each SRAM's supply pins, and holds the taps' sum to the instances' current within 2%. It fails above a limit, on a piece without a shape, on a line that it cannot read and on a missing file (``make grid-em-cases``). The largest ratio on release 2.3's layout is 0.218 of the limit, on VDD's north bar beside the tap at 1,098.35 um (run R52).
+``make grid-em`` solves each rail with the router's grid analysis, which writes the current of every wire piece and via between its nodes, and ``scripts/grid_em.py`` reads the pieces with the rail's shapes. A wire piece is held to the narrowest width of the shapes that carry it (a Metal1 rail, a via's landing pad, a strap or an SRAM pin). The analysis joins a few nodes across each via array, so an array's current is the sum of its pieces, and each cut is taken to carry the current of the array's largest piece shared by its part of the cuts. The script also gives the current that enters each tap, the TopVia2 arrays under the tap and on each side of it along the north bar, and the arrays on each SRAM's supply pins, and holds the taps' sum to the instances' current within 2%. It fails above a limit, on a piece without a shape, on a line that it cannot read and on a missing file (``make grid-em-cases``). The largest ratio on release 2.4's layout is 0.217 of the limit, on VDD's north bar beside the tap at 1,098.35 um (run R54).
 
 The kit gives no RMS or peak limits, so the signal and clock nets' current density is not checked.
 

@@ -1,9 +1,79 @@
 Release notes
 =============
 
-Releases 1.0 to 1.5 are built from the frozen RTL of commit ``fcffd8e`` at a filter width of 8 and on the locked outline. Release 1.3 is the base for their metal-only changes, so releases 1.4 and 1.5 keep its base layers and add the patch of release 1.4 to the frozen RTL. Release 2.0 is a new base from the RTL of commit ``ec68c01``, on the same outline, with the change of release 1.4 made again on it, and release 2.1 carries its layout unchanged. Release 2.2 is a new base from the same RTL with the interpolators held north of the current-MB row, and the change made again on it. Release 2.3 is a new base from the same RTL whose supply taps alternate along the north edge, with the change made again on it. Each release can still be rebuilt from its own commit with ``make signoff``. The runs named below are listed in Runs, each with its record.
+Releases 1.0 to 1.5 are built from the frozen RTL of commit ``fcffd8e`` at a filter width of 8 and on the locked outline. Release 1.3 is the base for their metal-only changes, so releases 1.4 and 1.5 keep its base layers and add the patch of release 1.4 to the frozen RTL. Release 2.0 is a new base from the RTL of commit ``ec68c01``, on the same outline, with the change of release 1.4 made again on it, and release 2.1 carries its layout unchanged. Release 2.2 is a new base from the same RTL with the interpolators held north of the current-MB row, and the change made again on it. Release 2.3 is a new base from the same RTL whose supply taps alternate along the north edge, with the change made again on it. Release 2.4 is a new base from the same RTL with the two north supply bars 5 um apart, with the change made again on it. Each release can still be rebuilt from its own commit with ``make signoff``. The runs named below are listed in Runs, each with its record.
 
 Two rows of ``signoff/pending`` stay open in every release. The global router leaves an overflow (``route_overflow``), while the detailed route is clean. The cost arrays take new data in 128 of the 148 cycles of the virus window (``virus_activity``), because each candidate slot opens with three filter rows that give them nothing (R13). In every release the instance count is also 1.8 times the planned 32,000, because each interpolator takes about 15,700 cells after synthesis (R01).
+
+Release 2.4
+-----------
+
+Commit ``b5fbe6d``. The new base and closing runs are run R53 and the release run R54.
+
+From the first layout to release 2.3 the two 6 um TopMetal2 north bars stood 3 um apart over the die's width, which breaks the kit's rule TM2.bR: 5 um of space beside a TopMetal2 line wider than 5 um where the two run side by side for more than 50 um. The base GDS and the filled GDS of release 2.3 each broke it at six places. Sign-off's drc does not run the kit's recommended rules, and the kit's KLayout deck run with them found none of the six (R53). Release 2.4 is a new base from the frozen RTL of commit ``ec68c01`` with the bars moved apart (specification, Power grid, and Full rule deck and metal density):
+
+- The VSS bar lies 5 um north of the VDD bar (1,441.84 to 1,447.84 um), and the VSS taps start there and end at the die edge as before.
+- The floorplan check fails on TopMetal2 grid shapes closer than the rule allows, and ``make topmetal2-space`` holds the base GDS and the filled GDS to it in ``make signoff``, each with a bad case that fails.
+
+The outline, signal pins, tap centres, floorplan, spare-cell rules, constraints and limits are release 2.3's. Placement and clock tree came out as in release 2.3, but the global route did not, so the hot-spot lists were made again (R53). The chip's trunk connections of release 2.3 still meet the taps.
+
+.. list-table:: Release 2.4 against release 2.3
+   :header-rows: 1
+
+   * - figure
+     - release 2.3
+     - release 2.4
+     - run
+   * - markers of the kit's rule TM2.bR, base GDS and filled GDS
+     - 6 and 6
+     - 0 and 0
+     - R53, R54
+   * - setup, slow corner, delivered layout; with the fill as grounded metal
+     - +0.825 ns; +0.520 ns
+     - +0.893 ns; +0.801 ns
+     - R52, R54
+   * - hold, worst (fast corner); with the fill as grounded metal
+     - +0.107 ns; +0.066 ns
+     - +0.097 ns; +0.046 ns
+     - R52, R54
+   * - global-route overflow
+     - 11 tracks on 9 edges
+     - 4 tracks on 4 edges
+     - R51, R53
+   * - drop at 1.25 times sign-off's virus power, VDD and VSS
+     - 1.047%, 0.894%
+     - 0.979%, 0.919%
+     - R52, R54
+   * - drop at 1.25 times the timed virus power, VDD and VSS
+     - 1.158%, 1.012%
+     - 1.130%, 1.032%
+     - R52, R54
+   * - sustained-MB standard-cell power with glitches (target 96.68 mW)
+     - 89.23 mW
+     - 88.65 mW
+     - R52, R54
+   * - grid current density, worst piece against its limit
+     - 0.218
+     - 0.217
+     - R52, R54
+   * - hot tiles left on the final drop map, worst drop at virus power
+     - 88, 10.05 mV
+     - 95, 9.40 mV
+     - R52, R54
+   * - standard cells, synthesized and final
+     - 56,479 and 72,879
+     - 56,479 and 72,180
+     - R52, R54
+   * - spare cells used by the change, nets rerouted
+     - 28, 78
+     - 27, 77
+     - R52, R54
+
+The release run R54 ran ``make signoff`` from a clean clone: 65 steps passed and 2 failed, the two pending rows. Both release runs passed (29 and 31 checks, record 22 of 22). They were started by hand beside ``make signoff``, under a watchdog that would have ended them on low memory, and neither was ended.
+
+The worst hold slack is now the removal check of ``apb_presetn`` at its synchronizer in scan shift at the fast corner (+0.097 ns), and +0.046 ns with the fill as grounded metal. The worst setup paths lie inside the backward interpolator (R54).
+
+Still open in release 2.4: the two pending rows, the overflow now 4 tracks on 4 edges; 95 tiles on the final drop map without a local fix; the instance count; the fill bounded only as grounded metal; the glitch figures' limits; dynamic supply noise; the backward-window mutant, which no port shows; the abstract's TopMetal2 obstruction, which covers the taps; and why the bar move changed the global route.
 
 Release 2.3
 -----------

@@ -557,6 +557,16 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
      - 0 (TM2.bR, own check)
      - 1.210
      - `r53_bar_spacing`_
+   * - R54 release 2.4, clean clone
+     - ec68c01 (flow at fe57b0a, records at b5fbe6d)
+     - make signoff in one pass (65 passed, 2 failed: the two pending rows); both release runs SIGNOFF PASS
+     - +0.893
+     - 0
+     - +0.097
+     - 4 tracks on 4 edges
+     - 0 (main, extra and density rules; TM2.bR, own check)
+     - 1.210
+     - `r54_release_24`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r03_placement: r03_placement.rst
@@ -609,3 +619,4 @@ One row for each run that decided something. WNS, TNS and hold are the slow-corn
 .. _r51_supply_taps: r51_supply_taps.rst
 .. _r52_release_23: r52_release_23.rst
 .. _r53_bar_spacing: r53_bar_spacing.rst
+.. _r54_release_24: r54_release_24.rst
