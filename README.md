@@ -23,7 +23,7 @@ The figures are those of release 2.4 from its release run R54, a clean clone of 
 | supply taps | five a rail on TopMetal2 along the north edge, where the chip trunk runs | ten, alternating, VDD westmost, each with a TopMetal2 path to the die edge past no other net's metal; the abstract's pins the same | R54, `make ci-place`, `make handoff` |
 | setup, 7.29 ns, OCV, 0.22 ns uncertainty | 0 | func +0.893 slow, +2.125 typical, +2.608 fast (ns), release 2.3 +0.825 slow; worst paths from `u_interp_bwd.fx_2[0]` inside the backward interpolator (+0.893 to +0.917 ns, 26 to 31 cells) | R54, `make worst-paths` |
 | hold, every mode and corner | 0 | func +0.355 / +0.235 / +0.122, shift +0.338 / +0.187 / +0.097 (slow / typical / fast, ns); the shift figures are the removal check of `apb_presetn` at its synchronizer | R54 |
-| scan shift setup at 25 MHz, slow corner | 0 | +23.16 ns | R54 |
+| scan shift setup at 25 MHz, slow corner | 0 | +23.16 ns, the recovery check of `rst_n` (data paths +24.53 ns) | R54 |
 | insertion delay and skew | 3.0 and 0.6 ns | 1.71 and 0.34 ns slow (1.08 and 0.22 typical, 0.74 and 0.15 fast) | R54, `make clock-check` |
 | port registers from mean arrival | 0.3 ns | 0.192 ns | R54, `make clock-check` |
 | load, slew, fanout, slow, maximum RC | Liberty, fanout 8 | none over | R54 |
