@@ -221,7 +221,7 @@ spare-picture: $(SPARE_PICTURE_DEF)
 
 # TopMetal2 spacing beside wide lines (the kit's rule TM2.bR), which the sign-off DRC does not run
 # The rule asks 5 um beside a line wider than 5 um over a run of more than 50 um. The kit's
-# KLayout deck, run with its recommended rules, finds no marker where release 2.3's bars broke it.
+# KLayout deck, run with its recommended rules, finds no marker between two such bars.
 TOPMETAL2_GDS ?= $(BUILD)/flow/results/ihp-sg13g2/abakan_fme/eco/6_final.gds
 .PHONY: topmetal2-space topmetal2-space-case
 topmetal2-space:

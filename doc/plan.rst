@@ -406,7 +406,7 @@ The data pins lie on the south edge at a 5.28 um pitch, west to east: source, de
 Power grid
 ----------
 
-The only supply pins are ten TopMetal2 taps of 20 um on the north edge, five for each of VDD and VSS, evenly spaced and alternating. Their centres lie a tenth of the die width apart, from a twentieth of it at the west end, and the westmost is VDD. Two 6 um TopMetal2 bars, 5 um apart, join each rail's taps along the north margin: VDD's 2 um north of the core and VSS's north of it. The bars face each other over the die's width, so the kit's rule TM2.bR, 5 um of space beside a line wider than 5 um over a run of more than 50 um, sets their spacing rather than the 2 um minimum. Each tap runs from its own bar north to the die edge, where the chip trunk joins it on TopMetal2, the top layer. The VDD taps therefore cross the VSS bar, which is cut for each of them with 3 um of space on each side, and its pieces are joined through the TopMetal1 straps and the TopMetal2 mesh. The VDD bar is the one kept whole because VDD has the larger drop. The floorplan check follows each tap straight north to the die edge and fails where TopMetal2 of another net lies in its way, and the hand-off check holds the abstract's supply pins to the ten alternating taps on the north edge. TopMetal1 straps of 10 um at a 150 um pitch per rail, centred 22.5 um and then every 75 um into the core, VDD and VSS in turn, run north to south over the whole die, and a TopMetal2 mesh of the same size crosses them. The first TopMetal1 strap, at 22.5 um, is VSS. Each stack corridor gets, 20 um beside the grid's strap in it, a strap of the other rail, whose grid strap would fall over the banks; without it the corridor rows held one rail only, and the floorplan stage left 50 pieces of rail and via cut off from their nets. The core grid has no Metal5 straps: straps along the rows cross no Metal1 rail, so they fed nothing and only paralleled TopMetal2 at about 3% of its conductance, while taking Metal5 tracks. Over each SRAM a Metal5 grid of 2 um stripes at a 16 um pitch crosses the macro's Metal4 VDD!, VDDARRAY! and VSS! pins.
+The only supply pins are ten TopMetal2 taps of 20 um on the north edge, five for each of VDD and VSS, evenly spaced and alternating. Their centres lie a tenth of the die width apart, from a twentieth of it at the west end, and the westmost is VDD. Two 6 um TopMetal2 bars, 5 um apart as the kit's rule TM2.bR asks (Full rule deck and metal density), join each rail's taps along the north margin: VDD's 2 um north of the core and VSS's north of it. Each tap runs from its own bar north to the die edge, where the chip trunk joins it on TopMetal2, the top layer. The VDD taps therefore cross the VSS bar, which is cut for each of them with 3 um of space on each side, and its pieces are joined through the TopMetal1 straps and the TopMetal2 mesh. The VDD bar is the one kept whole because VDD has the larger drop. The floorplan check follows each tap straight north to the die edge and fails where TopMetal2 of another net lies in its way, and the hand-off check holds the abstract's supply pins to the ten alternating taps on the north edge. TopMetal1 straps of 10 um at a 150 um pitch per rail, centred 22.5 um and then every 75 um into the core, VDD and VSS in turn, run north to south over the whole die, and a TopMetal2 mesh of the same size crosses them. The first TopMetal1 strap, at 22.5 um, is VSS. Each stack corridor gets, 20 um beside the grid's strap in it, a strap of the other rail, whose grid strap would fall over the banks; without it the corridor rows held one rail only, and the floorplan stage left 50 pieces of rail and via cut off from their nets. The core grid has no Metal5 straps: straps along the rows cross no Metal1 rail, so they fed nothing and only paralleled TopMetal2 at about 3% of its conductance, while taking Metal5 tracks. Over each SRAM a Metal5 grid of 2 um stripes at a 16 um pitch crosses the macro's Metal4 VDD!, VDDARRAY! and VSS! pins.
 
 The limit is 2% per rail at 1.25 times virus power. Static drop is linear in current, so the drop at virus power is held to 1.6% (19.2 mV at 1.2 V), which is 2% at 1.25 times that power. The grid was sized for 1.2% (14.4 mV). At an assumed 60 mW (50 mA per rail) the current flows from the taps along the north bars and then south on the TopMetal1 straps. A sheet fed along one edge and loaded evenly drops I R L / (2 W) at its far edge, with R the sheet resistance of the straps (0.021 ohm per square over a 10 um in 150 um fill, so 0.315 ohm per square) and L / W about 1,406 / 2,397. That gives about 4.7 mV, plus about 1.5 mV along the bars and 0.3 mV in the rails and vias, about 6.5 mV or 0.55% in all. This is a hand estimate; the sign-off drop on the virus window is the figure that counts.
 
@@ -613,7 +613,7 @@ Full rule deck and metal density
 
 Sign-off's drc runs the kit's main rules on every layout. The kit's extra rules run on one core a part and take half an hour on this die at eight threads, and a release run over 10,000 cells leaves them out, so the change's configuration runs them in each ``make signoff`` (``extra_rules`` under ``[decks]``). Its verdict therefore covers the main and extra rules on the delivered GDS, fill included. On the GDS of release 1.4 neither found a marker (run R37). A marker in the metal layers would be fixed by the change stage or by a metal-only stage of its own, with the frozen check against the base still passing, and a marker in the base layers in the base flow, which makes a new base on which the change is made again. A marker judged false keeps a pending row that starts with ``tool:`` and says what was seen.
 
-The kit's recommended rules are not among those that sign-off's drc runs. One of them, TM2.bR, asks for 5 um of space beside a TopMetal2 line wider than 5 um where the two run side by side for more than 50 um. The north bars of releases 1.0 to 2.3 stood 3 um apart and broke it at six places, once beside each piece of the VSS bar. The kit's KLayout deck, run with its recommended rules on the GDS of release 2.3, reported none of them, nor a marker on a plain case of two such bars (run R53), so the project holds the layout to the rule with checks of its own. The floorplan check measures the space between the TopMetal2 grid shapes before placement, and ``make topmetal2-space`` merges the TopMetal2 of a GDS and reports every space under 5 um, over a run of more than 50 um, beside a part wider than 5 um. ``make signoff`` runs it on the base GDS and on the filled GDS.
+The kit's recommended rules are not among those that sign-off's drc runs. One of them, TM2.bR, asks for 5 um of space beside a TopMetal2 line wider than 5 um where the two run side by side for more than 50 um, and it sets the spacing of the two north bars, which face each other over the die's width. The kit's KLayout deck, run with its recommended rules, reports no marker on a plain case of two such bars 3 um apart (run R53), so the project holds the layout to the rule with checks of its own. The floorplan check measures the space between the TopMetal2 grid shapes before placement, and ``make topmetal2-space`` merges the TopMetal2 of a GDS and reports every space under 5 um, over a run of more than 50 um, beside a part wider than 5 um. ``make signoff`` runs it on the base GDS and on the filled GDS.
 
 The kit's density rules are global, over the die, and local, over windows of 800 by 800 um:
 

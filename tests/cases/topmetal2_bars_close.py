@@ -9,7 +9,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
-# Draw two 6 um bars, 300 um long and 3 um apart, as the north bars stood in release 2.3
+# Draw two 6 um bars, 300 um long and 3 um apart
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("abakan_fme")

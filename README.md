@@ -36,7 +36,7 @@ The figures are those of release 2.4 from its release run R54, a clean clone of 
 | global-route overflow | 0 | 4 tracks on 4 edges, one in the current-MB row's centre gap (release 2.3: 11 on 9) | R53, R54 |
 | routing, main DRC rules, LVS, antennas | clean | 0 router violations, 0 markers of the main rules, LVS and antennas pass | R54 |
 | the kit's extra and density rules | clean | 0 markers of the extra rules and none of the density rules on the filled GDS | R54 |
-| TopMetal2 space beside a line wider than 5 um over a run of more than 50 um (the kit's rule TM2.bR, which sign-off's drc does not run) | 5 um | 0 markers on the base GDS and on the filled GDS (release 2.3: 6 on each, `abakan_fme:drc:rule/TM2.bR` and `abakan_fme_eco:drc:rule/TM2.bR`) | R53, R54, `make topmetal2-space` |
+| TopMetal2 space beside a line wider than 5 um over a run of more than 50 um (the kit's rule TM2.bR) | 5 um | 0 markers on the base GDS and on the filled GDS | R53, R54, `make topmetal2-space` |
 | metal, Activ and GatPoly density | the kit's rules | met on every layer: Activ 35.86% (windows 30.56% to 40.71%), GatPoly 21.66%, Metal1 to Metal5 37.05% to 42.42% with fill (lowest window 26.39% on Metal5), TopMetal1 and TopMetal2 46.45% and 42.06% | R54, `make density-table` |
 | timing with the fill as grounded metal | 0 | setup +0.801 ns slow (inside the backward interpolator), hold +0.104 ns fast in func and +0.046 ns in shift (the removal check of `apb_presetn`), no slew or load violation; net capacitance +8.14%, virus power +1.1% | R54, `make fill-bound` |
 | scan chains | 8 of equal length | 8 of 1,188 or 1,189 flops (9,507), shifted bit by bit | R54, `make scan-shift` |
@@ -46,11 +46,9 @@ The figures are those of release 2.4 from its release run R54, a clean clone of 
 
 ## Status
 
-Release 2.4 is commit `b5fbe6d`, a new base from the frozen RTL of releases 2.0 to 2.3 whose two north supply bars stand 5 um apart. Up to release 2.3 they stood 3 um apart, which broke the kit's rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um) at six places on the base GDS and the filled GDS. Sign-off's drc does not run the kit's recommended rules, and the kit's KLayout deck run with them found none of the six (R53). The rule is therefore held by the project's own checks: the floorplan check on the TopMetal2 grid shapes before placement, and `make topmetal2-space` on the base GDS and the filled GDS in `make signoff`, each with a bad case that fails. The layout changed from global routing on, so the hot-spot lists were made again, and the change `DIRECT_OFF` is made again on the new base by the same scripts, so no script of an earlier metal-only change is left out of the build. The closing runs are run R53 and the release run R54, in which `make signoff` ran on a clean clone of commit `fe57b0a` (the layout) and both release runs on the same clone at `b5fbe6d`, which adds only the records. Later commits hold documents only. The history of releases 1.0 to 2.4 is in the release notes.
+Release 2.4 is commit `b5fbe6d`, a new base from the frozen RTL of releases 2.0 to 2.3 whose two north supply bars stand 5 um apart. The kit's rule TM2.bR is held by the project's own checks, because sign-off's drc does not run the kit's recommended rules and the kit's KLayout deck does not find two separate bars: the floorplan check on the TopMetal2 grid shapes before placement, and `make topmetal2-space` on the base GDS and the filled GDS in `make signoff`, each with a bad case that fails. The layout changed from global routing on, so the hot-spot lists were made again, and the change `DIRECT_OFF` is made again on the new base by the same scripts, so no script of an earlier metal-only change is left out of the build. The closing runs are run R53 and the release run R54, in which `make signoff` ran on a clean clone of commit `fe57b0a` (the layout) and both release runs on the same clone at `b5fbe6d`, which adds only the records. Later commits hold documents only. The history of releases 1.0 to 2.4 is in the release notes.
 
 Signed off are timing, loads, IR drop, equivalence, the frozen check, the kit's main, extra and density rules, LVS and antennas: the base's and the change's verdicts in `make signoff` end in SIGNOFF PASS (29 and 31 checks) in both modes at every corner, the change's with the extra and density rules, and so do both release runs (29 and 31 checks, record 22 of 22, R54). `make signoff` ended in one pass with 65 steps passed and 2 failed, the two pending rows below (R54). The release runs were started beside `make signoff` to end within the session, under a watchdog that would have ended them on low memory; neither was ended.
-
-The kit's recommended rule TM2.bR is met on both GDS files by the project's own check, not by sign-off, which does not run it; no known issue is left under `abakan_fme:drc:rule/TM2.bR` or `abakan_fme_eco:drc:rule/TM2.bR`.
 
 The block as a whole is not signed off, since two items fail. Each stands in `signoff/pending`:
 
