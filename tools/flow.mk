@@ -214,9 +214,9 @@ clock-check-cases: $(CLOCK_CHECK_DEF)
 	  grep -E '^check: (FAIL|cannot)' $(CLOCK_CHECK_LOGS)/case.log; \
 	done; echo "clock-check-cases: every bad case failed"
 
-# Metal-only change of release 1.4, as a flow variant of its own on the final database of
-# release 1.3: the change stage writes 6_1_fill.odb, and the stock finish makes the reports,
-# the DEF and the GDS from it
+# Metal-only change DIRECT_OFF, as a flow variant of its own on the base's final database:
+# the change stage writes 6_1_fill.odb, and the stock finish makes the reports, the DEF and
+# the GDS from it
 FLOW_CHANGE = direct_off
 FLOW_CHANGE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/abakan_fme/$(FLOW_CHANGE)
 FLOW_CHANGE_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/abakan_fme/$(FLOW_CHANGE)
